@@ -1,0 +1,273 @@
+Plan of the skew-correction datapath
+====================================
+
+The block is built in IHP SG13G2 as a top level, `tic_top`, that places one
+hardened partition, `tic_quad`, four times. Each quad captures four lanes of
+its converter quad, buffers them into `clk_core`, trims them and applies the
+Farrow skew correction. The top holds the estimator with its eight capture
+memories, the register port, the release controller and the retiming of the
+exchange and output buses. The ports, registers and arithmetic seen from
+outside are stated in the interface specification. This document derives the
+sizes, latencies and budgets, and gives the internal interfaces.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - names
+   * - levels
+     - `tic_top`, `tic_quad`
+   * - modes
+     - `func`, `scan`
+   * - clocks in `func`
+     - `clk_core`, `fwd_clk0` to `fwd_clk3` (`fwd_clk` inside `tic_quad`),
+       `clk_reg`
+   * - clock in `scan`
+     - `test_clk`, 40 ns, on every clock port
+   * - corners
+     - `slow_1p08V_125C` (setup and hold), `fast_1p32V_m40C` (hold),
+       `typ_1p20V_25C` (power)
+   * - FIR size
+     - `TAPS` in package `tic_pkg`, 7; `H = (TAPS-1)/2` lanes exchanged
+       each way
+
+Data path and latency
+---------------------
+
+Cycle numbers below are `clk_core` cycles counted from the cycle `R` in
+which `eb_release` is high at the quads, for the slot read first after the
+release (read count `k = 0`). Slot `k` follows `k` cycles later at every
+stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clock
+     - cycle holding slot 0
+     - contents
+   * - capture
+     - `fwd_clk`
+     -
+     - rising and falling flops at the pins; the buffer entry loads the
+       14-bit slot word at the next rising edge
+   * - buffer read
+     - `clk_core`
+     - R+1 (address), R+2 (register)
+     - common read count in all quads; parity and over-range flags
+   * - trim
+     - `clk_core`
+     - R+3, R+4
+     - subtract and multiply; round and saturate to 14 bits
+   * - exchange
+     - `clk_core`
+     - R+5, R+6, R+7
+     - quad out register, top stage, quad in register; own lanes delayed
+       alike
+   * - Farrow
+     - `clk_core`
+     - R+8, R+9, R+10
+     - derivative by shift and add; product with skew; sum, round,
+       saturate, over-range
+   * - output
+     - `clk_core`
+     - R+11, R+12, R+13
+     - quad `out_data`, top retiming, top `dsp_data`
+
+The buffer entry of a slot is written one forwarded-clock period after the
+slot's first edge at the pins. Its frame toggle crosses a two-flop
+synchronizer and a pulse register, so `eb_frame` rises 2 to 3 core cycles
+after the write. The top raises `eb_release` one cycle after the latest
+`eb_frame`, and slot 0 is registered out of the buffer two cycles later, 5 to
+6 cycles after the latest write. From the pin edge that is 6 to 7 cycles,
+and `dsp_data` follows 11 cycles after the read register, so the latency is
+17 to 18 core cycles against the bound of 24. It is the same for all sixteen
+lanes, since every quad reads each slot in the same cycle and every lane
+passes the same stages.
+
+Elastic buffer depth and slip window
+------------------------------------
+
+At release the read register takes a word 5 to 6 cycles after the latest
+quad wrote it. The quads' frame arrivals lie within one cycle of each other,
+since the converter's quads share one sample clock, so the earliest writer
+is at most 7 cycles ahead. Each quad records the place of its `eb_frame`
+relative to the read count at release. A later arrival that lies more than
+one cycle from that place raises `eb_slip`. The synchronizer adds up to one
+cycle of doubt, so a writer can drift up to two cycles either way before the
+slip. At that limit a word is held at least 3 cycles before it is read, and
+the earliest writer is at most 9 entries ahead of the read, 7 short of
+overwriting an unread entry in 16. The words therefore cross as held data,
+qualified by the frame synchronizer, with a `set_max_delay` of one core
+period on the buffer's read paths.
+
+Internal interface of `tic_quad`
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - timing
+   * - `fwd_clk`, `adc_frame`, `adc_data`
+     - in
+     - 1, 1, 28
+     - as at the top
+   * - `clk_core`
+     - in
+     - 1
+     -
+   * - `core_rst_n`
+     - in
+     - 1
+     - synchronous to `clk_core`, active low
+   * - `adc_rst_n`
+     - in
+     - 1
+     - asynchronous, synchronized inside into `fwd_clk` and `clk_core`
+   * - `xw_out`, `xe_out`
+     - out
+     - `14H+1`
+     - registered, slot `k` in cycle R+5+k
+   * - `xw_in`, `xe_in`
+     - in
+     - `14H+1`
+     - registered inside, slot `k` expected in cycle R+6+k
+   * - `raw_data`
+     - out
+     - 48
+     - raw samples `{x3, x2, x1, x0}`, registered, slot `k` in cycle R+3+k
+   * - `out_data`, `out_valid`
+     - out
+     - 52, 1
+     - `{y3, y2, y1, y0}`, registered, slot `k` in cycle R+11+k
+   * - `cfg_sel`, `cfg_write`, `cfg_addr`, `cfg_wdata`
+     - in
+     - 1, 1, 6, 16
+     - one-cycle request; a write takes effect at the end of that cycle
+   * - `cfg_rdata`
+     - out
+     - 16
+     - registered, the addressed register's value in the cycle after a
+       selected read, 0 otherwise
+   * - `cfg_commit`
+     - in
+     - 1
+     - one-cycle pulse; the slot read in the next cycle is the first of the
+       new set
+   * - `eb_ready`
+     - out
+     - 1
+     - level, registered
+   * - `eb_frame`
+     - out
+     - 1
+     - one-cycle pulse, registered, per frame marker written
+   * - `eb_slip`
+     - out
+     - 1
+     - registered; high while the synchronized `adc_rst_n` is low, and for
+       one cycle on a failed arrival check or a frame error
+   * - `eb_release`
+     - in
+     - 1
+     - one-cycle pulse, all quads in the same cycle
+   * - `test_mode`, `scan_en`, `scan_in`, `scan_out`
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - scan, outputs tied low until scan insertion
+
+`xw_out` carries the valid bit and lanes 0 to `H-1`, lane 0 in bits 13:0 and
+the valid bit in bit `14H`. `xe_out` carries lanes `4-H` to 3, lane `4-H` in
+bits 13:0. `xw_in` is the west neighbour's `xe_out` and holds sub-ADCs `-H`
+to `-1` relative to lane 0. `xe_in` is the east neighbour's `xw_out` and
+holds sub-ADCs 4 to `3+H`. The valid bit of a slot is high when the quad was
+released and had not slipped when it read the slot. A quad's `out_valid` is
+its own valid bit and both neighbours' valid bits for that slot.
+
+The top connects quad `q`'s `xe_out` to quad `q+1`'s `xw_in` and quad `q+1`'s
+`xw_out` to quad `q`'s `xe_in` through one register, for `q` = 0 to 2. Quad
+0's `xw_out` goes to quad 3's `xe_in` with no register, since it carries the
+next slot, and quad 3's `xe_out` goes to quad 0's `xw_in` through two, since
+it carries the previous one.
+
+Estimator
+---------
+
+The estimator is started by CAL_START. It captures, then computes each
+sub-ADC `i` = 0 to 15 in turn, and writes the results only if every check
+passes. All arithmetic is on integers, and `>>>` is an arithmetic shift.
+
+Capture. The capture starts at the first slot with read count `k mod 32 = 0`
+after the start, and takes 512 slots. Memory A of quad `q` holds lanes 0 and
+1, memory B lanes 2 and 3. Sample `n` of lane `l` is stored at address
+`(l mod 2) * 128 + n / 4`, bits `12j+11:12j` with `j = n mod 4`. Each memory
+is written once every two cycles.
+
+DFT. With `b = K mod 512`, for `n` = 0 to 511 and `m = (b * n) mod 512`:
+
+* `C[m] = floor(32767 * cos(2*pi*m/512) + 0.5)`, `S[m] = floor(32767 *
+  sin(2*pi*m/512) + 0.5)`
+* `RE = sum(x[n] * C[m])`, `IM = -sum(x[n] * S[m])`, `SUM = sum(x[n])`
+
+RE and IM need 36 bits and SUM 21 bits.
+
+CORDIC. `X = RE >>> 12` and `Y = IM >>> 12`, each 24 bits. If `X < 0`, `X` and
+`Y` are negated and `A = 32768`, else `A = 0`. Then for `j` = 0 to 15: if
+`Y >= 0`, `X, Y, A = X + (Y >>> j), Y - (X >>> j), A + T[j]`, else `X, Y, A
+= X - (Y >>> j), Y + (X >>> j), A - T[j]`, all at once from the old values,
+with `T` = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1,
+0 (`floor(65536 * atan(2^-j) / (2*pi) + 0.5)`). `X` and `Y` are 26-bit signed
+values. The magnitude is `M = X` and the phase `P = A mod 65536`, in units of
+`2*pi/65536`.
+
+Results. For sub-ADC `i`:
+
+* offset `(SUM + 256) >>> 9`
+* gain `floor((M0 * 32768 + floor(Mi / 2)) / Mi)`, where `M0` is sub-ADC 0's
+  magnitude
+* `DP = (Pi - P0 - 8 * K * i) mod 65536`, taken as a signed 16-bit value,
+  and skew `sign(DP) * floor((4096 * |DP| + floor(K / 2)) / K)`
+
+Checks, in this order, each setting its CAL_CAUSE bit: every `Mi >> 8` at
+least MAG_MIN (bit 2), every gain at most 65535 (bit 3), every skew within
+-32767 to 32767 (bit 4). If a magnitude is below the threshold the division
+for that sub-ADC is not made.
+
+The phase of the DFT bin of sub-ADC `i` is `2*pi*K*(i + tau_i)/8192` plus a
+common phase, for a delay `tau_i` in sample periods. The difference to
+sub-ADC 0, less the nominal `8*K*i` units, is therefore `8*K*(tau_i -
+tau_0)` units, and the skew in units of 2^-15 sample period is `4096 * DP /
+K`. A tone with `K mod 256 = 0` lies at DC or at a sub-ADC's Nyquist
+frequency, where the bin has no phase, and is refused.
+
+Top level units
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - contents
+   * - `tic_estimator`
+     - capture control, memory sequencing, DFT, CORDIC, sequential divider,
+       checks, coefficient writes and commit
+   * - `tic_capture_memory`
+     - wrapper of one `RM_IHPSG13_1P_256x48_c2_bm_bist`, read register at
+       the macro
+   * - `tic_register_port`
+     - four-phase handshake in `clk_reg`, request and acknowledge
+       synchronizers
+   * - `tic_register_decode`
+     - top registers, address decode, coefficient bus arbiter
+   * - `tic_release`
+     - release controller, `dsp_valid`, slip counter
+   * - `tic_reset_sync`
+     - reset synchronizer with test bypass
+   * - `tic_sync`, `tic_clock_gate`
+     - two-flop synchronizer and clock gate wrappers
