@@ -150,8 +150,8 @@ of every frame. A frame is 32 slots. Each bit is valid from 1.3 ns before to
 The capture forms a 14-bit slot word `{over-range, parity, sample[11:0]}`. A
 parity error is counted and the sample is used as received. An over-range
 slot is corrected like any other, and its own output is replaced by the
-saturation value of the sign of its raw sample (4095 for a positive sample,
--4096 for a negative one). Its neighbours use its trimmed value as usual.
+saturation value of the sign of its raw sample (4095 for a sample of zero or
+above, -4096 for a negative one). Its neighbours use its trimmed value as usual.
 
 Output
 ------
@@ -181,7 +181,8 @@ offset `o`, gain `g` and skew `s`:
    `n+1`, and an index `i-k` below 0 reads sub-ADC `i-k+16` of slot `n-1`.
 3. Product and sum: `y = sat13(((t * 2^23) - (s * D) + 2^22) >>> 23)`,
    where `sat13` clamps to [-4096, 4095].
-4. Over-range: an over-range slot gives 4095 or -4096 instead of `y`.
+4. Over-range: an over-range slot gives 4095 (raw sample zero or above) or
+   -4096 (negative) instead of `y`.
 
 .. list-table:: Derivative coefficients, scaled by 256
    :header-rows: 1
@@ -237,8 +238,10 @@ in the cycle after the commit reaches the quads is the first slot whose
 offset, gain and skew all come from the new set, on every lane. Because the
 derivative of the previous slot's sub-ADCs 13 to 15 reaches into that slot,
 those three samples, the last `H` before the switch in sample order, use
-their own old set but neighbours trimmed with the new one. A commit can
-therefore never mix two sets within one sample's own trim and product.
+their own old set but neighbours trimmed with the new one. In the same way,
+sub-ADCs 0 to `H-1` of the first new slot use the new set but neighbours of
+the previous slot trimmed with the old one. A commit can therefore never mix
+two sets within one sample's own trim and product.
 
 Register port
 -------------

@@ -234,10 +234,19 @@ Results. For sub-ADC `i`:
 * `DP = (Pi - P0 - 8 * K * i) mod 65536`, taken as a signed 16-bit value,
   and skew `sign(DP) * floor((4096 * |DP| + floor(K / 2)) / K)`
 
-Checks, in this order, each setting its CAL_CAUSE bit: every `Mi >> 8` at
-least MAG_MIN (bit 2), every gain at most 65535 (bit 3), every skew within
--32767 to 32767 (bit 4). If a magnitude is below the threshold the division
-for that sub-ADC is not made.
+Checks. Every check is made for every sub-ADC, and each failing check sets
+its CAL_CAUSE bit, so several bits can be set at once:
+
+* magnitude: `Mi >> 8` at least MAG_MIN, else bit 2
+* gain: for a sub-ADC whose magnitude passed, the quotient at most 65535,
+  else bit 3; a magnitude of 0 also fails here (MAG_MIN = 0); a sub-ADC
+  whose magnitude failed gets no gain division and no gain check
+* skew: within -32767 to 32767, else bit 4, for every sub-ADC
+
+The gain quotient can reach 27 bits when a magnitude only just passes the
+threshold, so the divider must detect a quotient above 65535 (for example by
+comparing `M0 * 32768 + floor(Mi / 2)` with `65536 * Mi` first) rather than
+keep its low 16 bits.
 
 The phase of the DFT bin of sub-ADC `i` is `2*pi*K*(i + tau_i)/8192` plus a
 common phase, for a delay `tau_i` in sample periods. The difference to
@@ -271,3 +280,68 @@ Top level units
      - reset synchronizer with test bypass
    * - `tic_sync`, `tic_clock_gate`
      - two-flop synchronizer and clock gate wrappers
+
+Clocks
+------
+
+`clk_core` enters at the south edge between quads 1 and 2, climbs the
+channel between them to the channel above the partitions, and an H-tree
+centred there feeds the four partitions' `clk_core` pins at the centre of
+their north edges, with a branch to the top's own registers and the
+memories. Each forwarded clock feeds only the capture band of its own
+partition, and `clk_reg` only the register port at the west edge.
+
+.. list-table:: Clock budgets
+   :header-rows: 1
+
+   * - item
+     - limit
+     - top share
+     - partition share
+   * - `clk_core` insertion from the block pin
+     - 4.6 ns
+     - 1.9 ns to the partition pin
+     - 2.7 ns
+   * - `clk_core` skew across the block
+     - 0.8 ns
+     - 0.3 ns between partition pins and top registers
+     - 0.5 ns
+   * - `fwd_clk` insertion
+     - 2.7 ns
+     - 0.2 ns from the pin to the partition pin
+     - 2.5 ns
+   * - data minus `fwd_clk` arrival spread at the capture flops, per lane
+     - 350 ps
+     - 100 ps between a lane's pins and its clock at the partition
+     - 250 ps
+
+The capture flops of a lane sit in a column over its seven pins, and the
+forwarded clock tree of a quad is balanced over its 29 capture columns, so
+the spread within a lane comes mostly from the input wires, which are short
+and of equal length.
+
+Clock gates (`sg13g2_slgcp_1` behind `tic_clock_gate`) stop the estimator
+and the memories when no calibration runs, and the coefficient register
+banks of each quad except in the cycle that loads them.
+
+Power and layers
+----------------
+
+`tic_quad` routes Metal1 to Metal4. Its grid has Metal1 rails and Metal4
+stripes, which are its supply pins. The top routes to Metal5 and carries
+Metal5 straps across the die, joined to the partitions' Metal4 stripes and
+to the memories' Metal4 supply pins, and TopMetal1 stripes above them as the
+block's supply pins. TopMetal2 is left to the chip. The static drop limit of
+3% per rail is shared as 1.5% in the partition and 1.5% at the top, because
+the drops of the two levels add.
+
+Test
+----
+
+`scan` mode is shift at 25 MHz with `test_clk` on every clock pin and
+`scan_en` and `test_mode` at 1. Each partition has four chains and the top
+four of its own, so the top has twenty scan ports each way. A chain that
+passes from one clock tree to another, or from falling-edge to rising-edge
+flops, gets a lockup latch, and no chain ends on the first stage of a
+synchronizer. `test_mode` bypasses the reset synchronizers and enables every
+clock gate. The memories are not scanned.

@@ -1,0 +1,107 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written.
+Each finding below was shown by a worked failing case. The plan was changed
+for every finding, and no requirement was eased. The last column names the
+testbench run (`+test=NAME` of the top-level testbench) or the flow run that
+covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With 8 buffer entries, a read 2 to 3 cycles after the latest write
+       and a drift check that re-based every frame, a writer could drift
+       until a word was read one period after its write with no slack, or
+       was overwritten before it was read, with no slip reported.
+     - high
+     - 16 entries, read 5 to 6 cycles after the latest writer at release,
+       expected place fixed at release, slip beyond one cycle of
+       synchronized doubt (plan, Elastic buffer depth and slip window).
+     - `phases` (drift up to the limit, every word checked), `slip` (drift
+       beyond it)
+   * - R2
+     - A frame marker one slot early or late passed a check of plus or minus
+       one cycle in `clk_core`, so four sub-ADCs carried the wrong slot with
+       `dsp_valid` high.
+     - high
+     - Exact frame check against a free-running 32-slot counter in each
+       forwarded-clock domain, frame error on its own synchronizer into
+       `eb_slip`, relock.
+     - `frame`
+   * - R3
+     - `rst_adc_n` alone in mid-traffic left the read side running, so
+       `dsp_valid` stayed high over data that was never captured.
+     - high
+     - `adc_rst_n` synchronized into `clk_core` too and raising `eb_slip`
+       while low; `dsp_valid` drops in the next cycle and the quads are
+       released again after two good markers.
+     - `resets`
+   * - R4
+     - A one-cycle commit switched offset and gain and the skew for
+       different slots, so several output words mixed two coefficient sets.
+       A host commit during calibration could mix two measurements.
+     - medium
+     - The commit travels with its slot to each stage that uses a
+       coefficient; the estimator owns the shadow sets and the commit while
+       it runs; the boundary samples are stated in the interface
+       specification.
+     - `registers` (commit at every cycle offset), `calibration` (host
+       writes dropped)
+   * - R5
+     - A tone at DC or at a sub-ADC's Nyquist frequency (`K` = 256), a
+       missing tone, or a slip during capture gave degenerate phases, a zero
+       divisor and wild gains, which were committed to every lane.
+     - high
+     - `K mod 256 = 0` refused, capture abandoned on a slip, magnitude,
+       gain and skew checks before any write, nothing written on failure.
+     - `calibration`, `cal_guards`
+   * - R6
+     - Gain as signed Q1.15 could not hold 1.0 or more, though half the
+       sub-ADCs need a gain above 1.
+     - high
+     - Gain unsigned Q1.15 (0 to 2), trimmed result saturated to 14 bits.
+     - `workload` (gains 0.97, 1.0, 1.03 and full-scale runs against the
+       model), `registers`
+   * - R7
+     - The first word after a release, and after every realignment, used
+       exchange history from slots that were never read, with `out_valid`
+       high.
+     - medium
+     - A valid bit on every exchange link; a quad's `out_valid` needs its
+       own and both neighbours' valid bits.
+     - `slip` and `frame` (output compared from the first valid word after
+       realignment)
+   * - R8
+     - The frame pin, captured on the rising edge only, was constrained
+       against the opposite edge like the DDR data, which left its hold
+       check half a period optimistic.
+     - high
+     - Frame pin constrained against the rising edge, window 1.3 to 5.973
+       ns, and its flop reported in the per-lane spread.
+     - Sign-off timing at `fast_1p32V_m40C` and the spread report (first
+       full pass)
+   * - R9
+     - The memory A row, at the macro's width of 596.48 um, could not sit
+       centred over 560 um partitions without overlap, and ran into the
+       memory B column.
+     - medium
+     - Row at the macro's pitch plus 10 um from the west edge of quad 0;
+       memories B at the east edge below the row.
+     - Floorplan check in CI (macro positions, overlaps, orientation) and
+       the placed picture
+   * - R10
+     - The 40 um strip west of quad 0 would have held the whole register
+       port and the wrap link's stages, at 70 to 86% utilization.
+     - medium
+     - Only the `clk_reg` handshake, its synchronizers and the port buffers
+       stay in the strip; decode, arbiter and wrap stages move to the
+       channel above quad 0.
+     - Floorplan check (utilization by region) and placement congestion
