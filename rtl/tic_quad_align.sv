@@ -1,0 +1,122 @@
+module tic_quad_align (
+  input  logic       clk_core,
+  input  logic       core_rst_n,
+  input  logic       adc_rst_n,
+  input  logic       frame_toggle,
+  input  logic       error_toggle,
+  input  logic       ready,
+  input  logic       eb_release,
+  output logic       eb_ready,
+  output logic       eb_frame,
+  output logic       eb_slip,
+  output logic [3:0] read_address,
+  output logic       released,
+  output logic [4:0] expected_place,
+  output logic       frame_error_event,
+  output logic       slip_event
+);
+
+  logic       adc_running;
+  logic       frame_sync;
+  logic       frame_last;
+  logic       error_sync;
+  logic       error_last;
+  logic       error_pending;
+  logic [4:0] read_count;
+  logic [4:0] frame_age;
+  logic [4:0] place_offset;
+  logic       place_fail;
+
+  // crossings from fwd_clk
+  tic_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_adc_reset_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (adc_rst_n),
+    .q     (adc_running)
+  );
+
+  tic_sync u_frame_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (frame_toggle),
+    .q     (frame_sync)
+  );
+
+  tic_sync u_error_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (error_toggle),
+    .q     (error_sync)
+  );
+
+  tic_sync u_ready_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (ready),
+    .q     (eb_ready)
+  );
+
+  // an adc reset clears the toggles, which looks like an event on the core
+  // side, so an error edge is held one cycle and dropped if the reset is seen
+  assign frame_error_event = error_pending && adc_running;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frame_last <= 1'b0;
+      error_last <= 1'b0;
+      error_pending <= 1'b0;
+      eb_frame <= 1'b0;
+    end else begin
+      frame_last <= frame_sync;
+      error_last <= error_sync;
+      error_pending <= error_sync != error_last;
+      eb_frame <= (frame_sync != frame_last) && adc_running;
+    end
+  end
+
+  // read count, 0 in the cycle after the release
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_count <= '0;
+    end else if (eb_release) begin
+      read_count <= '0;
+    end else begin
+      read_count <= read_count + 5'd1;
+    end
+  end
+
+  assign read_address = read_count[3:0];
+
+  // arrival place, kept from release to the next release
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frame_age <= '1;
+    end else if (eb_frame) begin
+      frame_age <= 5'd1;
+    end else if (frame_age != '1) begin
+      frame_age <= frame_age + 5'd1;
+    end
+  end
+
+  assign place_offset = read_count - expected_place;
+  assign place_fail = eb_frame && released && (place_offset != 5'd0) && (place_offset != 5'd1) && (place_offset != 5'd31);
+  assign slip_event = !adc_running || place_fail || frame_error_event;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      expected_place <= '0;
+      released <= 1'b0;
+      eb_slip <= 1'b0;
+    end else begin
+      if (eb_release) begin
+        expected_place <= ~frame_age;
+      end
+      released <= (released || eb_release) && !slip_event;
+      eb_slip <= slip_event;
+    end
+  end
+
+endmodule

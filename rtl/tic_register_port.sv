@@ -1,0 +1,168 @@
+module tic_register_port (
+  input  logic        clk_reg,
+  input  logic        reg_rst_n,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [9:0]  reg_addr,
+  input  logic [15:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [15:0] reg_rdata,
+
+  input  logic        clk_core,
+  input  logic        core_rst_n,
+  output logic        host_start,
+  output logic        host_write,
+  output logic [9:0]  host_addr,
+  output logic [15:0] host_wdata,
+  input  logic        host_done,
+  input  logic [15:0] host_rdata
+);
+
+  logic        pin_req;
+  logic        pin_write;
+  logic [9:0]  pin_addr;
+  logic [15:0] pin_wdata;
+
+  logic        request_level;
+  logic        held_write;
+  logic [9:0]  held_addr;
+  logic [15:0] held_wdata;
+  logic        request_start;
+
+  logic        done_level;
+  logic        done_seen;
+  logic        request_seen;
+  logic [15:0] read_hold;
+
+  // pin registers
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      pin_req <= 1'b0;
+      pin_write <= 1'b0;
+      pin_addr <= 10'd0;
+      pin_wdata <= 16'd0;
+    end else begin
+      pin_req <= reg_req;
+      pin_write <= reg_write;
+      pin_addr <= reg_addr;
+      pin_wdata <= reg_wdata;
+    end
+  end
+
+  // request level, with the access fields held while it is high
+  assign request_start = pin_req & !request_level & !reg_ack & !done_seen;
+
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      request_level <= 1'b0;
+    end else if (request_start) begin
+      request_level <= 1'b1;
+    end else if (done_seen) begin
+      request_level <= 1'b0;
+    end
+  end
+
+  // The held fields have no reset. A clk_reg reset drops the request level
+  // while clk_core may still be taking these fields, and they must not move
+  // under it.
+  always_ff @(posedge clk_reg) begin
+    if (request_start) begin
+      held_write <= pin_write;
+      held_addr <= pin_addr;
+      held_wdata <= pin_wdata;
+    end
+  end
+
+  // acknowledge
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= 16'd0;
+    end else if (request_level && done_seen) begin
+      reg_ack <= 1'b1;
+      reg_rdata <= read_hold;
+    end else if (!pin_req) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= 16'd0;
+    end
+  end
+
+  tic_sync u_done_sync (
+    .clk   (clk_reg),
+    .rst_n (reg_rst_n),
+    .d     (done_level),
+    .q     (done_seen)
+  );
+
+  tic_sync u_request_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (request_level),
+    .q     (request_seen)
+  );
+
+  // core side
+  typedef enum logic [1:0] {
+    IDLE,
+    ACCESS,
+    DROPPED,
+    DONE
+  } core_state_t;
+
+  core_state_t core_state;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_state <= IDLE;
+      done_level <= 1'b0;
+      host_start <= 1'b0;
+      host_write <= 1'b0;
+      host_addr <= 10'd0;
+      host_wdata <= 16'd0;
+    end else begin
+      host_start <= 1'b0;
+      case (core_state)
+        IDLE: begin
+          if (request_seen) begin
+            core_state <= ACCESS;
+            host_start <= 1'b1;
+            host_write <= held_write;
+            host_addr <= held_addr;
+            host_wdata <= held_wdata;
+          end
+        end
+        ACCESS: begin
+          if (host_done && request_seen) begin
+            core_state <= DONE;
+            done_level <= 1'b1;
+          end else if (host_done) begin
+            core_state <= IDLE;
+          end else if (!request_seen) begin
+            core_state <= DROPPED;
+          end
+        end
+        DROPPED: begin
+          if (host_done) begin
+            core_state <= IDLE;
+          end
+        end
+        default: begin
+          if (!request_seen) begin
+            core_state <= IDLE;
+            done_level <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // The read data is left out of the core reset. A core reset that lands
+  // after the access can still be acknowledged from the clk_reg side, and
+  // then returns the value read rather than zero.
+  always_ff @(posedge clk_core) begin
+    if (core_state == ACCESS && host_done) begin
+      read_hold <= host_rdata;
+    end
+  end
+
+endmodule
