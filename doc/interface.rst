@@ -313,7 +313,8 @@ Addresses are word addresses. Unlisted bits read 0 and ignore writes.
      - SLIP_COUNT
      - RO, write clears
      - 0
-     - releases lost to a slip, saturating at 0xFFFF
+     - releases lost to a slip, one count for each release that ends,
+       however long `eb_slip` stays high; saturating at 0xFFFF
 
 Quad `q` occupies addresses `0x100 + 0x40*q` to `0x13F + 0x40*q`. Its
 offset `a` within that window is the quad's own register address

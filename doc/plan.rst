@@ -84,15 +84,20 @@ after the write. The top raises `eb_release` one cycle after the latest
 `eb_frame`, and slot 0 is registered out of the buffer two cycles later, 5 to
 6 cycles after the latest write. From the pin edge that is 6 to 7 cycles,
 and `dsp_data` follows 11 cycles after the read register, so the latency is
-17 to 18 core cycles against the bound of 24. It is the same for all sixteen
+17 to 18 core cycles against the bound of 24. After a realignment a quad can
+lie up to the slip tolerance of 2 cycles from the others, and its arrival
+can open the 4-cycle window, so the latency is then at most 18 + 2 + 4 = 24
+cycles. The window must therefore not be wider than 4 cycles. It is the same for all sixteen
 lanes, since every quad reads each slot in the same cycle and every lane
 passes the same stages.
 
 Elastic buffer depth and slip window
 ------------------------------------
 
-At release the read register takes a word 5 to 6 cycles after the latest
-quad wrote it. The quads' frame arrivals lie within one cycle of each other,
+The release controller collects one `eb_frame` from every quad within a
+window of 4 cycles, counted from the first of them, and releases in the cycle
+after the last. At release the read register takes a word 5 to 6 cycles
+after the latest quad wrote it. The quads' frame arrivals lie within one cycle of each other,
 since the converter's quads share one sample clock, so the earliest writer
 is at most 7 cycles ahead. Each quad records the place of its `eb_frame`
 relative to the read count at release. A later arrival that lies more than

@@ -10,6 +10,7 @@ module tic_register_port (
 
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        test_mode,
   output logic        host_start,
   output logic        host_write,
   output logic [9:0]  host_addr,
@@ -31,6 +32,7 @@ module tic_register_port (
 
   logic        done_level;
   logic        done_seen;
+  logic        core_up;
   logic        request_seen;
   logic [15:0] read_hold;
 
@@ -57,7 +59,7 @@ module tic_register_port (
       request_level <= 1'b0;
     end else if (request_start) begin
       request_level <= 1'b1;
-    end else if (done_seen) begin
+    end else if (done_seen && core_up) begin
       request_level <= 1'b0;
     end
   end
@@ -73,12 +75,22 @@ module tic_register_port (
     end
   end
 
+  // A core reset clears core_up at once and raises it two clk_reg cycles
+  // after the core side has left reset. A done level from before the reset is
+  // therefore never acknowledged, and the core side makes the access again.
+  tic_reset_sync u_core_up_sync (
+    .clk        (clk_reg),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (core_up)
+  );
+
   // acknowledge
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_ack <= 1'b0;
       reg_rdata <= 16'd0;
-    end else if (request_level && done_seen) begin
+    end else if (request_level && done_seen && core_up) begin
       reg_ack <= 1'b1;
       reg_rdata <= read_hold;
     end else if (!pin_req) begin
@@ -156,11 +168,10 @@ module tic_register_port (
     end
   end
 
-  // The read data is left out of the core reset. A core reset that lands
-  // after the access can still be acknowledged from the clk_reg side, and
-  // then returns the value read rather than zero.
-  always_ff @(posedge clk_core) begin
-    if (core_state == ACCESS && host_done) begin
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_hold <= 16'd0;
+    end else if (core_state == ACCESS && host_done) begin
       read_hold <= host_rdata;
     end
   end

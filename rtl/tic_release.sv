@@ -14,8 +14,11 @@ module tic_release (
   output logic [15:0] slip_count
 );
 
-  // last arrival of a round may come this many cycles after the first
-  localparam int WINDOW_CYCLES = 2;
+  // The last arrival of a round may come this many cycles after the first.
+  // A quad that slipped can stay a few cycles off, and it must be released
+  // again. A wider window would let the earliest quad pass the latency bound
+  // of 24 cycles once it drifts to the slip limit.
+  localparam int WINDOW_CYCLES = 4;
 
   // raw samples reach the estimator three cycles after the buffer read address
   localparam int RAW_DELAY = 3;
@@ -29,7 +32,7 @@ module tic_release (
   logic [3:0] arrivals;
   logic       round_complete;
   logic       round_expired;
-  logic [1:0] window_count;
+  logic [2:0] window_count;
   logic       release_lost;
 
   assign any_slip = |eb_slip;
@@ -38,7 +41,7 @@ module tic_release (
   assign collecting = settled & all_ready & !any_slip & !aligned & !eb_release;
   assign arrivals = frames_seen | eb_frame;
   assign round_complete = &arrivals;
-  assign round_expired = (frames_seen != 4'd0) & (window_count == 2'(WINDOW_CYCLES));
+  assign round_expired = (frames_seen != 4'd0) & (window_count == 3'(WINDOW_CYCLES));
 
   // The quads restart their frame synchronizers with the core reset and can
   // show one false eb_frame when they leave it, so no round is taken until
@@ -55,13 +58,13 @@ module tic_release (
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       frames_seen <= 4'd0;
-      window_count <= 2'd0;
+      window_count <= 3'd0;
     end else if (!collecting || round_complete || round_expired) begin
       frames_seen <= 4'd0;
-      window_count <= 2'd0;
+      window_count <= 3'd0;
     end else if (arrivals != 4'd0) begin
       frames_seen <= arrivals;
-      window_count <= window_count + 2'd1;
+      window_count <= window_count + 3'd1;
     end
   end
 

@@ -288,6 +288,7 @@ module tic_top
     .reg_rdata  (reg_rdata),
     .clk_core   (clk_core),
     .core_rst_n (core_rst_sync_n),
+    .test_mode  (test_mode),
     .host_start (host_start),
     .host_write (host_write),
     .host_addr  (host_addr),
