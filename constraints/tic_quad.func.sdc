@@ -69,7 +69,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 set max_crossing 7.2727
 
 # adc_rst_n is asynchronous. It clears the fwd_clk reset synchronizer and
-# enters the clk_core synchronizer as data, so both get one core period.
+# enters the clk_core synchronizer as data, so both get one core period. The
+# zero input delay only gives the bound a launch point; the hold check is
+# false below.
+set_input_delay -clock clk_core 0.0 [get_ports adc_rst_n]
 set_max_delay $max_crossing -ignore_clock_latency -from [get_ports adc_rst_n] -to [get_pins {u_capture.u_reset_sync.stage*/RESET_B u_align.u_adc_reset_sync.stage1/D}]
 set_false_path -hold -from [get_ports adc_rst_n] -to [get_pins {u_capture.u_reset_sync.stage*/RESET_B u_align.u_adc_reset_sync.stage1/D}]
 
@@ -84,3 +87,13 @@ set_false_path -hold -from [get_pins {frame_toggle/CLK error_toggle/CLK ready/CL
 # register takes it, so its read path needs one core period at most.
 set_max_delay $max_crossing -ignore_clock_latency -from [get_pins {storage*/CLK}] -to [get_pins {buffer_word*/D}]
 set_false_path -hold -from [get_pins {storage*/CLK}] -to [get_pins {buffer_word*/D}]
+
+# scan lockup latches
+# A lockup latch joins chain segments of two clocks. The scan data input of
+# the next flop has a setup check even with scan_en at 0, so the shift path
+# is bounded like any crossing. The latches exist from scan stitching on.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+  set_max_delay $max_crossing -ignore_clock_latency -from $lockup_latches
+  set_false_path -hold -from $lockup_latches
+}

@@ -73,6 +73,14 @@ set max_crossing 7.2727
 set_max_delay $max_crossing -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins {u_core_reset_sync.stage*/RESET_B}]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_pins {u_core_reset_sync.stage*/RESET_B}]
 
+# The synchronized core reset also clears the clk_reg synchronizer that
+# holds off reg_ack until the core domain is up, a reset crossing into clk_reg.
+set core_up_resets [get_pins {u_register_port.u_core_up_sync.stage*/RESET_B}]
+set_max_delay $max_crossing -ignore_clock_latency -from [get_pins {u_core_reset_sync.stage*/CLK}] -to $core_up_resets
+set_false_path -hold -from [get_pins {u_core_reset_sync.stage*/CLK}] -to $core_up_resets
+set_max_delay $max_crossing -ignore_clock_latency -from [get_ports rst_core_n] -to $core_up_resets
+set_false_path -hold -from [get_ports rst_core_n] -to $core_up_resets
+
 # rst_reg_n is asynchronous and clears only the clk_reg reset synchronizer.
 set_max_delay $max_crossing -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_pins {u_reg_reset_sync.stage*/RESET_B}]
 set_false_path -hold -from [get_ports rst_reg_n] -to [get_pins {u_reg_reset_sync.stage*/RESET_B}]
@@ -100,3 +108,13 @@ set_false_path -hold -from [get_pins {u_register_port.held_*/CLK}] -to [get_pins
 # access, and clk_reg loads it only after its synchronized done.
 set_max_delay $max_crossing -ignore_clock_latency -from [get_pins {u_register_port.read_hold*/CLK}] -to [get_pins {reg_rdata*/D}]
 set_false_path -hold -from [get_pins {u_register_port.read_hold*/CLK}] -to [get_pins {reg_rdata*/D}]
+
+# scan lockup latches
+# A lockup latch joins chain segments of two clocks. The scan data input of
+# the next flop has a setup check even with scan_en at 0, so the shift path
+# is bounded like any crossing. The latches exist from scan stitching on.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+  set_max_delay $max_crossing -ignore_clock_latency -from $lockup_latches
+  set_false_path -hold -from $lockup_latches
+}

@@ -1,0 +1,87 @@
+{
+  "top": "tic_quad",
+  "files": [
+    "rtl/tic_pkg.sv",
+    "rtl/tic_clock_gate.sv",
+    "rtl/tic_quad.sv",
+    "rtl/tic_quad_align.sv",
+    "rtl/tic_quad_capture.sv",
+    "rtl/tic_quad_counter.sv",
+    "rtl/tic_quad_csa_tree.sv",
+    "rtl/tic_quad_farrow.sv",
+    "rtl/tic_quad_registers.sv",
+    "rtl/tic_quad_trim.sv",
+    "rtl/tic_reset_sync.sv",
+    "rtl/tic_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "fwd_clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "adc_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tic_tb",
+    "files": [
+      "rtl/tic_capture_memory.sv",
+      "rtl/tic_estimator.sv",
+      "rtl/tic_estimator_cordic.sv",
+      "rtl/tic_estimator_dft.sv",
+      "rtl/tic_estimator_divider.sv",
+      "rtl/tic_estimator_pack.sv",
+      "rtl/tic_estimator_result.sv",
+      "rtl/tic_estimator_twiddle.sv",
+      "rtl/tic_exchange.sv",
+      "rtl/tic_output.sv",
+      "rtl/tic_register_decode.sv",
+      "rtl/tic_register_port.sv",
+      "rtl/tic_release.sv",
+      "rtl/tic_top.sv",
+      "tb/tic_tb_model.sv",
+      "tb/tic_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 12,
+    "instance": "dut.u_quad0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tic_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tic_quad.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

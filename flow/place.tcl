@@ -1,0 +1,35 @@
+source $::env(FLOW_DIR)/common.tcl
+read_stage 4_global_place
+read_constraints $::env(SDC)
+set_parasitics
+
+# slow corner with the sign-off margins
+set_timing_derate -late [expr {1.0 + $derate}]
+estimate_parasitics -placement
+
+# electrical repair, then legal rows
+repair_design
+
+# Repeaters that repair_design drops over a partition must travel half its
+# height to reach a row, beyond the default displacement limit.
+detailed_placement -max_displacement {1000 200}
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# timing at the slow corner
+estimate_parasitics -placement
+set report $out/5_place_timing.rpt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_checks -path_delay max -sort_by_slack -group_path_count 30 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts "place: [exec head -3 $report | tr \\n { }]"
+
+write_stage 5_place
+
+# picture of the placed level
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 1600 $out/5_place.png
