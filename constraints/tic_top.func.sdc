@@ -78,8 +78,6 @@ set_false_path -hold -from [get_ports rst_core_n] -to [get_pins {u_core_reset_sy
 set core_up_resets [get_pins {u_register_port.u_core_up_sync.stage*/RESET_B}]
 set_max_delay $max_crossing -ignore_clock_latency -from [get_pins {u_core_reset_sync.stage*/CLK}] -to $core_up_resets
 set_false_path -hold -from [get_pins {u_core_reset_sync.stage*/CLK}] -to $core_up_resets
-set_max_delay $max_crossing -ignore_clock_latency -from [get_ports rst_core_n] -to $core_up_resets
-set_false_path -hold -from [get_ports rst_core_n] -to $core_up_resets
 
 # rst_reg_n is asynchronous and clears only the clk_reg reset synchronizer.
 set_max_delay $max_crossing -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_pins {u_reg_reset_sync.stage*/RESET_B}]

@@ -128,3 +128,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis, and scan_out is tied low in the RTL"
+
+# the testbench builds the whole top, memories included
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
