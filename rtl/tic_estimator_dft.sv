@@ -99,12 +99,13 @@ module tic_estimator_dft (
     imag_low <= imag_sample * $signed({1'b0, imag_weight[7:0]});
   end
 
-  // products combined
+  // products combined, zero outside the stream so that the sums need no enable
   logic signed [27:0] real_product;
   logic signed [27:0] imag_product;
   logic               term_valid;
-  logic               term_first;
   logic               term_last;
+  logic               real_restart;
+  logic               imag_restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,10 +116,18 @@ module tic_estimator_dft (
   end
 
   always_ff @(posedge clk) begin
-    term_first <= product_first;
     term_last <= product_last;
-    real_product <= (28'(real_high) <<< 8) + 28'(real_low);
-    imag_product <= (28'(imag_high) <<< 8) + 28'(imag_low);
+    real_product <= product_valid ? (28'(real_high) <<< 8) + 28'(real_low) : 28'sd0;
+    imag_product <= product_valid ? (28'(imag_high) <<< 8) + 28'(imag_low) : 28'sd0;
+  end
+
+  // one restart flag for each sum, kept apart so that neither has to reach both
+  (* keep *) always_ff @(posedge clk) begin
+    real_restart <= product_valid && product_first;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    imag_restart <= product_valid && product_first;
   end
 
   // accumulation
@@ -134,15 +143,8 @@ module tic_estimator_dft (
   end
 
   always_ff @(posedge clk) begin
-    if (term_valid) begin
-      if (term_first) begin
-        real_part <= 36'(real_product);
-        imag_part <= 36'(imag_product);
-      end else begin
-        real_part <= real_part + 36'(real_product);
-        imag_part <= imag_part + 36'(imag_product);
-      end
-    end
+    real_part <= (real_restart ? 36'sd0 : real_part) + 36'(real_product);
+    imag_part <= (imag_restart ? 36'sd0 : imag_part) + 36'(imag_product);
   end
 
   assign real_shifted = real_part[35:12];

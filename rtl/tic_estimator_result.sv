@@ -18,13 +18,15 @@ module tic_estimator_result (
   output logic [15:0]        cfg_wdata
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     VECTOR,
+    SETTLE,
     GAIN_LOAD,
     GAIN_DIVIDE,
     SKEW_LOAD,
     SKEW_DIVIDE,
+    SKEW_WRITE,
     NEXT
   } state_t;
 
@@ -52,10 +54,6 @@ module tic_estimator_result (
     .angle     (angle)
   );
 
-  logic magnitude_low;
-
-  assign magnitude_low = magnitude[24:8] < {1'b0, magnitude_min};
-
   // offset from the mean
   logic signed [20:0] sum_rounded;
 
@@ -67,28 +65,42 @@ module tic_estimator_result (
     end
   end
 
-  // phase difference to sub-ADC 0 less the nominal step
+  // The divider operands are formed by registered stages that run all the
+  // time. The sequence waits in SETTLE until the last of them has passed the
+  // magnitude, the angle and the reference taken in VECTOR.
+  localparam int SETTLE_CYCLES = 4;
+
+  logic        magnitude_low;
+  logic [15:0] phase_difference;
   logic [15:0] phase_error;
   logic [15:0] phase_size;
+  logic        phase_negative;
+  logic [13:0] gain_low;
+  logic [25:0] gain_upper;
 
-  assign phase_error = angle - reference_angle - nominal;
-  assign phase_size = phase_error[15] ? -phase_error : phase_error;
+  always_ff @(posedge clk) begin
+    magnitude_low <= magnitude[24:8] < {1'b0, magnitude_min};
+
+    // phase difference to sub-ADC 0 less the nominal step
+    phase_difference <= angle - reference_angle;
+    phase_error <= phase_difference - nominal;
+    phase_size <= phase_error[15] ? -phase_error : phase_error;
+    phase_negative <= phase_error[15];
+
+    // gain numerator M0 * 2^15 + Mi / 2, in two halves
+    gain_low <= {1'b0, reference_magnitude[12:0]} + {5'd0, magnitude[24:16]};
+    gain_upper <= {13'(reference_magnitude[24:13]) + 13'(gain_low[13]), gain_low[12:0]};
+  end
 
   // numerators, gain M0 * 2^15 + Mi / 2 and skew 4096 * |DP| + K / 2
-  logic [25:0] gain_upper;
+  logic        gain_operands;
   logic [24:0] numerator_high;
   logic [15:0] numerator_low;
   logic [24:0] divisor;
 
-  assign gain_upper = {1'b0, reference_magnitude} + {17'd0, magnitude[24:16]};
-
-  logic        gain_load;
-
-  assign gain_load = (state == GAIN_LOAD);
-  assign numerator_high = gain_load ? gain_upper[25:1] : {13'd0, phase_size[15:4]};
-  assign numerator_low = gain_load ? {gain_upper[0], magnitude[15:1]} : {phase_size[3:0], tone[12:1]};
-
-  assign divisor = (state == SKEW_LOAD) ? {12'd0, tone} : magnitude;
+  assign numerator_high = gain_operands ? gain_upper[25:1] : {13'd0, phase_size[15:4]};
+  assign numerator_low = gain_operands ? {gain_upper[0], magnitude[15:1]} : {phase_size[3:0], tone[12:1]};
+  assign divisor = gain_operands ? magnitude : {12'd0, tone};
 
   logic        divider_load;
   logic        divider_ready;
@@ -109,32 +121,30 @@ module tic_estimator_result (
     .quotient       (quotient)
   );
 
-  logic skew_wide;
+  // skew with the sign of the phase, registered from the quotient as it stands
+  logic        skew_wide;
+  logic [15:0] skew_value;
 
-  assign skew_wide = divider_overflow || quotient[15];
+  always_ff @(posedge clk) begin
+    skew_wide <= divider_overflow || quotient[15];
+    skew_value <= phase_negative ? -quotient : quotient;
+  end
 
   // sequence per sub-ADC
+  logic [2:0] settle_count;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      adc <= 4'd0;
-      nominal <= 16'd0;
       cause_set <= 3'd0;
       pass_done <= 1'b0;
       cfg_req <= 1'b0;
-      cfg_quad <= 2'd0;
-      cfg_addr <= 6'd0;
-      cfg_wdata <= 16'd0;
-      reference_magnitude <= 25'd0;
-      reference_angle <= 16'd0;
     end else begin
       cause_set <= 3'd0;
       pass_done <= 1'b0;
       cfg_req <= 1'b0;
       if (pass_start) begin
         state <= IDLE;
-        adc <= 4'd0;
-        nominal <= 16'd0;
       end else begin
         case (state)
           IDLE: begin
@@ -144,14 +154,12 @@ module tic_estimator_result (
           end
           VECTOR: begin
             if (cordic_ready) begin
-              if (adc == 4'd0) begin
-                reference_magnitude <= magnitude;
-                reference_angle <= angle;
-              end
               cfg_req <= write_pass;
-              cfg_quad <= adc[3:2];
-              cfg_addr <= {1'b0, adc[1:0], 3'd0};
-              cfg_wdata <= offset;
+              state <= SETTLE;
+            end
+          end
+          SETTLE: begin
+            if (settle_count == 3'd0) begin
               // a magnitude below the threshold is never divided by, the skew is still checked
               if (magnitude_low) begin
                 cause_set[2] <= !write_pass;
@@ -168,8 +176,6 @@ module tic_estimator_result (
             if (divider_ready) begin
               cause_set[3] <= !write_pass && divider_overflow;
               cfg_req <= write_pass;
-              cfg_addr <= {1'b0, adc[1:0], 3'd1};
-              cfg_wdata <= quotient;
               state <= SKEW_LOAD;
             end
           end
@@ -178,21 +184,64 @@ module tic_estimator_result (
           end
           SKEW_DIVIDE: begin
             if (divider_ready) begin
-              cause_set[4] <= !write_pass && skew_wide;
-              cfg_req <= write_pass;
-              cfg_addr <= {1'b0, adc[1:0], 3'd2};
-              cfg_wdata <= phase_error[15] ? -quotient : quotient;
-              state <= NEXT;
+              state <= SKEW_WRITE;
             end
           end
+          SKEW_WRITE: begin
+            cause_set[4] <= !write_pass && skew_wide;
+            cfg_req <= write_pass;
+            state <= NEXT;
+          end
           default: begin
-            adc <= adc + 4'd1;
-            nominal <= nominal + {tone, 3'd0};
             pass_done <= (adc == 4'd15);
             state <= IDLE;
           end
         endcase
       end
+    end
+  end
+
+  // datapath of the sequence, no reset needed
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      adc <= 4'd0;
+      nominal <= 16'd0;
+    end else begin
+      case (state)
+        VECTOR: begin
+          if (cordic_ready) begin
+            if (adc == 4'd0) begin
+              reference_magnitude <= magnitude;
+              reference_angle <= angle;
+            end
+            cfg_quad <= adc[3:2];
+            cfg_addr <= {1'b0, adc[1:0], 3'd0};
+            cfg_wdata <= offset;
+            settle_count <= 3'(SETTLE_CYCLES - 1);
+          end
+        end
+        SETTLE: begin
+          settle_count <= settle_count - 3'd1;
+          gain_operands <= !magnitude_low;
+        end
+        GAIN_DIVIDE: begin
+          if (divider_ready) begin
+            cfg_addr <= {1'b0, adc[1:0], 3'd1};
+            cfg_wdata <= quotient;
+            gain_operands <= 1'b0;
+          end
+        end
+        SKEW_WRITE: begin
+          cfg_addr <= {1'b0, adc[1:0], 3'd2};
+          cfg_wdata <= skew_value;
+        end
+        NEXT: begin
+          adc <= adc + 4'd1;
+          nominal <= nominal + {tone, 3'd0};
+        end
+        default: begin
+        end
+      endcase
     end
   end
 

@@ -11,24 +11,20 @@ module tic_output (
   logic [3:0][51:0] retimed_data;
   logic [3:0]       retimed_valid;
 
-  // retiming stage
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      retimed_data <= '0;
-      retimed_valid <= 4'd0;
-    end else begin
-      retimed_data <= out_data;
-      retimed_valid <= out_valid;
-    end
+  // The samples carry no reset, since dsp_data means nothing while dsp_valid
+  // is low. A reset on them would be a net to more than 400 flops.
+  always_ff @(posedge clk_core) begin
+    retimed_data <= out_data;
+    dsp_data <= retimed_data;
   end
 
-  // output register
+  // valid
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      dsp_data <= '0;
+      retimed_valid <= 4'd0;
       dsp_valid <= 1'b0;
     end else begin
-      dsp_data <= retimed_data;
+      retimed_valid <= out_valid;
       dsp_valid <= (&retimed_valid) & output_enable;
     end
   end

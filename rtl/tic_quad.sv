@@ -36,18 +36,17 @@ module tic_quad
   logic                                        frame_toggle;
   logic                                        error_toggle;
   logic                                        ready;
-  logic [3:0]                                  read_address;
+  logic [BUFFER_DEPTH-1:0]                     read_select;
   logic                                        released;
   logic [4:0]                                  expected_place;
   logic                                        frame_error_event;
   logic                                        slip_event;
 
+  logic [3:0][SLOT_BITS-1:0]                   selected_word;
   logic [3:0][SLOT_BITS-1:0]                   buffer_word;
-  logic [3:0][TRIM_BITS-1:0]                   trimmed;
   logic [3:0][TRIM_BITS-1:0]                   link_trimmed;
   logic [3:0][TRIM_BITS-1:0]                   delay_trimmed;
   logic [WINDOW-1:0][TRIM_BITS-1:0]            window;
-  logic [3:0][OUT_BITS-1:0]                    corrected;
   logic [3:0]                                  parity_error;
   logic [3:0]                                  parity_event;
   logic [3:0]                                  over_range_event;
@@ -59,6 +58,7 @@ module tic_quad
   logic                                        east_valid;
   logic [3:0][15:0]                            active_offset;
   logic [3:0][15:0]                            active_gain;
+  logic [3:0][15:0]                            trim_gain;
   logic [3:0][15:0]                            farrow_skew;
 
   assign scan_out = '0;
@@ -87,7 +87,7 @@ module tic_quad
     .eb_ready          (eb_ready),
     .eb_frame          (eb_frame),
     .eb_slip           (eb_slip),
-    .read_address      (read_address),
+    .read_select       (read_select),
     .released          (released),
     .expected_place    (expected_place),
     .frame_error_event (frame_error_event),
@@ -113,8 +113,17 @@ module tic_quad
   // buffer read register
   // no synchronizer on this path, every entry has been stable for at least
   // three cycles when it is read and the frame synchronizer qualifies it
+  always_comb begin
+    selected_word = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+        selected_word[lane] |= read_select[entry] ? storage[entry][lane] : '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk_core) begin
-    buffer_word <= storage[read_address];
+    buffer_word <= selected_word;
   end
 
   // raw samples and error flags
@@ -142,20 +151,21 @@ module tic_quad
     negative[7:4] <= negative[6:3];
   end
 
-  // trim
+  // trim, three stages ending in the exchange out register
+  // the gain is taken one cycle after the offset, as the slot reaches the
+  // product
   for (genvar lane = 0; lane < 4; lane++) begin : g_trim
     tic_quad_trim u_trim (
       .clk     (clk_core),
       .sample  (buffer_word[lane][11:0]),
       .offset  (active_offset[lane]),
-      .gain    (active_gain[lane]),
-      .trimmed (trimmed[lane])
+      .gain    (trim_gain[lane]),
+      .trimmed (link_trimmed[lane])
     );
   end
 
-  // exchange out, own lanes delayed to meet the neighbours' lanes
+  // own lanes delayed to meet the neighbours' lanes
   always_ff @(posedge clk_core) begin
-    link_trimmed <= trimmed;
     delay_trimmed <= link_trimmed;
     window[HALF+3:HALF] <= delay_trimmed;
     window[HALF-1:0] <= xw_in[TRIM_BITS*HALF-1:0];
@@ -175,7 +185,7 @@ module tic_quad
     end
   end
 
-  // farrow
+  // farrow, four stages ending in the output register
   for (genvar lane = 0; lane < 4; lane++) begin : g_farrow
     tic_quad_farrow u_farrow (
       .clk        (clk_core),
@@ -183,12 +193,8 @@ module tic_quad
       .skew       (farrow_skew[lane]),
       .over_range (over_range[7][lane]),
       .negative   (negative[7][lane]),
-      .corrected  (corrected[lane])
+      .corrected  (out_data[OUT_BITS*lane+:OUT_BITS])
     );
-  end
-
-  always_ff @(posedge clk_core) begin
-    out_data <= corrected;
   end
 
   tic_quad_registers u_registers (
@@ -211,6 +217,7 @@ module tic_quad
     .expected_place    (expected_place),
     .active_offset     (active_offset),
     .active_gain       (active_gain),
+    .trim_gain         (trim_gain),
     .farrow_skew       (farrow_skew)
   );
 

@@ -9,7 +9,7 @@ module tic_quad_align (
   output logic       eb_ready,
   output logic       eb_frame,
   output logic       eb_slip,
-  output logic [3:0] read_address,
+  output logic [15:0] read_select,
   output logic       released,
   output logic [4:0] expected_place,
   output logic       frame_error_event,
@@ -88,7 +88,16 @@ module tic_quad_align (
     end
   end
 
-  assign read_address = read_count[3:0];
+  // one-hot copy of read_count[3:0] for the buffer read
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_select <= 16'd1;
+    end else if (eb_release) begin
+      read_select <= 16'd1;
+    end else begin
+      read_select <= {read_select[14:0], read_select[15]};
+    end
+  end
 
   // arrival place, kept from release to the next release
   always_ff @(posedge clk_core or negedge core_rst_n) begin

@@ -20,14 +20,13 @@ module tic_quad_registers
   input  logic [4:0]            expected_place,
   output logic [3:0][15:0]      active_offset,
   output logic [3:0][15:0]      active_gain,
+  output logic [3:0][15:0]      trim_gain,
   output logic [3:0][15:0]      farrow_skew
 );
 
   localparam logic [5:0] BUFFER_STATUS = 6'h20;
   localparam logic [5:0] FRAME_ERRORS = 6'h21;
 
-  logic              write;
-  logic              read;
   logic [3:0][15:0]  shadow_offset;
   logic [3:0][15:0]  shadow_gain;
   logic [3:0][15:0]  shadow_skew;
@@ -39,17 +38,55 @@ module tic_quad_registers
   logic              slipped_flag;
   logic              active_clk;
   logic              skew_clk;
-  logic              status_write;
   logic [15:0]       buffer_status;
-  logic [15:0]       read_value;
-  logic              status_read;
-  logic              frame_errors_read;
-  logic              lane_read;
-  logic [1:0]        lane_select;
-  logic [2:0]        register_select;
+  logic [3:0][15:0]  lane_rdata;
+  logic [15:0]       status_rdata;
+  logic              rdata_enable;
+
+  // request decode
+  // The request arrives late in the cycle and reaches every register, so it
+  // is decoded in two kept levels that each load an address bit only eight
+  // times, to keep it out of long repeater chains.
+  (* keep *) logic       read;
+  (* keep *) logic       write;
+  (* keep *) logic [7:0] register_line;
+  (* keep *) logic [4:0] group_line;
+  (* keep *) logic [4:0] read_group;
+  (* keep *) logic [4:0] write_group;
+  (* keep *) logic [3:0][7:0] lane_read;
+  (* keep *) logic       status_read;
+  (* keep *) logic       frame_errors_read;
+  (* keep *) logic       status_write;
+  (* keep *) logic       frame_errors_clear;
+
+  // The gates also open while core_rst_n is low. A reset that is low from
+  // power-up has no falling edge, and the banks must still see it at a clock.
+  logic in_reset;
+  assign in_reset = !core_rst_n;
 
   assign write = cfg_sel && cfg_write;
   assign read = cfg_sel && !cfg_write;
+
+  for (genvar line = 0; line < 8; line++) begin : g_register_line
+    assign register_line[line] = cfg_addr[2:0] == 3'(line);
+  end
+
+  for (genvar group = 0; group < 5; group++) begin : g_group_line
+    assign group_line[group] = cfg_addr[5:3] == 3'(group);
+    assign read_group[group] = read && group_line[group];
+    assign write_group[group] = write && group_line[group];
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_read
+    for (genvar line = 0; line < 8; line++) begin : g_line
+      assign lane_read[lane][line] = read_group[lane] && register_line[line];
+    end
+  end
+
+  assign status_read = read_group[4] && register_line[BUFFER_STATUS[2:0]];
+  assign frame_errors_read = read_group[4] && register_line[FRAME_ERRORS[2:0]];
+  assign status_write = write_group[4] && register_line[BUFFER_STATUS[2:0]];
+  assign frame_errors_clear = write_group[4] && register_line[FRAME_ERRORS[2:0]];
 
   // shadow sets, one gated bank per register
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -63,27 +100,27 @@ module tic_quad_registers
     logic [15:0] gain_value;
     logic [15:0] skew_value;
 
-    assign offset_write = write && (cfg_addr == 6'(8 * lane));
-    assign gain_write = write && (cfg_addr == 6'(8 * lane + 1));
-    assign skew_write = write && (cfg_addr == 6'(8 * lane + 2));
+    assign offset_write = write_group[lane] && register_line[0];
+    assign gain_write = write_group[lane] && register_line[1];
+    assign skew_write = write_group[lane] && register_line[2];
 
     tic_clock_gate u_offset_gate (
       .clk       (clk_core),
-      .enable    (offset_write),
+      .enable    (offset_write || in_reset),
       .test_mode (test_mode),
       .gated_clk (offset_clk)
     );
 
     tic_clock_gate u_gain_gate (
       .clk       (clk_core),
-      .enable    (gain_write),
+      .enable    (gain_write || in_reset),
       .test_mode (test_mode),
       .gated_clk (gain_clk)
     );
 
     tic_clock_gate u_skew_gate (
       .clk       (clk_core),
-      .enable    (skew_write),
+      .enable    (skew_write || in_reset),
       .test_mode (test_mode),
       .gated_clk (skew_clk_lane)
     );
@@ -122,7 +159,7 @@ module tic_quad_registers
     tic_quad_counter u_parity_counter (
       .clk         (clk_core),
       .rst_n       (core_rst_n),
-      .clear       (write && (cfg_addr == 6'(8 * lane + 6))),
+      .clear       (write_group[lane] && register_line[6]),
       .count_event (parity_event[lane]),
       .count       (parity_count[lane])
     );
@@ -130,7 +167,7 @@ module tic_quad_registers
     tic_quad_counter u_over_range_counter (
       .clk         (clk_core),
       .rst_n       (core_rst_n),
-      .clear       (write && (cfg_addr == 6'(8 * lane + 7))),
+      .clear       (write_group[lane] && register_line[7]),
       .count_event (over_range_event[lane]),
       .count       (over_range_count[lane])
     );
@@ -139,7 +176,7 @@ module tic_quad_registers
   // active set, loaded by the commit as it reaches the read
   tic_clock_gate u_active_gate (
     .clk       (clk_core),
-    .enable    (active_load),
+    .enable    (active_load || in_reset),
     .test_mode (test_mode),
     .gated_clk (active_clk)
   );
@@ -156,12 +193,19 @@ module tic_quad_registers
     end
   end
 
+  // active gain one cycle late, for the trim product stage
+  // It follows the active set in every cycle and needs no reset of its own,
+  // which keeps it off the core_rst_n tree.
+  always_ff @(posedge clk_core) begin
+    trim_gain <= active_gain;
+  end
+
   // skew used by the product, loaded as the commit slot reaches the farrow
   // a second commit within seven cycles would reach this register early, the
   // register port cannot issue commits that close together
   tic_clock_gate u_skew_gate (
     .clk       (clk_core),
-    .enable    (skew_load),
+    .enable    (skew_load || in_reset),
     .test_mode (test_mode),
     .gated_clk (skew_clk)
   );
@@ -178,12 +222,10 @@ module tic_quad_registers
   tic_quad_counter u_frame_error_counter (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
-    .clear       (write && (cfg_addr == FRAME_ERRORS)),
+    .clear       (frame_errors_clear),
     .count_event (frame_error_event),
     .count       (frame_error_count)
   );
-
-  assign status_write = write && (cfg_addr == BUFFER_STATUS);
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -197,39 +239,34 @@ module tic_quad_registers
 
   assign buffer_status = {7'd0, expected_place, slipped_flag, frame_error_flag, released, eb_ready};
 
-  // read data
-  assign status_read = cfg_addr == BUFFER_STATUS;
-  assign frame_errors_read = cfg_addr == FRAME_ERRORS;
-  assign lane_read = !cfg_addr[5];
-  assign lane_select = cfg_addr[4:3];
-  assign register_select = cfg_addr[2:0];
-
-  always_comb begin
-    read_value = '0;
-    if (status_read) begin
-      read_value = buffer_status;
-    end else if (frame_errors_read) begin
-      read_value = frame_error_count;
-    end else if (lane_read) begin
-      case (register_select)
-        3'd0: read_value = shadow_offset[lane_select];
-        3'd1: read_value = shadow_gain[lane_select];
-        3'd2: read_value = shadow_skew[lane_select];
-        3'd3: read_value = active_offset[lane_select];
-        3'd4: read_value = active_gain[lane_select];
-        3'd5: read_value = active_skew[lane_select];
-        3'd6: read_value = parity_count[lane_select];
-        default: read_value = over_range_count[lane_select];
-      endcase
+  // read data, one register per lane next to its registers and one for the
+  // quad registers, ored at the port
+  // Every select is already qualified by the read, so the registers that
+  // were not addressed hold 0. Instead of resetting all of them, a single
+  // flop cleared by the reset holds the port at 0 until the first edge after
+  // the reset, which loads them all.
+  always_ff @(posedge clk_core) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_rdata[lane] <= (lane_read[lane][0] ? shadow_offset[lane] : '0)
+                        | (lane_read[lane][1] ? shadow_gain[lane] : '0)
+                        | (lane_read[lane][2] ? shadow_skew[lane] : '0)
+                        | (lane_read[lane][3] ? active_offset[lane] : '0)
+                        | (lane_read[lane][4] ? active_gain[lane] : '0)
+                        | (lane_read[lane][5] ? active_skew[lane] : '0)
+                        | (lane_read[lane][6] ? parity_count[lane] : '0)
+                        | (lane_read[lane][7] ? over_range_count[lane] : '0);
     end
+    status_rdata <= (status_read ? buffer_status : '0) | (frame_errors_read ? frame_error_count : '0);
   end
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      cfg_rdata <= '0;
+      rdata_enable <= 1'b0;
     end else begin
-      cfg_rdata <= read ? read_value : 16'd0;
+      rdata_enable <= 1'b1;
     end
   end
+
+  assign cfg_rdata = rdata_enable ? lane_rdata[0] | lane_rdata[1] | lane_rdata[2] | lane_rdata[3] | status_rdata : '0;
 
 endmodule

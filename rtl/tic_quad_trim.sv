@@ -11,24 +11,29 @@ module tic_quad_trim
   localparam int DIFFERENCE_BITS = 17;
   localparam int PRODUCT_BITS = 33;
   localparam int ROWS = 17;
+  localparam int SHIFT = 15;
+  localparam int UPPER_BITS = PRODUCT_BITS - SHIFT;
 
   logic signed [DIFFERENCE_BITS-1:0] difference;
   logic [ROWS-1:0][PRODUCT_BITS-1:0] rows;
   logic [PRODUCT_BITS-1:0]           tree_sum;
   logic [PRODUCT_BITS-1:0]           tree_carry;
-  logic [PRODUCT_BITS-1:0]           stage_sum;
-  logic [PRODUCT_BITS-1:0]           stage_carry;
-  logic [PRODUCT_BITS-1:0]           total;
-  logic signed [17:0]                scaled;
+  logic [SHIFT:0]                    lower_total;
+  logic [UPPER_BITS-1:0]             upper_sum;
+  logic [UPPER_BITS-1:0]             upper_carry;
+  logic                              lower_carry;
+  logic signed [UPPER_BITS-1:0]      scaled;
 
   // subtract offset
-  assign difference = DIFFERENCE_BITS'(signed'(sample)) - DIFFERENCE_BITS'(signed'(offset));
+  always_ff @(posedge clk) begin
+    difference <= DIFFERENCE_BITS'(signed'(sample)) - DIFFERENCE_BITS'(signed'(offset));
+  end
 
   // partial products over the unsigned gain, plus the rounding constant
   for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_row
     logic [PRODUCT_BITS-1:0] shifted;
 
-    assign shifted = PRODUCT_BITS'(difference) << bit_index;
+    assign shifted = PRODUCT_BITS'(signed'(difference)) << bit_index;
     assign rows[bit_index] = gain[bit_index] ? shifted : '0;
   end
 
@@ -43,14 +48,17 @@ module tic_quad_trim
     .carry (tree_carry)
   );
 
+  // bits below the shift only matter through their carry
+  assign lower_total = {1'b0, tree_sum[SHIFT-1:0]} + {1'b0, tree_carry[SHIFT-1:0]};
+
   always_ff @(posedge clk) begin
-    stage_sum <= tree_sum;
-    stage_carry <= tree_carry;
+    upper_sum <= tree_sum[PRODUCT_BITS-1:SHIFT];
+    upper_carry <= tree_carry[PRODUCT_BITS-1:SHIFT];
+    lower_carry <= lower_total[SHIFT];
   end
 
-  // final add, shift by 15, saturate to 14 bits
-  assign total = stage_sum + stage_carry;
-  assign scaled = 18'(signed'(total) >>> 15);
+  // upper add, saturate to 14 bits
+  assign scaled = upper_sum + upper_carry + UPPER_BITS'(lower_carry);
 
   always_ff @(posedge clk) begin
     if (scaled > 18'sd8191) begin

@@ -113,6 +113,23 @@ module tic_register_port (
     .q     (request_seen)
   );
 
+  // The response is registered where it enters the port, so that the wires
+  // from the decode get a cycle of their own.
+  logic        access_done;
+  logic [15:0] access_rdata;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      access_done <= 1'b0;
+    end else begin
+      access_done <= host_done;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    access_rdata <= host_rdata;
+  end
+
   // core side
   typedef enum logic [1:0] {
     IDLE,
@@ -128,9 +145,6 @@ module tic_register_port (
       core_state <= IDLE;
       done_level <= 1'b0;
       host_start <= 1'b0;
-      host_write <= 1'b0;
-      host_addr <= 10'd0;
-      host_wdata <= 16'd0;
     end else begin
       host_start <= 1'b0;
       case (core_state)
@@ -138,23 +152,20 @@ module tic_register_port (
           if (request_seen) begin
             core_state <= ACCESS;
             host_start <= 1'b1;
-            host_write <= held_write;
-            host_addr <= held_addr;
-            host_wdata <= held_wdata;
           end
         end
         ACCESS: begin
-          if (host_done && request_seen) begin
+          if (access_done && request_seen) begin
             core_state <= DONE;
             done_level <= 1'b1;
-          end else if (host_done) begin
+          end else if (access_done) begin
             core_state <= IDLE;
           end else if (!request_seen) begin
             core_state <= DROPPED;
           end
         end
         DROPPED: begin
-          if (host_done) begin
+          if (access_done) begin
             core_state <= IDLE;
           end
         end
@@ -168,11 +179,20 @@ module tic_register_port (
     end
   end
 
+  // the access fields are only read from host_start on, so they need no reset
+  always_ff @(posedge clk_core) begin
+    if (core_state == IDLE && request_seen) begin
+      host_write <= held_write;
+      host_addr <= held_addr;
+      host_wdata <= held_wdata;
+    end
+  end
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_hold <= 16'd0;
-    end else if (core_state == ACCESS && host_done) begin
-      read_hold <= host_rdata;
+    end else if (core_state == ACCESS && access_done) begin
+      read_hold <= access_rdata;
     end
   end
 

@@ -118,15 +118,30 @@ module tic_release (
   assign raw_valid = valid_pipe[RAW_DELAY-1];
   assign raw_first = first_pipe[RAW_DELAY-1];
 
-  // slip counter
+  // Slip counter. The event and the clear are registered first and counted a
+  // cycle later, both alike, because the quads' slip lines and the alignment
+  // come from across the die.
+  logic lost_event;
+  logic clear_event;
+
   assign release_lost = any_slip & (aligned | eb_release);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
+      lost_event <= 1'b0;
+      clear_event <= 1'b0;
+    end else begin
+      lost_event <= release_lost;
+      clear_event <= slip_count_clear;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       slip_count <= 16'd0;
-    end else if (slip_count_clear) begin
-      slip_count <= {15'd0, release_lost};
-    end else if (release_lost && slip_count != 16'hFFFF) begin
+    end else if (clear_event) begin
+      slip_count <= {15'd0, lost_event};
+    end else if (lost_event && slip_count != 16'hFFFF) begin
       slip_count <= slip_count + 16'd1;
     end
   end

@@ -73,6 +73,32 @@ module tic_top
 
   assign quad_rst_n = test_mode ? core_rst_sync_n : quad_reset_pipe[1];
 
+  // The top's own units each take the core reset from a register of their
+  // own, so that no reset net spans the die. All of them leave reset in the
+  // cycle after the synchronizer, and test mode passes them by like it.
+  localparam int PORT_RESET = 0;
+  localparam int DECODE_RESET = 1;
+  localparam int RELEASE_RESET = 2;
+  localparam int OUTPUT_RESET = 3;
+  localparam int EXCHANGE_RESET = 4;
+  localparam int ESTIMATOR_RESET = 5;
+  localparam int RESET_BRANCHES = 6;
+
+  logic [RESET_BRANCHES-1:0] reset_branch;
+  logic [RESET_BRANCHES-1:0] unit_rst_n;
+
+  for (genvar branch = 0; branch < RESET_BRANCHES; branch++) begin : g_reset_branch
+    (* keep *) always_ff @(posedge clk_core or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        reset_branch[branch] <= 1'b0;
+      end else begin
+        reset_branch[branch] <= 1'b1;
+      end
+    end
+
+    assign unit_rst_n[branch] = test_mode ? core_rst_sync_n : reset_branch[branch];
+  end
+
   // quads
   logic [3:0][LINK_BITS-1:0] xw_out;
   logic [3:0][LINK_BITS-1:0] xw_in;
@@ -82,11 +108,11 @@ module tic_top
   logic [3:0][51:0]          out_data;
   logic [3:0]                out_valid;
   logic [3:0]                cfg_sel;
-  logic                      cfg_write;
-  logic [5:0]                cfg_addr;
-  logic [15:0]               cfg_wdata;
+  logic [3:0]                cfg_write;
+  logic [3:0][5:0]           cfg_addr;
+  logic [3:0][15:0]          cfg_wdata;
   logic [3:0][15:0]          cfg_rdata;
-  logic                      cfg_commit;
+  logic [3:0]                cfg_commit;
   logic [3:0]                eb_ready;
   logic [3:0]                eb_frame;
   logic [3:0]                eb_slip;
@@ -107,11 +133,11 @@ module tic_top
     .out_data   (out_data[0]),
     .out_valid  (out_valid[0]),
     .cfg_sel    (cfg_sel[0]),
-    .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
+    .cfg_write  (cfg_write[0]),
+    .cfg_addr   (cfg_addr[0]),
+    .cfg_wdata  (cfg_wdata[0]),
     .cfg_rdata  (cfg_rdata[0]),
-    .cfg_commit (cfg_commit),
+    .cfg_commit (cfg_commit[0]),
     .eb_ready   (eb_ready[0]),
     .eb_frame   (eb_frame[0]),
     .eb_slip    (eb_slip[0]),
@@ -137,11 +163,11 @@ module tic_top
     .out_data   (out_data[1]),
     .out_valid  (out_valid[1]),
     .cfg_sel    (cfg_sel[1]),
-    .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
+    .cfg_write  (cfg_write[1]),
+    .cfg_addr   (cfg_addr[1]),
+    .cfg_wdata  (cfg_wdata[1]),
     .cfg_rdata  (cfg_rdata[1]),
-    .cfg_commit (cfg_commit),
+    .cfg_commit (cfg_commit[1]),
     .eb_ready   (eb_ready[1]),
     .eb_frame   (eb_frame[1]),
     .eb_slip    (eb_slip[1]),
@@ -167,11 +193,11 @@ module tic_top
     .out_data   (out_data[2]),
     .out_valid  (out_valid[2]),
     .cfg_sel    (cfg_sel[2]),
-    .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
+    .cfg_write  (cfg_write[2]),
+    .cfg_addr   (cfg_addr[2]),
+    .cfg_wdata  (cfg_wdata[2]),
     .cfg_rdata  (cfg_rdata[2]),
-    .cfg_commit (cfg_commit),
+    .cfg_commit (cfg_commit[2]),
     .eb_ready   (eb_ready[2]),
     .eb_frame   (eb_frame[2]),
     .eb_slip    (eb_slip[2]),
@@ -197,11 +223,11 @@ module tic_top
     .out_data   (out_data[3]),
     .out_valid  (out_valid[3]),
     .cfg_sel    (cfg_sel[3]),
-    .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
+    .cfg_write  (cfg_write[3]),
+    .cfg_addr   (cfg_addr[3]),
+    .cfg_wdata  (cfg_wdata[3]),
     .cfg_rdata  (cfg_rdata[3]),
-    .cfg_commit (cfg_commit),
+    .cfg_commit (cfg_commit[3]),
     .eb_ready   (eb_ready[3]),
     .eb_frame   (eb_frame[3]),
     .eb_slip    (eb_slip[3]),
@@ -215,7 +241,7 @@ module tic_top
   // exchange links
   tic_exchange u_exchange (
     .clk_core (clk_core),
-    .rst_n    (core_rst_sync_n),
+    .rst_n    (unit_rst_n[EXCHANGE_RESET]),
     .xw_out   (xw_out),
     .xe_out   (xe_out),
     .xw_in    (xw_in),
@@ -233,7 +259,7 @@ module tic_top
 
   tic_release u_release (
     .clk_core         (clk_core),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (unit_rst_n[RELEASE_RESET]),
     .eb_ready         (eb_ready),
     .eb_frame         (eb_frame),
     .eb_slip          (eb_slip),
@@ -250,7 +276,7 @@ module tic_top
   // output
   tic_output u_output (
     .clk_core      (clk_core),
-    .rst_n         (core_rst_sync_n),
+    .rst_n         (unit_rst_n[OUTPUT_RESET]),
     .out_data      (out_data),
     .out_valid     (out_valid),
     .output_enable (output_enable),
@@ -261,12 +287,8 @@ module tic_top
   // raw samples to the estimator
   logic [191:0] raw_retimed;
 
-  always_ff @(posedge clk_core or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      raw_retimed <= '0;
-    end else begin
-      raw_retimed <= raw_data;
-    end
+  always_ff @(posedge clk_core) begin
+    raw_retimed <= raw_data;
   end
 
   // register port
@@ -287,7 +309,7 @@ module tic_top
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata),
     .clk_core   (clk_core),
-    .core_rst_n (core_rst_sync_n),
+    .core_rst_n (unit_rst_n[PORT_RESET]),
     .test_mode  (test_mode),
     .host_start (host_start),
     .host_write (host_write),
@@ -312,7 +334,7 @@ module tic_top
 
   tic_register_decode u_register_decode (
     .clk_core         (clk_core),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (unit_rst_n[DECODE_RESET]),
     .host_start       (host_start),
     .host_write       (host_write),
     .host_addr        (host_addr),
@@ -345,7 +367,7 @@ module tic_top
   // estimator
   tic_estimator u_estimator (
     .clk_core   (clk_core),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (unit_rst_n[ESTIMATOR_RESET]),
     .test_mode  (test_mode),
     .start      (cal_start),
     .tone_k     (tone_k),

@@ -1393,6 +1393,33 @@ module tic_tb;
         commit_shadow($sformatf("commit %0d", step));
         reg_expect(lane_address(lane, SKEW_ACTIVE), field_of(shadow, lane, SKEW), "SKEW_ACTIVE after a commit");
       end
+      // clk_reg runs at almost exactly 5.5 core cycles, so the sweep above
+      // lands on few offsets; pairs of commits at random times fill the rest
+      begin
+        bit offsets [32];
+        int hit;
+        int pairs;
+        pairs = 0;
+        hit = 0;
+        while (hit < 32 && pairs < 48) begin
+          int lane;
+          lane = pairs % 16;
+          for (int half = 0; half < 2; half++) begin
+            for (int field = 0; field < 3; field++)
+              write_shadow(lane, field, half == 0 ? $urandom_range(0, 400) - 200 + (field == GAIN ? 'h8000 : 0) : field_of(sets[1], lane, field));
+            repeat ($urandom_range(0, 40))
+              @(negedge clk_core);
+            commit_shadow($sformatf("commit pair %0d", pairs));
+          end
+          pairs++;
+          offsets = '{default: 1'b0};
+          hit = 0;
+          foreach (switch_slots[index])
+            offsets[switch_slots[index] % 32] = 1'b1;
+          foreach (offsets[index])
+            hit += offsets[index];
+        end
+      end
       if (active_id != 1) fail("the set after the commit sweep is not coefficients.hex");
       begin
         bit offsets [32];
@@ -1403,7 +1430,7 @@ module tic_tb;
         foreach (offsets[index])
           hit += offsets[index];
         $display("commits first took effect at %0d of the 32 slots of a frame", hit);
-        if (hit < 16) fail($sformatf("commits reached only %0d slot offsets", hit));
+        if (hit < 32) fail($sformatf("commits reached only %0d slot offsets", hit));
       end
 
       // full-scale gains, offsets and skews
