@@ -39,7 +39,7 @@ define run
 	echo "$(LEVEL): $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtime.txt
 endef
 
-.PHONY: synth floorplan pdn global_place place abstract quad top ci ci-flow top-synth check-floorplan check-floorplan-quad check-floorplan-selftest clean FORCE
+.PHONY: cases pictures synth floorplan pdn global_place place abstract quad top ci ci-flow top-synth check-floorplan check-floorplan-quad check-floorplan-selftest clean FORCE
 FORCE:
 
 synth: $(BUILD)/1_synth.v
@@ -155,3 +155,12 @@ check-floorplan-selftest: $(QUAD)/4_global_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# test vectors from the reference model
+cases:
+	python3 model/make_cases.py
+
+# placed pictures for runs/, scaled down from the flow's own
+pictures:
+	convert $(QUAD)/5_place.png -resize 400x runs/tic_quad_place.png
+	convert build/tic_top/5_place.png -resize 900x runs/tic_top_place.png

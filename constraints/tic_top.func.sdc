@@ -61,9 +61,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
 # scan outputs
 # Nothing reads scan_out in functional mode, but the flop that ends a chain
 # may sit in clk_reg. A short clk_core budget keeps that path timed and met
-# at the closest edges of the two clocks (3.6 ns apart).
+# at the closest edges of the two clocks (3.6 ns apart), and 0.1 ns leaves
+# the chain end's wire to the west edge the rest of the cycle.
 set outside [at_mean_arrival clk_core]
-set_output_delay {*}$outside -max 1.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 0.1 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # resets
@@ -76,8 +77,9 @@ set_false_path -hold -from [get_ports rst_core_n] -to [get_pins {u_core_reset_sy
 # The synchronized core reset also clears the clk_reg synchronizer that
 # holds off reg_ack until the core domain is up, a reset crossing into clk_reg.
 set core_up_resets [get_pins {u_register_port.u_core_up_sync.stage*/RESET_B}]
-set_max_delay $max_crossing -ignore_clock_latency -from [get_pins {u_core_reset_sync.stage*/CLK}] -to $core_up_resets
-set_false_path -hold -from [get_pins {u_core_reset_sync.stage*/CLK}] -to $core_up_resets
+set core_resets [get_pins {u_core_reset_sync.stage*/CLK reset_branch*/CLK}]
+set_max_delay $max_crossing -ignore_clock_latency -from $core_resets -to $core_up_resets
+set_false_path -hold -from $core_resets -to $core_up_resets
 
 # rst_reg_n is asynchronous and clears only the clk_reg reset synchronizer.
 set_max_delay $max_crossing -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_pins {u_reg_reset_sync.stage*/RESET_B}]

@@ -66,7 +66,14 @@
     "seconds": 12,
     "instance": "dut.u_quad0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=phases",
+      "+test=slip",
+      "+test=frame",
+      "+test=resets",
+      "+test=registers",
+      "+test=calibration",
+      "+test=cal_guards"
     ]
   },
   "spec": "doc/interface.rst",

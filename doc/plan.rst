@@ -350,3 +350,177 @@ passes from one clock tree to another, or from falling-edge to rising-edge
 flops, gets a lockup latch, and no chain ends on the first stage of a
 synchronizer. `test_mode` bypasses the reset synchronizers and enables every
 clock gate. The memories are not scanned.
+
+Floorplan
+---------
+
+The outline of each level is derived by the floorplan script from the
+synthesized cell area, so it follows the RTL until the freeze. The die of
+the top is a rectangle of 5:2 with its long side south. The four partitions
+sit side by side along the south edge, from x = 40.32 um, with channels of
+20.16 um between them that hold no cells, and they fill the west three
+quarters of the die. The partition's width `w` therefore sets the die:
+
+* die width `W = (40.32 + 4w + 3 * 20.16) / 0.75`, die height `W / 2.5`
+* partition height = die height less the 18.9 um south gap, the channel of
+  66 um above the partitions, the memory row of 118.78 um and an 11.34 um
+  margin
+
+The script solves for the `w` at which the partition's core holds its cell
+area, scan flops included, at 58% utilization. The top's own cells and the
+eight memories then fill the rest of the die at 52%. The channel above the
+partitions was first planned at 90 um. The partition came out about 30%
+larger than the first estimate, which made the die larger and the top's
+utilization 48.8% with that channel, so it was narrowed to 66 um to meet
+52%. It still holds the retiming stages, the register decode and the clock
+trunk.
+
+.. list-table:: Outline from the placement runs recorded in runs/
+   :header-rows: 1
+
+   * - item
+     - `tic_quad`
+     - `tic_top`
+   * - die
+     - 625.44 x 1171.80 um
+     - 3454.56 x 1383.48 um
+   * - utilization at the start of placement
+     - 58.0%
+     - 51.8%
+   * - routing layers
+     - Metal1 to Metal4
+     - Metal1 to Metal5
+
+Memory A of each quad is placed in a row above the channel at a pitch of
+606.48 um (the macro's width and 10 um) from the west end of quad 0, pins
+facing down toward the channel. The memories B form two facing pairs at the
+east edge, the lower one of each pair mirrored so that its pins face the
+other. Partitions have a keep-out of 5 um and memories one of 10 um.
+
+Pins are placed by query. Each converter pin of the top sits at the x of the
+partition pin that it feeds, so the wire from the pin to the partition runs
+straight north. The output bus takes the east quarter of the south edge in
+the DSP's order, and the register port, the resets and the test ports sit on
+the west edge. Inside a partition the converter pins are centred on the
+south edge in the converter's order, `clk_core`, the resets, the coefficient
+bus, the status and the raw samples on the north edge, the output bus in the
+east half of the north edge, and the exchange links on the west and east
+edges at their north end.
+
+Port budgets of `tic_quad`
+--------------------------
+
+The budgets of the partition count from the mean clock arrival at its
+registers, except at the converter pins. Each converter pin reaches its
+partition pin through one port buffer of the top and a short wire, as does
+its forwarded clock. An allowance of 0.1 ns is taken for their mismatch,
+which is the top's share of the arrival spread. The data pins therefore get
+-max 2.436 and -min 1.2 ns against the opposite edge of `fwd_clk` on both
+edges, and the frame pin -max 6.073 and -min 1.2 ns against the rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - delay in the SDC
+   * - `cfg_*`, `cfg_commit`, `eb_release`, `core_rst_n`
+     - arrive by 40% of the period
+     - input 2.909 ns
+   * - `xw_in`, `xe_in`
+     - arrive by 45%
+     - input 3.273 ns
+   * - `xw_out`, `xe_out`
+     - valid by 25%
+     - output 5.455 ns
+   * - `raw_data`, `out_data`, `out_valid`, `cfg_rdata`, `eb_*`
+     - valid by 30%
+     - output 5.091 ns
+
+A top register that drives a partition input has 40% of the period for its
+clock-to-output and wire, and a partition output has 70% of the period to
+reach a top register. The wrap link from quad 0 to quad 3 has no top
+register, so it has 20% of the period (1.45 ns) to cross the die, against
+about 1 ns of Metal5 with repeaters.
+
+Timing exceptions
+-----------------
+
+Every clock crossing and asynchronous input is bounded by `set_max_delay
+7.2727 -ignore_clock_latency` with `set_false_path -hold` on the same
+points. No path within one clock is excepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - path
+     - reason for the bound
+   * - `tic_quad`
+     - `adc_rst_n` to the `fwd_clk` reset synchronizer and the `clk_core`
+       synchronizer
+     - asynchronous input
+   * - `tic_quad`
+     - frame toggle, frame error toggle and ready into their synchronizers
+     - two-flop synchronizers
+   * - `tic_quad`
+     - buffer storage to the read register
+     - each word is written at least three core cycles before it is read
+   * - both
+     - scan lockup latches to the next chain flop
+     - a shift path between two clocks, timed in functional mode because the
+       scan data pin has a setup check
+   * - `tic_top`
+     - `rst_core_n`, `rst_reg_n` to their reset synchronizers
+     - asynchronous inputs
+   * - `tic_top`
+     - `rst_adc_n` to the partitions' `adc_rst_n`
+     - synchronized inside each partition
+   * - `tic_top`
+     - synchronized core reset to the `clk_reg` synchronizer that holds off
+       `reg_ack`
+     - a reset crossing into `clk_reg`
+   * - `tic_top`
+     - request and done levels into their synchronizers
+     - two-flop synchronizers
+   * - `tic_top`
+     - held access fields into `clk_core`, held read data into `clk_reg`
+     - loaded only after the synchronized request or done
+
+The duty cycle of 45 to 55% of a forwarded clock moves its falling edge by
+up to 0.364 ns, so the setup uncertainty between opposite edges of a
+forwarded clock is 0.564 ns. In `func` mode case analysis holds `test_mode`,
+`scan_en` and `scan_in` at 0, and in `scan` mode `test_mode` and `scan_en`
+at 1 with `test_clk` on every clock pin.
+
+Size
+----
+
+The derivative FIR length was chosen at the first synthesis of the partition,
+with the flow's own Yosys script at the slow corner. Seven taps give the
+fewest cells, because their coefficients (192, 38, 4) have fewer nonzero
+bits in the shift-and-add than the five-tap set (170, 21). `TAPS` stays at 7.
+
+.. list-table:: Partition cells by `TAPS`, without and with the buffers that ABC adds
+   :header-rows: 1
+
+   * - `TAPS`
+     - cells
+     - cells with buffers
+     - area
+   * - 5
+     - 28,727
+     - 34,943
+     - 377,916 um2
+   * - 7
+     - 28,043
+     - 34,060
+     - 373,065 um2
+   * - 9
+     - 31,280
+     - 37,829
+     - 403,893 um2
+
+All three lie above the estimate of 18,000 cells in the requirements, which
+counted a generic library. The count in IHP SG13G2 cells is what the
+outline is sized from.

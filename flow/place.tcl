@@ -7,8 +7,11 @@ set_parasitics
 set_timing_derate -late [expr {1.0 + $derate}]
 estimate_parasitics -placement
 
-# electrical repair, then legal rows
+# electrical repair, then setup repair by sizing and buffering
+# repair_design leaves long chains of the smallest buffer on high-fanout
+# nets, which only timing-driven repair replaces.
 repair_design
+repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -max_passes 200
 
 # Repeaters that repair_design drops over a partition must travel half its
 # height to reach a row, beyond the default displacement limit.

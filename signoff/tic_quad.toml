@@ -132,3 +132,10 @@ reason = "scan chains are stitched by the flow after synthesis, and scan_out is 
 # the testbench builds the whole top, memories included
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# As Yosys reads it, the clock gate's latch gives the gated clock a later
+# simulation step than clk_core, so the banks behind it would sample data
+# of the next cycle. Kept as written, it is the kit's cell model.
+[[mutants.keep]]
+module = "tic_clock_gate"
+reason = "a clock gate must be simulated as the kit's cell, or the gated banks race the registers that feed them"

@@ -18,7 +18,7 @@ sdc = ["constraints/tic_top.scan.sdc"]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 1.0]
+output_ns = [0.0, 0.1]
 load_ff = 10.0
 
 [[macro]]
