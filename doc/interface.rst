@@ -308,7 +308,7 @@ Addresses are word addresses. Unlisted bits read 0 and ignore writes.
      - COMMIT
      - W
      - 0
-     - any write commits the shadow sets of all sixteen lanes
+     - any write commits the shadow sets of all sixteen lanes; reads 0
    * - 0x007
      - SLIP_COUNT
      - RO, write clears
@@ -373,8 +373,10 @@ offset `a` within that window is the quad's own register address
      - RO, W1C
      - 0
      - bit 0 READY (`eb_ready`), bit 1 RELEASED, bit 2 FRAME_ERROR
-       (sticky, W1C), bit 3 SLIPPED (sticky, W1C), bits 8:4 the expected
-       place of the frame arrival recorded at release
+       (sticky, W1C), bit 3 SLIPPED (sticky, W1C, set by a slip while the
+       quad is released), bits 8:4 the expected place of the frame arrival
+       recorded at release, as the read count (0 for the first slot read
+       after the release) in the cycle of the arrival
    * - 0x21
      - FRAME_ERRORS
      - RO, write clears
@@ -382,7 +384,9 @@ offset `a` within that window is the quad's own register address
      - frame errors of the quad, saturating
 
 Parity and over-range counts cover the slots that a released quad reads.
-Counters are 16 bits and saturate at 0xFFFF.
+Counters are 16 bits and saturate at 0xFFFF. A marker one slot early, or a
+missing marker, counts one frame error. A marker one slot late counts two,
+the missing marker and then the misplaced one.
 
 Where requests meet
 -------------------
@@ -469,7 +473,8 @@ is a frame error: the quad drops `eb_ready` and relocks. A quad is ready once
 two markers have arrived 32 slots apart with no frame error.
 
 The top releases all four quads in one core cycle, after all are ready, in
-the cycle after the last of their frame arrivals. From then on every quad
+the cycle after the last of their frame arrivals, which must lie within 4
+core cycles of the first. From then on every quad
 reads entry `k` in the same cycle. Each quad records the place of its frame
 arrival relative to its read count at release, and any later arrival more
 than one cycle away from that place is a slip. A slip, a frame error or
@@ -482,8 +487,9 @@ Calibration
 The front end injects a coherent tone at `K * fs / 8192` and the host writes
 TONE and then CAL_START. The estimator refuses `K` with `K mod 256 = 0`
 (cause bit 0). It then waits until the quads are released and captures the
-raw samples of 512 consecutive slots of all sixteen sub-ADCs, starting at
-slot 0 of a frame, into its memories. A slip during the capture abandons it
+raw samples of 512 consecutive slots of all sixteen sub-ADCs into its
+memories, starting at the first slot 0 of a frame that is read after the
+cycle of the start. A slip during the capture abandons it
 (cause bit 1). For each sub-ADC in turn it computes the DFT bin `K mod 512`,
 the magnitude and phase, and the sum of the samples. It derives the offset
 from the mean, and the gain and skew relative to sub-ADC 0, checks all of

@@ -158,8 +158,9 @@ Internal interface of `tic_quad`
    * - `cfg_rdata`
      - out
      - 16
-     - registered, the addressed register's value in the cycle after a
-       selected read, 0 otherwise
+     - the addressed register's value in the cycle after a selected read,
+       0 otherwise; it is the OR of a read register in each lane, each 0
+       unless its lane was read
    * - `cfg_commit`
      - in
      - 1

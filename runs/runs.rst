@@ -1,0 +1,83 @@
+Runs
+====
+
+Every run that decided something, at the slow corner (`slow_1p08V_125C`)
+with 5% derates and 200 ps setup uncertainty, ideal clocks and parasitics
+estimated from placement. Hold, overflow and DRC need the clock tree and
+routing, which no run has reached yet. Cells are the synthesized count
+without the buffers that ABC adds. The records are in placement.rst and
+trial_netlist.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - P1
+     - `tic_quad`
+     - placement
+     - -2.70
+     - -753.2
+     - not run
+     - not run
+     - not run
+     - 28,043
+     - 373,065
+   * - P1
+     - `tic_top`
+     - placement
+     - -5.55
+     - -999.8
+     - not run
+     - not run
+     - not run
+     - 12,538
+     - 260,992
+   * - P2
+     - `tic_quad`
+     - placement
+     - -0.40
+     - -5.51
+     - not run
+     - not run
+     - not run
+     - 26,855
+     - 368,136
+   * - P2
+     - `tic_top`
+     - placement
+     - -2.81
+     - -134.8
+     - not run
+     - not run
+     - not run
+     - 12,982
+     - 281,085
+   * - P3
+     - `tic_quad`
+     - placement
+     - -0.05
+     - -0.11
+     - not run
+     - not run
+     - not run
+     - 26,855
+     - 368,136
+   * - P3
+     - `tic_top`
+     - placement
+     - -1.51
+     - -15.83
+     - not run
+     - not run
+     - not run
+     - 12,982
+     - 281,085
