@@ -39,7 +39,7 @@ define run
 	echo "$(LEVEL): $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtime.txt
 endef
 
-.PHONY: cases pictures synth floorplan pdn global_place place abstract quad top ci ci-flow top-synth check-floorplan check-floorplan-quad check-floorplan-selftest clean FORCE
+.PHONY: cases pictures xcheck xcheck-selftest synth floorplan pdn global_place place abstract quad top ci ci-flow top-synth check-floorplan check-floorplan-quad check-floorplan-selftest clean FORCE
 FORCE:
 
 synth: $(BUILD)/1_synth.v
@@ -164,3 +164,10 @@ cases:
 pictures:
 	convert $(QUAD)/5_place.png -resize 400x runs/tic_quad_place.png
 	convert build/tic_top/5_place.png -resize 900x runs/tic_top_place.png
+
+# four-state simulation of the synthesized levels, and its failure without a reset
+xcheck:
+	bash scripts/xcheck.sh
+
+xcheck-selftest:
+	@if bash scripts/xcheck.sh +no_reset; then echo "xcheck passed without a reset"; exit 1; else echo "xcheck fails without a reset, as it must"; fi

@@ -332,15 +332,6 @@ module tic_estimator (
     .read_data  (read_word[7])
   );
 
-  // travel register
-  logic [47:0] travel_word [8];
-
-  always_ff @(posedge data_clk) begin
-    for (int memory = 0; memory < 8; memory++) begin
-      travel_word[memory] <= read_word[memory];
-    end
-  end
-
   // sample tags, delayed like the read data
   localparam int READ_DELAY = 4;
 
@@ -382,9 +373,13 @@ module tic_estimator (
   logic               sample_last;
   logic signed [11:0] sample;
   logic [8:0]         phase;
-  logic [47:0]        selected_word;
 
-  assign selected_word = travel_word[tag_select[READ_DELAY-1]];
+  // travel register, holding only the memory being read
+  logic [47:0] travel_word;
+
+  always_ff @(posedge data_clk) begin
+    travel_word <= read_word[tag_select[READ_DELAY-2]];
+  end
 
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -397,7 +392,7 @@ module tic_estimator (
   always_ff @(posedge data_clk) begin
     sample_first <= tag_first[READ_DELAY-1];
     sample_last <= tag_last[READ_DELAY-1];
-    sample <= selected_word[12*tag_lane[READ_DELAY-1] +: 12];
+    sample <= travel_word[12*tag_lane[READ_DELAY-1] +: 12];
     if (tag_valid[READ_DELAY-1]) begin
       if (tag_first[READ_DELAY-1]) begin
         phase <= 9'd0;

@@ -104,8 +104,6 @@ module tic_estimator_dft (
   logic signed [27:0] imag_product;
   logic               term_valid;
   logic               term_last;
-  logic               real_restart;
-  logic               imag_restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,33 +119,99 @@ module tic_estimator_dft (
     imag_product <= product_valid ? (28'(imag_high) <<< 8) + 28'(imag_low) : 28'sd0;
   end
 
-  // one restart flag for each sum, kept apart so that neither has to reach both
-  (* keep *) always_ff @(posedge clk) begin
-    real_restart <= product_valid && product_first;
+  // Each sum is held as a lower and an upper half, and the carry out of the
+  // lower half reaches the upper half one cycle later to halve the carry chain.
+  localparam int LOWER = 18;
+  localparam int UPPER = 36 - LOWER;
+
+  // Each quarter of a sum has its own restart flag to keep the fanout off the
+  // carry chain. The copies sit in separate kept blocks, because synthesis
+  // merges equal flops that share a block, even with keep on the signal.
+  logic [3:0] real_restart;
+  logic [3:0] imag_restart;
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_restart
+    (* keep *) always_ff @(posedge clk) begin
+      real_restart[quarter] <= product_valid && product_first;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      imag_restart[quarter] <= product_valid && product_first;
+    end
   end
 
-  (* keep *) always_ff @(posedge clk) begin
-    imag_restart <= product_valid && product_first;
-  end
+  logic [35:0] real_clear;
+  logic [35:0] imag_clear;
+
+  assign real_clear = {{9{real_restart[3]}}, {9{real_restart[2]}}, {9{real_restart[1]}}, {9{real_restart[0]}}};
+  assign imag_clear = {{9{imag_restart[3]}}, {9{imag_restart[2]}}, {9{imag_restart[1]}}, {9{imag_restart[0]}}};
 
   // accumulation
-  logic signed [35:0] real_part;
-  logic signed [35:0] imag_part;
+  logic [LOWER-1:0]        real_lower;
+  logic [LOWER-1:0]        imag_lower;
+  logic                    real_carry;
+  logic                    imag_carry;
+  logic signed [UPPER-1:0] real_upper;
+  logic signed [UPPER-1:0] imag_upper;
+
+  // The carry enters the upper adder below its lowest bit, against a one
+  // there, so that it rides the carry chain of a single adder.
+  logic [UPPER:0] real_upper_sum;
+  logic [UPPER:0] imag_upper_sum;
+
+  assign real_upper_sum = {real_upper & ~real_clear[35:LOWER], 1'b1}
+                        + {UPPER'($signed(real_product[27:LOWER])), real_carry && !real_restart[2]};
+  assign imag_upper_sum = {imag_upper & ~imag_clear[35:LOWER], 1'b1}
+                        + {UPPER'($signed(imag_product[27:LOWER])), imag_carry && !imag_restart[2]};
+
+  always_ff @(posedge clk) begin
+    {real_carry, real_lower} <= {1'b0, real_lower & ~real_clear[LOWER-1:0]} + {1'b0, real_product[LOWER-1:0]};
+    {imag_carry, imag_lower} <= {1'b0, imag_lower & ~imag_clear[LOWER-1:0]} + {1'b0, imag_product[LOWER-1:0]};
+    real_upper <= real_upper_sum[UPPER:1];
+    imag_upper <= imag_upper_sum[UPPER:1];
+  end
+
+  // The parts are copied one cycle after the last term, when the last carry
+  // is still pending and the next bin may already have restarted the sums.
+  // The carry is added to the copy a cycle later, so that the carry flops
+  // see only plain copies and stay beside their adders.
+  logic                    bin_pending;
+  logic                    copy_pending;
+  logic signed [UPPER-1:0] real_upper_copy;
+  logic signed [UPPER-1:0] imag_upper_copy;
+  logic                    real_carry_copy;
+  logic                    imag_carry_copy;
+  logic [LOWER-13:0]       real_lower_copy;
+  logic [LOWER-13:0]       imag_lower_copy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      bin_pending <= 1'b0;
+      copy_pending <= 1'b0;
       bin_ready <= 1'b0;
     end else begin
-      bin_ready <= term_valid && term_last;
+      bin_pending <= term_valid && term_last;
+      copy_pending <= bin_pending;
+      bin_ready <= copy_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    real_part <= (real_restart ? 36'sd0 : real_part) + 36'(real_product);
-    imag_part <= (imag_restart ? 36'sd0 : imag_part) + 36'(imag_product);
+    if (bin_pending) begin
+      real_upper_copy <= real_upper;
+      imag_upper_copy <= imag_upper;
+      real_carry_copy <= real_carry;
+      imag_carry_copy <= imag_carry;
+      real_lower_copy <= real_lower[LOWER-1:12];
+      imag_lower_copy <= imag_lower[LOWER-1:12];
+    end
   end
 
-  assign real_shifted = real_part[35:12];
-  assign imag_shifted = imag_part[35:12];
+  always_ff @(posedge clk) begin
+    if (copy_pending) begin
+      real_shifted <= {real_upper_copy + UPPER'(real_carry_copy), real_lower_copy};
+      imag_shifted <= {imag_upper_copy + UPPER'(imag_carry_copy), imag_lower_copy};
+    end
+  end
 
 endmodule

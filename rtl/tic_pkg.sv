@@ -15,18 +15,21 @@ package tic_pkg;
 
   localparam logic [15:0] GAIN_ONE = 16'h8000;
 
-  // derivative coefficients scaled by 256, tap k at index k-1
+  // derivative coefficients scaled by 256, tap k of TAPS
   function automatic int derivative_tap(input int k);
-    int table5 [2];
-    int table7 [3];
-    int table9 [4];
-    table5 = '{170, -21};
-    table7 = '{192, -38, 4};
-    table9 = '{204, -51, 10, -1};
-    case (TAPS)
-      5: return table5[k-1];
-      7: return table7[k-1];
-      default: return table9[k-1];
+    int code;
+    code = TAPS * 10 + k;
+    case (code)
+      51: return 170;
+      52: return -21;
+      71: return 192;
+      72: return -38;
+      73: return 4;
+      91: return 204;
+      92: return -51;
+      93: return 10;
+      94: return -1;
+      default: return 0;
     endcase
   endfunction
 

@@ -48,6 +48,8 @@ step early_tic_top verdict "$out/early_tic_top.txt" signoff run signoff/tic_top.
 step floorplan_tic_quad make check-floorplan-quad
 step floorplan_tic_top make check-floorplan LEVEL=tic_top
 step floorplan_check_fails_on_bad_input make check-floorplan-selftest
+step xcheck make xcheck
+step xcheck_fails_without_reset make xcheck-selftest
 
 echo
 for name in "${failures[@]}"; do
