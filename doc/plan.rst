@@ -376,18 +376,18 @@ utilization 48.8% with that channel, so it was narrowed to 66 um to meet
 52%. It still holds the retiming stages, the register decode and the clock
 trunk.
 
-.. list-table:: Outline from the placement runs recorded in runs/
+.. list-table:: Outline from placement run P4 (runs/placement.rst)
    :header-rows: 1
 
    * - item
      - `tic_quad`
      - `tic_top`
    * - die
-     - 625.44 x 1171.80 um
-     - 3454.56 x 1383.48 um
+     - 623.52 x 1168.02 um
+     - 3468.00 x 1387.26 um
    * - utilization at the start of placement
      - 58.0%
-     - 51.8%
+     - 52.0%
    * - routing layers
      - Metal1 to Metal4
      - Metal1 to Metal5
@@ -497,8 +497,8 @@ at 1 with `test_clk` on every clock pin.
 Size
 ----
 
-The derivative FIR length was chosen at the first synthesis of the partition,
-with the flow's own Yosys script at the slow corner. Seven taps give the
+The derivative FIR length was chosen at the first synthesis of the partition
+(run P1 in runs/), with the flow's own Yosys script at the slow corner. Seven taps give the
 fewest cells, because their coefficients (192, 38, 4) have fewer nonzero
 bits in the shift-and-add than the five-tap set (170, 21). `TAPS` stays at 7.
 

@@ -76,5 +76,40 @@ An ABC delay target of 70% of the period was tried at the top between P2 and
 P3 to leave room for wires. The top came out worse (-3.98 ns), so the
 setting was not kept.
 
+P4, estimator accumulators
+--------------------------
+
+Each 36-bit DFT accumulator was split into two 18-bit halves with a
+registered carry, each quarter with its own restart flag, and one travel
+register replaced the eight that carried memory words to the sample select.
+The results are unchanged. The top now meets the target of 5% of the
+period, and its worst paths are the registers right at the memories'
+outputs, which the placer puts up to 2.7 mm from their macro::
+
+    u_estimator.read_word[343]/D (sg13g2_sdfrbpq_1)    6.44    6.77   -0.33 (VIOLATED)
+    u_estimator.read_word[338]/D (sg13g2_sdfrbpq_1)    6.44    6.76   -0.33 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - P3 WNS
+     - P4 WNS
+     - P4 TNS
+     - utilization at the start of placement
+   * - `tic_quad`
+     - -0.05
+     - -0.05
+     - -0.11
+     - 58.0%
+   * - `tic_top`
+     - -1.51
+     - -0.33
+     - -4.60
+     - 52.0%
+
+The memory read registers are the next fix, by placing each next to its
+macro in the floorplan.
+
 Not checked: hold, both corners, the clock tree, routing and the per-lane
 arrival spread.

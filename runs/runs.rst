@@ -81,3 +81,23 @@ trial_netlist.rst.
      - not run
      - 12,982
      - 281,085
+   * - P4
+     - `tic_quad`
+     - placement
+     - -0.05
+     - -0.11
+     - not run
+     - not run
+     - not run
+     - 26,855
+     - 368,136
+   * - P4
+     - `tic_top`
+     - placement
+     - -0.33
+     - -4.60
+     - not run
+     - not run
+     - not run
+     - 13,120
+     - 273,259

@@ -117,3 +117,14 @@ Weaknesses found
 * The kit's memory Liberty gives `A_DOUT` a `max_capacitance` written in
   farads, which stops repair_design. The flow reads a run-time copy with
   0.064 pF, and sign-off will read the kit's own file.
+
+Four-state reset check
+----------------------
+
+`make xcheck` simulates the synthesized netlists of both levels in Icarus
+with the kit's cell and memory models, applies all three resets, and checks
+`dsp_valid`, `reg_ack` and `reg_rdata` in every core cycle for 400 cycles and
+through one register read. It passes on run P4's netlists. With
+`+no_reset` the same run reported 1,203 unknown values and failed, as it
+must. Icarus cannot elaborate the RTL itself (indexed selects of unpacked
+arrays in procedural blocks), so the check runs on the netlists.

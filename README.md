@@ -23,13 +23,13 @@ routing, GDS and the full sign-off run come next. What is open is listed in
 | samples per core cycle | 16 | 16 | testbench, `test=workload` |
 | latency, pin edge to output word | 24 cycles, equal for all lanes | 18 cycles, equal | testbench, largest over all runs |
 | every lane aligned, four forwarded clocks at different phases and duty cycles | required | passes | testbench, `test=phases` |
-| partition setup slack at placement, slow corner, 5% derate, 200 ps uncertainty | within 5% of the period (-0.36 ns) | -0.05 ns | runs/placement.rst, run P3 |
-| top setup slack at placement, same conditions | within 5% of the period | -1.51 ns (estimator DFT) | runs/placement.rst, run P3 |
-| partition utilization at the start of placement | 58% | 58.0% | floorplan check, run P3 |
-| top utilization at the start of placement | 52% | 51.8% | floorplan check, run P3 |
-| channels between partitions | at most 25 um | 20.16 um, no cells | floorplan check, run P3 |
-| partition cells (planned 36,000 in the locked limits) | at most 1.5 times | 28,043 without buffers, 34,060 with | synthesis, run P3 |
-| top's own cells (planned 26,000) | at most 1.5 times | 12,982 without buffers | synthesis, run P3 |
+| partition setup slack at placement, slow corner, 5% derate, 200 ps uncertainty | within 5% of the period (-0.36 ns) | -0.05 ns | runs/placement.rst, run P4 |
+| top setup slack at placement, same conditions | within 5% of the period | -0.33 ns (memory read registers) | runs/placement.rst, run P4 |
+| partition utilization at the start of placement | 58% | 58.0% | floorplan check, run P4 |
+| top utilization at the start of placement | 52% | 52.0% | floorplan check, run P4 |
+| channels between partitions | at most 25 um | 20.16 um, no cells | floorplan check, run P4 |
+| partition cells (planned 36,000 in the locked limits) | at most 1.5 times | 26,855 without buffers, 30,830 with | synthesis, run P4 |
+| top's own cells (planned 26,000) | at most 1.5 times | 13,120 without buffers, 13,540 with | synthesis, run P4 |
 | setup and hold in every mode at both corners, routed | no violation | not run | first full pass |
 | per-lane arrival spread at the capture flops | 350 ps | not measured | needs the clock tree |
 | clock insertion and skew | 2.7 / 4.6 ns, 0.5 / 0.8 ns | not measured | needs the clock tree |
@@ -44,12 +44,14 @@ mutants at both levels, constraints by level and mode with the early sign-off
 passing in both modes, and the flow through placement of both levels.
 
 Open:
-- The top misses its placed setup target by 1.15 ns in the estimator's DFT
-  accumulators and the SRAM read registers.
+- At placement both levels meet the setup target of 5% of the period but
+  not zero slack: the top's memory read registers miss by 0.33 ns, the
+  partition's register read path by 0.05 ns.
 - Clock trees, routing, GDS, hand-off views and the whole sign-off run.
-- Coverage is not measured yet, and the scan shift simulation, the
-  four-state simulation, flat timing and the spread, clock and drop scripts
-  are not written yet.
+- Coverage is not measured yet, and the scan shift simulation, flat
+  timing and the spread, clock and drop scripts are not written yet. The
+  four-state reset check (`make xcheck`) runs on the synthesized netlists,
+  since Icarus cannot elaborate the RTL's indexed array selects.
 - Known survivors and weaknesses are listed in runs/trial_netlist.rst.
 
 ## Tools
@@ -70,6 +72,7 @@ The test command is `make ci`. `.ci/run` installs what it can and calls it.
 | `make ci` | sign-off lock, design, testbench and mutants at both levels, the partition and the top through placement, the early sign-off of both placed levels, the floorplan check and its self-test |
 | `make quad`, `make top` | the flow through placement (build/LEVEL/5_place.odb and its picture), and the partition's abstract and timing views |
 | `make cases` | regenerates tests/cases from the reference model |
+| `make xcheck` | four-state Icarus simulation of the synthesized levels: every control output known after reset |
 | `make pictures` | scales the placed pictures into runs/ |
 | `python3 model/test_model.py` | the model's own tests |
 
