@@ -407,6 +407,11 @@ Where requests meet
    * - host write to a shadow coefficient or COMMIT while CAL_BUSY
      - acknowledged and dropped, HOST_DROPPED set; the estimator owns the
        shadow sets and the commit until CAL_BUSY falls
+   * - host write to a shadow coefficient issued as CAL_BUSY falls
+     - dropped if it is performed in a cycle in which CAL_BUSY is still 1,
+       performed otherwise; either way it lands after the estimator's
+       commit, which is issued two cycles before CAL_BUSY falls, and a
+       STATUS read that shows CAL_BUSY shows HOST_DROPPED for such a write
    * - host write and estimator write to one coefficient in one cycle
      - cannot occur, by the rule above
    * - host access to other quad registers while CAL_BUSY

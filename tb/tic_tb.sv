@@ -1876,7 +1876,7 @@ module tic_tb;
       real done_time;
       coef_set_t shadow_seen;
       coef_set_t active_seen;
-      bit matched;
+      int row;
       random_phases();
 
       // a commit before the first release, then a skew written into the next set
@@ -1925,7 +1925,7 @@ module tic_tb;
         reg_expect(lane_address(2, SKEW_ACTIVE), field_of(sets[new_id], 2, SKEW), "SKEW_ACTIVE of sub-ADC 2 after a commit and a later write");
       end
 
-      // the estimator's commit, with host writes to the skew of sub-ADC 2 until one is performed
+      // the estimator's commit, with host writes to the skew of sub-ADC 2 until CAL_BUSY reads low
       start_slot = add_source(TONE_SOURCE, 512);
       wait (slot_before > start_slot + 40);
       reg_write_word(TONE, 1003);
@@ -1935,19 +1935,34 @@ module tic_tb;
       do begin
         reg_write_word(lane_address(2, SKEW), 'h0777);
         reg_read_word(STATUS, status);
+        if ((status & (CAL_BUSY | HOST_DROPPED)) == CAL_BUSY)
+          fail($sformatf("STATUS %h after a skew write during calibration, HOST_DROPPED not set", status));
       end while ((status & CAL_BUSY) != 0);
       done_time = $realtime;
       if ((status & (CAL_DONE | CAL_FAIL)) != CAL_DONE)
         fail($sformatf("STATUS %h at the end of calibration", status));
       read_sets(shadow_seen, active_seen);
-      matched = 1'b0;
+
+      // The last write can be performed in a cycle on either side of the fall of CAL_BUSY,
+      // so it is dropped or reaches the shadow set. The active set never takes it.
+      row = -1;
       for (int index = 0; index < 16; index++)
-        if (active_seen == tone_rows[index] && shadow_seen == with_field(tone_rows[index], 2, SKEW, 'h0777)) matched = 1'b1;
-      if (!matched)
-        fail("after calibration the active sets are not one row of tone_expected.hex, or the shadow sets are not that row with the host's skew of sub-ADC 2");
+        if (active_seen == tone_rows[index]
+            && (shadow_seen == tone_rows[index] || shadow_seen == with_field(tone_rows[index], 2, SKEW, 'h0777)))
+          row = index;
+      if (row < 0)
+        fail("after calibration the active sets are not one row of tone_expected.hex, or the shadow sets are not that row with or without the host's skew of sub-ADC 2");
+      else
+        $display("skew write just before CAL_BUSY read low was %0s", shadow_seen == active_seen ? "dropped" : "performed");
       shadow = shadow_seen;
       place_switch(active_id, set_id(active_seen), start_early, done_time, "commit by the estimator");
       reg_write_word(STATUS, CAL_DONE | HOST_DROPPED);
+
+      // once CAL_BUSY reads low, a skew write is performed and stays in the shadow set
+      write_shadow(2, SKEW, 'h0777);
+      reg_expect(STATUS, ALIGNED, "STATUS after a skew write that follows the calibration");
+      reg_expect(lane_address(2, SKEW), 'h0777, "SKEW of sub-ADC 2 after the calibration");
+      reg_expect(lane_address(2, SKEW_ACTIVE), field_of(active_seen, 2, SKEW), "SKEW_ACTIVE of sub-ADC 2 after the calibration");
       wait_cycles(200);
     endtask
 

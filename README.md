@@ -60,7 +60,6 @@ Open, each with its figure in `signoff/pending`:
 - The partition misses setup by 0.190 ns on its register read path and scan
   hold by up to 0.144 ns at the `ready` synchronizer input, which the flow
   does not repair in scan mode.
-- `commit_window` fails at gate level with seed 3 (sign-off gatesim).
 - Flat timing across the hierarchy, with the lane spread, clock insertion
   and skew, needs the routed top and has not been run. Its script and
   self-test are in place (runs/own_checks.rst).
