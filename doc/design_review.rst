@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before the RTL was written.
 Each finding below was shown by a worked failing case. The plan was changed
 for every finding, and no requirement was eased. R11 and R12 came from a
 later reading of the plan's elastic buffer and release, and were each shown
-failing on the RTL by the run named before the fix. The last column names the
+failing on the RTL by the run named before the fix. R14 to R20 came from a
+review of the memory column that replaced the row of memories above the
+partitions, worked from the requirements and the plan alone. Where a row
+says open, the fault stands and the fix is closure work. The last column names the
 testbench run (`+test=NAME` of the top-level testbench) or the flow run that
 covers the finding.
 
@@ -146,3 +149,68 @@ covers the finding.
        (plan, Floorplan).
      - Floorplan check (`pins_north_west_quarter`,
        `pins_north_east_quarter`) and the top's global routing
+   * - R14
+     - Memory A of each quad stood in a row above the 66 um channel. The row
+       closed Metal1 to Metal4 over most of the band above the partitions,
+       four memories' read and write buses crossed the die to the
+       estimator, and the top's global routing overflowed by 76,889 after
+       the clock tree (run F1).
+     - high
+     - All eight memories stand in a column at the east edge in facing
+       pairs. Only the read registers take cells in the gap between a pair,
+       and the register port's and the output registers are fixed before
+       placement (plan, Memory placement).
+     - Floorplan check (`memory_pins`, `keep_out_memory`) and the top's
+       global routing (runs/closure.rst)
+   * - R15
+     - A die-wide Metal5 strap pitch reaches the memories' `VDD!` pins only
+       in the 38.8 um band on their pin side when the pitch is 36 um or
+       less, and `VDDARRAY!` must join VDD.
+     - medium
+     - Already handled. The memories have their own grid with Metal5 straps
+       at a 20.16 um pitch over each instance, and `VDDARRAY!` is connected
+       to VDD (plan, Power and layers).
+     - The grid stage's own check (every supply pin connected) and sign-off
+       `grid`
+   * - R16
+     - With the output registers at 4.3 ns of clock latency, a 3.3 ns
+       output delay counted from the clock pin leaves 1.2 ns too little.
+     - medium
+     - Wrong as stated, because port budgets count from the mean clock
+       arrival at the registers (plan, Port budgets). The insertion delay
+       limit of 4.6 ns still binds those registers.
+     - Sign-off `slack` (output setup) and the flat timing's insertion
+       figure
+   * - R17
+     - The wrap link from quad 0 to quad 3 has no register in the top, so
+       about 2.3 to 2.6 mm of wire, 5% derates on two clock paths and any
+       skew between the partition pins share 1.45 ns, with at most
+       +0.05 ns left.
+     - medium
+     - Open. Re-budget the exchange ports to valid by 20% and arrive by 55%,
+       which gives the wrap link 2.55 ns.
+     - Sign-off `slack` of the top on the wrap link
+   * - R18
+     - A forwarded-clock tree of 2.5 ns inside the partition, against a data
+       path of one buffer, would break hold at the capture flops by about
+       1.3 ns. The spread limit alone does not catch it.
+     - medium
+     - The window is held by the partition's pin timing at both edges in
+       sign-off, which passed hold at the converter pins in run F2. The clock
+       budget table gives no cap for clock minus data arrival yet (open).
+     - Sign-off `slack` of the partition (hold at `adc_data*`)
+   * - R19
+     - The `clk_core` trunk climbs 1,190 um in the channel between quads 1
+       and 2, which holds no cells, so the tree builder cannot place a
+       buffer in it.
+     - low
+     - Open. Fix two clock buffer sites in the channel, or check the slew
+       of the one long segment.
+     - Sign-off `clocks` (slew at the clock pins)
+   * - R20
+     - The plan's partition height, 1391.04 - 18.9 - 196.12 = 1176.02 um,
+       disagrees with the frozen 1171.80 um.
+     - low
+     - The width is rounded up to the site grid and the core height then
+       follows from the area, which the plan now states.
+     - Floorplan check of the partition

@@ -387,43 +387,70 @@ sit side by side along the south edge, from x = 40.32 um, with channels of
 quarters of the die. The partition's width `w` therefore sets the die:
 
 * die width `W = (40.32 + 4w + 3 * 20.16) / 0.75`, die height `W / 2.5`
-* partition height = die height less the 18.9 um south gap, the channel of
-  66 um above the partitions, the memory row of 118.78 um and an 11.34 um
-  margin
+* partition height = die height less the 18.9 um south gap and a band of
+  196.12 um above the partitions (66 um, the memories' height of 118.78 um
+  and an 11.34 um margin)
 
 The script solves for the `w` at which the partition's core holds its cell
-area, scan flops included, at 58% utilization. The top's own cells and the
-eight memories then fill the rest of the die at 52%. The channel above the
-partitions was first planned at 90 um. The partition came out about 30%
-larger than the first estimate, which made the die larger and the top's
-utilization 48.8% with that channel, so it was narrowed to 66 um to meet
-52%. It holds the retiming stages, the register decode and the clock
-trunk.
+area, scan flops included, at 58% utilization. It rounds the width up to
+the site grid and then takes the core height that the area needs at that
+width, rounded up to the row grid, so the partition ends 4.22 um below the
+band above it. The top's own cells and the
+eight memories then fill the rest of the die at 52%. The band of 196.12 um
+above the partitions was sized at the freeze as a 66 um channel and a row of
+memories A over it. It now holds logic only, because the memories moved to
+the east quarter (see below), and it carries the retiming stages, the
+register decode and the clock trunk.
 
-The channel above the partitions cannot carry the eastward buses on its
-own. At the east end of quad 3 the raw samples (192 wires), the output
-words (212), the wraparound link (86), the coefficient read data (64) and
-the status (12) all run east, about 570 wires, while 66 um of Metal3 and
-Metal5 give about 290 horizontal tracks. The rest run on Metal5 over the
-partitions, which block only Metal1 to Metal4 and leave about 2,300 Metal5
-tracks over their height, and reach it through the channels between the
-partitions on Metal2 and Metal4. The global router closes the top routing
-layer over a macro whose obstructions reach the layer below it, so the flow
-gives it TopMetal1 as its top layer with no capacity, and detailed routing
-keeps to Metal5. The global routing grid starts a row at the partitions'
-north edge, so that the partition pins sit in a row of the channel.
+The band above the partitions carries the eastward buses. At the east end of
+quad 3 the raw samples (192 wires), the output words (212), the wraparound
+link (86), the coefficient read data (64) and the status (12) all run east,
+about 570 wires. The band gives Metal2 to Metal5 over its whole height, and
+Metal5 over the partitions is open as well, because the partitions block
+only Metal1 to Metal4. The global router closes the top routing layer over a
+macro whose obstructions reach the layer below it, so the flow gives it
+TopMetal1 as its top layer with no capacity, and detailed routing keeps to
+Metal5. The global routing grid starts a row at the partitions' north edge,
+so that the partition pins sit in a row of the band.
 
-The first full pass (runs/first_pass.rst) showed that 66 um is not enough.
-After the clock tree and hold repair the top's global routing overflowed by
-76,889 in and around the channel, and the cells placed in it could no
-longer be legalized. The channel's height and the path of the output and
-raw-sample buses are therefore the first items of the closure work. A taller
-channel makes the partition shorter and wider and so changes the outline
-that the freeze fixed. Keeping the outline means giving those buses another
-path and moving cells out of the channel.
+Memory placement
+~~~~~~~~~~~~~~~~
+
+All eight memories stand in one column at the east edge of the die, in four
+facing pairs, one pair for each quad (memory A above, memory B below and
+mirrored). The pins of both memories of a pair face the 60 um gap between
+them, which holds their read registers and write data, and the backs of two
+pairs are 20 um apart, which is their two keep-outs. The column is 1,250.2 um
+high and ends 10 um below the core's top edge, which leaves about 100 um at
+the bottom for the output registers.
+
+The first full pass (runs/first_pass.rst) placed memory A of each quad in a
+row above a 66 um channel. That row closed Metal1 to Metal4 over most of the
+band, the read and write buses of four memories crossed the die to the
+estimator, and after the clock tree the top's global routing overflowed by
+76,889 in and around the channel. With the column and the fixed registers
+below, the placed top routed globally with 198 of overflow, against 7,147 for
+the first pass's placement with the same router settings (runs/closure.rst),
+and the memory read path is local to the estimator. The outline, the partition and the utilization
+are unchanged.
+
+Registers placed by the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two groups of registers are fixed before global placement, so that the rest
+is placed around them:
+
+* the `clk_reg` registers of the register port, in the strip west of the
+  partitions next to their pins, and
+* the output registers (`dsp_data`, `dsp_valid`), each over its pin in a band
+  of six rows along the south edge.
+
+Left to the placer, the `clk_reg` registers followed the register decode to
+the east and spread that clock over 3.6 ns, and output registers landed up to
+1.1 mm from their pins.
 
 The exchange links leave each partition at the two ends of its north edge,
-next to their retiming registers in the channel above. On the side edges,
+next to their retiming registers in the band above. On the side edges,
 which they used before, each link climbed the 20 um channel to its register
 and came back down, four links of 43 wires in a channel that has about 83
 upright tracks.
@@ -445,7 +472,7 @@ own size, at the starting utilizations of 58% and 52%:
   partitions and 3471.8 um for 52% of the top's own cells and the eight
   memories, so the die is 3471.84 x 1391.04 um (5:2), at 51.8%.
 * channels between the partitions: 20.16 um, within the limit of 25 um.
-  The channel above the partitions is 66 um and the south gap 18.9 um.
+  The band above the partitions is 196.12 um and the south gap 18.9 um.
 
 .. list-table:: Outline at the RTL freeze (run F1, runs/first_pass.rst)
    :header-rows: 1
@@ -466,11 +493,9 @@ own size, at the starting utilizations of 58% and 52%:
      - Metal1 to Metal4
      - Metal1 to Metal5
 
-Memory A of each quad is placed in a row above the channel at a pitch of
-606.48 um (the macro's width and 10 um) from the west end of quad 0, pins
-facing down toward the channel. The memories B form two facing pairs at the
-east edge, the lower one of each pair mirrored so that its pins face the
-other. Partitions have a keep-out of 5 um and memories one of 10 um.
+The memories stand in a column at the east edge (see Memory placement).
+Partitions have a keep-out of 3.78 um, one row, so that a row under each
+partition holds the converter pins' buffers, and memories one of 10 um.
 
 Pins are placed by query. Each converter pin of the top sits at the x of the
 partition pin that it feeds, so the wire from the pin to the partition runs

@@ -27,6 +27,11 @@ proc memory_liberty {path} {
   return $copy
 }
 
+# Repair never uses the smallest buffer. On the partition's register read
+# path, repair_design had left chains of it on fanout nets, each stage
+# driving 50 to 80 fF in 0.5 ns, and timing repair did not replace them.
+set repair_dont_use {sg13g2_buf_1}
+
 proc read_views {} {
   global platform sram level out corner_name sram_corner_name
   read_lef $platform/lef/sg13g2_tech.lef
@@ -41,9 +46,10 @@ proc read_views {} {
 }
 
 proc read_stage {name} {
-  global out
+  global out repair_dont_use
   read_views
   read_db $out/$name.odb
+  set_dont_use $repair_dont_use
 }
 
 # From the clock tree on, setup is repaired at the slow corner and hold at
@@ -51,7 +57,7 @@ proc read_stage {name} {
 set repair_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 
 proc read_stage_corners {name} {
-  global platform sram level out repair_corners
+  global platform sram level out repair_corners repair_dont_use
   define_corners {*}[dict keys $repair_corners]
   read_lef $platform/lef/sg13g2_tech.lef
   read_lef $platform/lef/sg13g2_stdcell.lef
@@ -68,6 +74,7 @@ proc read_stage_corners {name} {
     }
   }
   read_db $out/$name.odb
+  set_dont_use $repair_dont_use
 }
 
 # timing summary of both corners into a report, and a line for the log
@@ -99,15 +106,23 @@ proc read_constraints {sdc} {
 # The flow repairs with the test controls left free, so that scan_en and
 # test_mode get buffer trees and the shift paths get hold repair. Sign-off
 # holds them by case analysis in each mode.
+# The hold exceptions on crossings and reset inputs are left out too. In
+# scan every clock pin carries test_clk, so those paths have a real hold
+# check there, and with the functional clocks' common edge at zero the
+# flow times them the same way.
 proc read_flow_constraints {} {
   global out
   set source [open $::env(SDC)]
   set copy $out/flow.sdc
   set target [open $copy w]
   while {[gets $source line] >= 0} {
-    if {![regexp {^set_case_analysis 0 \[get_ports \{?(test_mode|scan_en|scan_in\[\*\])\}?\]} $line]} {
-      puts $target $line
+    if {[regexp {^set_case_analysis 0 \[get_ports \{?(test_mode|scan_en|scan_in\[\*\])\}?\]} $line]} {
+      continue
     }
+    if {[regexp {^\s*set_false_path -hold } $line]} {
+      continue
+    }
+    puts $target $line
   }
   close $source
   close $target

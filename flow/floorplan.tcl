@@ -6,6 +6,7 @@ if {$level eq "tic_quad"} {
 }
 read_verilog $out/1_synth.v
 link_design $level
+set_dont_use $repair_dont_use
 read_constraints $::env(SDC)
 
 # abc buffers out, scan flops in

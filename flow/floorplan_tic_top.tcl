@@ -48,26 +48,22 @@ foreach quad $quads {
 }
 set quads_east [expr {$quad_x + 4 * $quad_width + 3 * $quad_channel}]
 
-# memory A of each quad in a row above the channel, pins down to the channel
-set row_y [expr {$quad_y + $quad_height + $top_channel}]
+# All eight memories stand in a column at the east edge, next to the
+# estimator, in four facing pairs whose pins face the logic between them.
+# A row of memories above the partitions closed the band there to every
+# layer but Metal5, and its read and write buses had to cross the die.
 set column_x [expr {floor(($die_width - $margin_x - $sram_width) / $site_width) * $site_width}]
-set column_top [expr {$row_y - 2 * $sram_halo}]
-set column_bottom [expr {$column_top - 4 * $sram_height - 2 * $sram_face_gap - $sram_back_gap}]
+set pair_pitch [expr {2 * $sram_height + $sram_face_gap + $sram_back_gap}]
+set column_top [expr {$die_height - $margin_y - $sram_halo}]
 foreach memory [instances_of $sram] {
   if {![regexp $memory_pattern [$memory getName] -> bank quad]} {
     error "floorplan: memory [$memory getName] does not match $memory_pattern"
   }
+  set pair_top [expr {$column_top - $quad * $pair_pitch}]
   if {$bank eq "a"} {
-    place_instance $memory [expr {$quad_x + $quad * $sram_pitch}] $row_y R0
+    place_instance $memory $column_x [expr {$pair_top - $sram_height}] R0
   } else {
-    # memories B stand at the east edge in two facing pairs, each pair's pins facing the logic between them
-    set pair [expr {$quad / 2}]
-    set y [expr {$column_bottom + $pair * (2 * $sram_height + $sram_face_gap + $sram_back_gap)}]
-    if {$quad % 2} {
-      place_instance $memory $column_x $y MX
-    } else {
-      place_instance $memory $column_x [expr {$y + $sram_height + $sram_face_gap}] R0
-    }
+    place_instance $memory $column_x [expr {$pair_top - 2 * $sram_height - $sram_face_gap}] MX
   }
   keep_out_around $memory $sram_halo
 }

@@ -13,26 +13,48 @@ foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation 1.0 $library/$cell/$port
 }
+
+# A memory has 158 tied inputs, and a tie cell for each crowded the gaps
+# between the memories' pin edges. Tied memory pins share a tie cell in
+# groups of eight, the kit's fanout limit, in the order of their position.
+set shared_ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} {
+    continue
+  }
+  foreach cell {sg13g2_tiehi sg13g2_tielo} {
+    set tied {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $cell} {
+          lappend tied [list [[$iterm getBBox] xMin] $iterm [$driver getInst] $net]
+        }
+      }
+    }
+    set index 0
+    foreach entry [lsort -integer -index 0 $tied] {
+      lassign $entry x iterm tie net
+      if {$index % 8 == 0} {
+        set shared $net
+      } else {
+        $iterm disconnect
+        $iterm connect $shared
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr shared_ties
+      }
+      incr index
+    }
+  }
+}
+puts "place: $shared_ties memory tie cells removed"
 buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
-
-# The global placer draws the register port's clk_reg registers toward the
-# register decode at the east edge, which stretched the clk_reg tree across
-# the die with 3.6 ns of skew. They are moved next to their pins in the strip
-# west of the partitions before legalizing.
-if {[info exists strip_clock]} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set index 0
-  set registers [lmap cell [all_registers -clock $strip_clock] {list [get_full_name $cell] $cell}]
-  foreach pair [lsort -index 0 $registers] {
-    set x [expr {$strip_x + ($index % 2) * 8.0}]
-    set y [expr {$strip_y + ($index / 2) * 2 * 3.78}]
-    [sta::sta_to_db_inst [lindex $pair 1]] setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    incr index
-  }
-  puts "place: $index $strip_clock registers moved to the west strip"
-}
 
 # electrical repair, then setup repair by sizing and buffering
 # repair_design leaves long chains of the smallest buffer on high-fanout

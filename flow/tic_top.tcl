@@ -7,22 +7,29 @@ set max_layer Metal5
 set quad_x 40.32
 set quad_y 18.9
 set quad_channel 20.16
-set quad_halo 5.0
+# One row stays free under each partition for the converter pins' buffers.
+set quad_halo 3.78
+# The band above the partitions was sized at the freeze as a 66 um channel
+# and a row of memories. The memories have since moved east, and the whole
+# band holds logic and wires.
 set top_channel 66.0
-set sram_pitch 606.48
 set sram_halo 10.0
-set sram_face_gap 50.0
-set sram_back_gap 30.0
+set sram_face_gap 60.0
+set sram_back_gap 20.0
 set memory_pattern {memory_([ab])([0-3])}
 
 # placement
 # legalizing reach in um, since repeaters dropped over a partition or in a
 # full channel must travel to a free row
 set displacement {3000 400}
-set place_density 0.62
+# The estimator's logic packed to 62% beside the memory column, where no
+# upright layer crosses a memory, and global routing overflowed there.
+set place_density 0.56
 set strip_clock clk_reg
 set strip_x 11.0
 set strip_y 60.0
+set pinned_outputs {dsp_data* dsp_valid}
+set pinned_rows 6
 set scan_chains 4
 set scan_band 15.12
 set sync_first_stage {*stage1*}
@@ -31,7 +38,9 @@ set derate 0.05
 # clock trees and repair
 set cts_cluster_size 8
 set cts_cluster_diameter 50
-# Buffers 400 um apart halve the tree's depth across the die against 150.
+# Buffers 400 um apart give the shortest tree across the die. The number of
+# hold buffers after it varied from 333 to 1,426 between runs at 150 to
+# 400 um with no trend, so it does not decide the distance.
 set cts_buffer_distance 400
 set cts_options {}
 set hold_margin 0.03
