@@ -32,6 +32,10 @@ proc memory_liberty {path} {
 # driving 50 to 80 fF in 0.5 ns, and timing repair did not replace them.
 set repair_dont_use {sg13g2_buf_1}
 
+# Sign-off's extraction read slews up to 5% over the limit where the flow's
+# estimate had met it (run F3), so electrical repair keeps a margin.
+set electrical_margin 20
+
 proc read_views {} {
   global platform sram level out corner_name sram_corner_name
   read_lef $platform/lef/sg13g2_tech.lef

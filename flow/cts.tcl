@@ -30,7 +30,7 @@ foreach corner [dict keys $repair_corners] {
 write_stage 6_cts_tree
 
 # setup at the slow corner, then hold at the fast one
-repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -max_passes 200
+repair_timing -setup -setup_margin $setup_margin -sequence unbuffer,sizeup,swap,buffer -max_passes 200
 set hold_options [expr {[info exists hold_buffer_percent] ? "-max_buffer_percent $hold_buffer_percent" : ""}]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement -max_displacement $displacement

@@ -16,8 +16,10 @@ if {[info exists strip_clock]} {
   set registers [lmap cell [all_registers -clock $strip_clock] {list [get_full_name $cell] $cell}]
   foreach pair [lsort -index 0 $registers] {
     set inst [sta::sta_to_db_inst [lindex $pair 1]]
-    set x [expr {$strip_x + ($index % 2) * 8.0}]
-    set y [expr {$strip_y + ($index / 2) * 2 * 3.78}]
+    # one register in every other row, since the strip is one flop wide and
+    # its clock buffers, port buffers and diodes need the rows between
+    set x $strip_x
+    set y [expr {$strip_y + $index * 2 * 3.78}]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
     lappend fixed_registers $inst

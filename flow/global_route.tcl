@@ -38,8 +38,8 @@ global_route -congestion_iterations $iterations -congestion_report_file $out/7_c
 
 # repair against global-route parasitics
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -max_passes 200
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -setup_margin $setup_margin -sequence unbuffer,sizeup,swap,buffer -max_passes 200
 set hold_options [expr {[info exists hold_buffer_percent] ? "-max_buffer_percent $hold_buffer_percent" : ""}]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 global_route -start_incremental
@@ -48,7 +48,9 @@ global_route -end_incremental -congestion_report_file $out/7_congestion_repair.r
 
 # antenna diodes where the global routes break the ratio
 set rounds [expr {[info exists antenna_rounds] ? $antenna_rounds : 5}]
-repair_antennas -iterations $rounds -ratio_margin 30 -diode_only
+if {![info exists antennas_after_route]} {
+  repair_antennas -iterations $rounds -ratio_margin 30 -diode_only
+}
 check_placement -verbose
 global_connect
 

@@ -59,7 +59,7 @@ estimate_parasitics -placement
 # electrical repair, then setup repair by sizing and buffering
 # repair_design leaves long chains of the smallest buffer on high-fanout
 # nets, which only timing-driven repair replaces.
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -max_passes 200
 
 # Repeaters that repair_design drops over a partition must travel half its

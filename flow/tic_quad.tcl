@@ -19,7 +19,10 @@ set cts_cluster_size 8
 set cts_cluster_diameter 50
 set cts_buffer_distance 100
 set cts_options {}
-set hold_margin 0.03
+# Sign-off read the worst setup path 0.2 ns below the flow's global-route
+# estimate, and scan hold 0.038 ns short with a margin of 0.03 (run F3).
+set setup_margin 0.2
+set hold_margin 0.08
 
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}

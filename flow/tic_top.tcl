@@ -43,6 +43,7 @@ set cts_cluster_diameter 50
 # 400 um with no trend, so it does not decide the distance.
 set cts_buffer_distance 400
 set cts_options {}
+set setup_margin 0.0
 set hold_margin 0.03
 # hold repair may add buffers up to this share of the instances
 set hold_buffer_percent 40
@@ -64,6 +65,11 @@ set congestion_iterations 15
 set clock_ndr 0
 set route_iterations 10
 set antenna_rounds 1
+
+# After 881 diodes at global routing, the incremental reroute of the
+# congested top had not ended after 50 minutes (run F3). The top repairs
+# antennas once after detailed routing instead.
+set antennas_after_route 1
 
 # The global router blocks the top routing layer over a macro whose
 # obstructions reach the layer below, which would leave Metal5 closed over

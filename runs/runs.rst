@@ -8,9 +8,10 @@ is the first full pass, whose figures are from the flow's report on
 extracted parasitics where the level was routed, with hold at
 `fast_1p32V_m40C`. Cells are the synthesized count without the buffers that
 ABC adds. Sign-off reads the partition's slack lower than the flow's own
-report (F2: setup -0.190 ns, scan hold -0.144 ns), because it extracts
-again and times both modes at three corners. The records are in
-placement.rst, trial_netlist.rst and first_pass.rst.
+report (F2: setup -0.190 ns, scan hold -0.144 ns; F3: setup -0.265 ns),
+because it extracts again and times both modes at three corners. Run F3 is
+the first closure run. The records are in placement.rst,
+trial_netlist.rst, first_pass.rst and closure.rst.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +132,26 @@ placement.rst, trial_netlist.rst and first_pass.rst.
      - +0.018
      - 0.00
      - +0.058
+     - 0
+     - 0
+     - 26,918
+     - 368,711
+   * - F3
+     - `tic_quad`
+     - GDS and sign-off
+     - -0.066
+     - -0.371
+     - +0.052
+     - 0
+     - 0
+     - 26,918
+     - 368,711
+   * - F4
+     - `tic_quad`
+     - GDS and sign-off
+     - +0.118
+     - 0.00
+     - +0.088
      - 0
      - 0
      - 26,918

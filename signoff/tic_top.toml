@@ -1,5 +1,8 @@
 include = "signoff/tic_top.limits.toml"
 design = "design.json"
+# The top is six times the partition's area, so every tool gets three times
+# its usual time-out.
+patience = 3
 
 [files]
 synth = "build/tic_top/1_synth.v"

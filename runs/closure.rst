@@ -1,0 +1,183 @@
+Closure runs
+============
+
+Run F3 takes both levels through the flow again after the first full pass
+(runs/first_pass.rst), with the floorplan and flow changes that the pass
+called for. The partition was built with the flow of commit 773e45c and the
+top with that flow and one later change to the register strip (commit
+named in runs/runs.rst). Every figure below comes from the run named with
+it. The top's trials were placed or global-routed only, with the partition's
+views of run F2, and they decided the changes. None of them is a result.
+
+Top floorplan
+-------------
+
+In run F1 the memories A stood in a row above a 66 um channel. The row
+closed Metal1 to Metal4 over most of the band above the partitions, and the
+read and write buses of four memories crossed the die to the estimator. The
+memories now stand in one column at the east edge in facing pairs (plan,
+Memory placement). Global routing of the placed top, 15 rounds against
+congestion and the same layer settings in each trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed top
+     - overflow
+   * - run F1, memory row above a 66 um channel
+     - 7,147
+   * - memory column
+     - 2,037
+   * - and the `clk_reg` registers fixed in the west strip before global
+       placement, partition keep-out of one row
+     - 198
+
+The remaining overflow of the second trial was in the strip west of the
+partitions. The `clk_reg` registers had been moved there after global
+placement, which left their tie cells 1 mm away at the top of the die, so
+their nets crossed quad 0 where no upright layer is free. Fixing the
+registers before global placement removed it.
+
+After the clock tree the overflow rose again in the memory column, where no
+upright layer crosses a memory and the estimator's logic was packed beside
+and between the memories:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the clock tree and hold repair
+     - hold buffers
+     - overflow
+   * - run F1
+     - 3,393
+     - 76,889
+   * - memory column, buffers 400 um apart
+     - 858
+     - 898
+   * - and buffers 250 um apart, output registers fixed over their pins,
+       hold exceptions left out of the flow's constraints
+     - 1,426
+     - 8,010
+   * - run F3: buffers 400 um apart, placement density 0.56, memory tie
+       cells shared in eights
+     - 1,189
+     - 666
+
+The number of hold buffers after the tree did not follow the buffer
+distance. Trials of the tree alone on one placement gave 64, 234 and 858
+buffers at 150, 250 and 400 um, and the same 400 um on the next placement
+gave 333. The top's latest register arrived at 5.70, 5.16 and 4.98 ns in the
+first three, so the flow keeps 400 um.
+
+A trial that fixed each memory's read registers in the gap of its pair, and
+kept the rest of the gap empty, pushed the estimator's read multiplexer out
+of the column. Its chain of four gates then spanned the column, and setup
+after placement fell to -2.94 ns (`u_estimator.tag_select` to
+`u_estimator.travel_word`). The gaps stay open.
+
+Partition, run F3
+-----------------
+
+Two flow changes came from the partition's run F2 misses:
+
+* Repair no longer uses `sg13g2_buf_1`. The register read path of F2 went
+  through two fanout buffers of that size driving 51 and 82 fF at 0.5 ns
+  each, which timing repair left in place.
+* The flow's copy of the constraints leaves out the hold exceptions of the
+  crossings. In scan every clock pin carries `test_clk`, so those paths have
+  a real hold check, which F2 missed by 0.144 ns at the `ready`
+  synchronizer because the flow repaired hold in `func` only.
+
+.. list-table:: Partition sign-off, runs F2 and F3
+   :header-rows: 1
+
+   * - figure
+     - F2
+     - F3
+   * - verdict
+     - OPEN, 25 passed
+     - FAIL, 24 passed, electrical failed, slack and record open
+   * - setup, slow corner (ns)
+     - -0.190, `cfg_sel` to `u_registers.lane_rdata[5]`, 7 endpoints
+     - -0.265, `u_capture.fall_data[21]` to `storage[658]`, 12 endpoints
+   * - output setup (ns)
+     - -0.116, `xe_out[3]`
+     - -0.140, `cfg_rdata[8]`, 8 endpoints
+   * - hold in `scan`, fast corner (ns)
+     - -0.144, `ready` synchronizer
+     - -0.038, `xe_in[24]` to a Farrow tap register, 15 endpoints
+   * - slew over the limit
+     - none
+     - 2.635 ns against 2.507 ns at `buffer_word[4]/D`, 2 pins
+   * - gate-level simulation
+     - `commit_window` failed at seed 3
+     - passes at every seed
+   * - power at the workload (mW)
+     - 48.2
+     - 48.8
+   * - cell area (um2)
+     - 490,120
+     - 497,970
+
+The register read path and the `ready` synchronizer pass in F3. The worst
+setup path moved to the half-cycle path from the falling-edge capture
+register into the elastic buffer, which F2 met. The flow's own report on
+its extracted parasitics read -0.066 ns there, so sign-off's extraction is
+0.2 ns more pessimistic than the flow's on this path. Gate-level simulation
+passes after the testbench fix for `commit_window` (the write that meets the
+fall of CAL_BUSY may be dropped or performed; interface specification,
+Where requests meet). The verdict is FAIL and not OPEN only because the slew
+miss is new and had no pending row during the run.
+
+Partition, run F4
+-----------------
+
+Three more flow changes came from run F3:
+
+* Timing repair after the tree and at global routing works to a setup
+  margin of 0.2 ns in the partition, the gap between the flow's
+  global-route estimate (-0.05 ns) and sign-off (-0.265 ns) on F3's worst
+  path.
+* Hold repair keeps a margin of 0.08 ns in the partition, since 0.03 ns left
+  scan hold 0.038 ns short at sign-off.
+* Electrical repair keeps a margin of 20% on slew and capacitance, since
+  sign-off read 2.635 ns of slew where the flow's estimate had met 2.507 ns.
+
+.. list-table:: Partition sign-off, runs F3 and F4
+   :header-rows: 1
+
+   * - figure
+     - F3
+     - F4
+   * - setup, slow corner (ns)
+     - -0.265, 12 endpoints
+     - -0.013, `g_trim[2].u_trim.upper_carry[0]` to `xe_out[17]`, 1 endpoint
+   * - output setup (ns)
+     - -0.140, 8 endpoints
+     - -0.037, `xe_out[3]`, 2 endpoints
+   * - hold in `scan`, fast corner (ns)
+     - -0.038, 15 endpoints
+     - -0.013, `xe_in[11]` to a Farrow tap register, 2 endpoints
+   * - slew over the limit
+     - 2 pins
+     - none
+   * - flow's own report on its extraction, setup and hold (ns)
+     - -0.066 and +0.052
+     - +0.118 and +0.088
+   * - power at the workload (mW)
+     - 48.8
+     - 48.9
+   * - cell area (um2)
+     - 497,970
+     - 500,990
+
+Every other check passed in F4, drc and lvs among them. The verdict was
+FAIL only because the electrical row of `signoff/pending` still stood
+although nothing under it failed, and the row is removed. The two
+remaining setup misses lie on the exchange outputs at the partition's
+north-west corner, where `xe_out[3]` drives 176 fF from a `sg13g2_sdfrbpq_1`
+and the carry chain of the trim of lane 2 ends in a `sg13g2_nand3b_1`
+driving 91 fF. The scan hold miss is on an exchange input. In `scan` the
+port budgets count from the mean arrival of `test_clk`, which reaches the
+forwarded-clock registers too, so the reference differs from the
+functional one that the flow repairs against.

@@ -9,13 +9,15 @@ in sample order. An estimator captures a calibration tone into eight SRAMs
 and computes every sub-ADC's offset, gain and skew. Each quad is handled by
 the hardened partition `tic_quad`, placed four times.
 
-![placed top level, run F1](runs/tic_top_place.png)
+![placed top level, run F3](runs/tic_top_place.png)
 
-The design is **not signed off**. The RTL is frozen at commit dbd96e3. In
-the first full pass the partition went to GDS and through the whole
-sign-off (runs F1 and F2, verdict OPEN), while the top stopped at global
-routing with 76,889 of overflow. Every miss is listed in `signoff/pending`
-with its figure, and the pass is recorded in runs/first_pass.rst.
+The design is **not signed off**. The RTL is frozen at commit dbd96e3. The
+partition has been through GDS and the whole sign-off four times (runs F1
+to F4, runs/first_pass.rst and runs/closure.rst). In run F3 the top's
+memories moved to a column at the east edge, which took the top's global
+routing after the clock tree from 76,889 of overflow to 411. The top has not
+been detail-routed or signed off yet. Every miss is listed in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -29,11 +31,11 @@ with its figure, and the pass is recorded in runs/first_pass.rst.
 | partition utilization at the start of placement | 58% | 57.8% | floorplan check, run F1 |
 | top utilization at the start of placement | 52% | 51.8% | floorplan check, run F1 |
 | channels between partitions | at most 25 um | 20.16 um, no cells | floorplan check, run F1 |
-| partition setup and hold, routed, slow and fast corners, both modes | no violation | setup -0.190 ns (7 endpoints), scan hold -0.144 ns | sign-off slack, run F2 |
-| partition drc, lvs, routing, antenna | clean | clean | sign-off, runs F1 and F2 |
-| partition static IR drop | 1.5% | 0.095% (1.14 mV), worst rail | sign-off ir, run F2 |
-| top routed | no overflow, no violation | global routing overflow 76,889, not detail-routed | run F1, runs/first_pass.rst |
-| top setup and hold | no violation | setup -2.05 ns after the clock tree, hold met | run F1 |
+| partition setup and hold, routed, slow and fast corners, both modes | no violation | setup -0.013 ns (1 endpoint), output setup -0.037 ns (2), scan hold -0.013 ns (2) | sign-off slack, run F4 |
+| partition drc, lvs, routing, antenna, electrical | clean | clean | sign-off, run F4 |
+| partition static IR drop | 1.5% | 0.095% (1.14 mV), worst rail | sign-off ir, run F2; passes in F3 and F4 |
+| top routed | no overflow, no violation | global routing overflow 411 after the clock tree, not detail-routed | run F3, runs/closure.rst |
+| top setup and hold | no violation | after the clock tree setup -0.012 ns and hold met; at global routing hold -1.120 ns before repair | run F3 |
 | per-lane arrival spread at the capture flops | 350 ps | not measured flat; 85 ps in a trial on an earlier partition tree without wire parasitics | runs/own_checks.rst |
 | clock insertion and skew across the hierarchy | 2.7 / 4.6 ns, 0.5 / 0.8 ns | not measured flat; top registers at up to 4.49 ns after the top's tree | run F1 |
 | partition cells (36,000 in the locked limits) | at most the limit | 26,918 without buffers, 30,834 with | synthesis, run F1 |
@@ -46,20 +48,25 @@ specification and plan, the design review table with the second review's
 cases, the reference model and its vectors, the RTL of both levels, the
 testbench (12 runs, passing at both levels, 100% line and branch coverage,
 every drawn mutant caught), constraints by level and mode, and the flow to
-GDS. The partition has been through `make quad` and the whole sign-off twice
-(runs F1 and F2 in runs/first_pass.rst).
+GDS. The partition has been through `make quad` and the whole sign-off
+four times (runs F1 and F2 in runs/first_pass.rst, F3 and F4 in
+runs/closure.rst).
 
 Open, each with its figure in `signoff/pending`:
-- The top does not route. The channel above the partitions is too narrow
-  for the buses that run east and for the cells and hold buffers placed in
-  it: global routing overflowed by 76,889 and antenna repair could not place
-  its diodes. The floorplan has to give that channel more height or the
-  output and raw-sample buses another path, and the top's trees need closer
-  balance to cut the 3,393 hold buffers. Every sign-off check of the top
-  except the early one waits on this.
-- The partition misses setup by 0.190 ns on its register read path and scan
-  hold by up to 0.144 ns at the `ready` synchronizer input, which the flow
-  does not repair in scan mode.
+- The top has not been detail-routed. After the clock tree its global
+  routing overflows by 411, mostly beside the memory column, and the
+  global-route parasitics show hold misses of up to 1.12 ns at the output
+  retiming registers, which the tree's estimate did not show. Every sign-off
+  check of the top except the early one waits on the routed top.
+- After the tree, the top's `clk_core` registers arrive 2.58 to 4.42 ns
+  after the block pin (run F3, placement parasitics, slow corner). That is
+  within the 4.6 ns insertion limit, but 1.84 ns apart against 0.8 ns of
+  skew, and the tree builder adds chains of about 20 delay buffers to both
+  the partitions' and the registers' branches.
+- The partition misses setup by 0.013 ns into `xe_out[17]`, output setup by
+  0.037 ns at `xe_out[3]` and scan hold by 0.013 ns from `xe_in[11]`, five
+  endpoints in all (run F4). Every other sign-off check of the partition
+  passes.
 - Flat timing across the hierarchy, with the lane spread, clock insertion
   and skew, needs the routed top and has not been run. Its script and
   self-test are in place (runs/own_checks.rst).
