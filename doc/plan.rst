@@ -320,6 +320,13 @@ Inside a partition the `clk_core` tree has leaf clusters of at most eight
 sinks, because the kit's fanout limit of 8 binds clock buffers too, and
 buffers at most 100 um apart. The top's tree places its buffers up to 400 um
 apart, which halves the depth of the tree across the die against 150 um.
+The tree builder balances the partitions' branch against the registers'
+branch with chains of delay buffers at the root, about 20 `sg13g2_buf_16`
+in each branch in run F3, and these chains set most of the top's insertion
+delay. After the tree the top's registers arrived 2.58 to 4.42 ns after the
+block pin (run F3, placement parasitics, slow corner), within the 4.6 ns
+limit but 1.84 ns apart. A trunk of the project's own, with the chains
+removed, is closure work.
 
 .. list-table:: Clock budgets
    :header-rows: 1

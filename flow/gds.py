@@ -20,8 +20,13 @@ top = layout.cell(design)
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
+# The memory's own stream holds a few empty cells, which stay allowed.
+empty_in_views = set()
 for view in views.split(","):
     layout.read(view)
+    single = db.Layout()
+    single.read(view)
+    empty_in_views.update(cell.name for cell in single.each_cell() if cell.is_empty())
 
 result = db.Layout()
 result.dbu = layout.dbu
@@ -30,7 +35,7 @@ result_top.copy_tree(top)
 
 errors = 0
 for cell in result.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and cell.name not in empty_in_views:
         print(f"gds: cell {cell.name} has no layout")
         errors += 1
     elif cell.name != design and cell.parent_cells() == 0:

@@ -49,14 +49,14 @@ set hold_margin 0.03
 set hold_buffer_percent 40
 
 # routing
-# The channel above the partitions carries every eastward bus, so Metal2
-# and Metal3 keep more of their tracks than the usual 0.65 and 0.5.
+# The band above the partitions carries every eastward bus, so Metal2 and
+# Metal3 keep more of their tracks than the usual 0.65 and 0.5.
 set layer_adjustments {Metal2 0.5 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 set gcell_size 7.2
 
-# The top's global routing still overflows. For the first full pass it stops
-# after 15 rounds against congestion, detailed routing after ten passes, and
-# antenna repair after one round, leaving what remains to the reports.
+# The top's global routing still overflows. It stops after 15 rounds against
+# congestion and detailed routing after ten passes, leaving what remains to
+# the reports.
 set congestion_iterations 15
 
 # The global router gave up the clock nets' wide rule one batch at a time,
@@ -64,11 +64,13 @@ set congestion_iterations 15
 # clock nets are routed at the default width from the start.
 set clock_ndr 0
 set route_iterations 10
-set antenna_rounds 1
 
-# After 881 diodes at global routing, the incremental reroute of the
-# congested top had not ended after 50 minutes (run F3). The top repairs
-# antennas once after detailed routing instead.
+# The top repairs no antennas yet. Diodes could not be legalized in the
+# crowded strip and memory gaps at global routing (run F1) and after
+# detailed routing (run F4), and after 881 diodes at global routing the
+# incremental reroute had not ended after 50 minutes (run F3). What remains
+# is left to sign-off's antenna check.
+set antenna_rounds 0
 set antennas_after_route 1
 
 # The global router blocks the top routing layer over a macro whose

@@ -181,3 +181,126 @@ driving 91 fF. The scan hold miss is on an exchange input. In `scan` the
 port budgets count from the mean arrival of `test_clk`, which reaches the
 forwarded-clock registers too, so the reference differs from the
 functional one that the flow repairs against.
+
+Top, run F4
+-----------
+
+The top of run F4 was built with the flow of commit d1a5553 on the
+partition of run F4. Global routing left 571 of overflow after the tree,
+433 of it on Metal4 beside and between the memories.
+
+.. list-table:: Top stages, run F4
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - placement
+     - setup WNS -0.10 ns, TNS -0.68 ns; 1,096 memory tie cells shared
+   * - clock tree and repair (31 s)
+     - setup +0.027 ns, hold +0.022 ns, 1,069 hold buffers
+   * - global route and repair
+     - overflow 571 (Metal4 433, Metal5 87, Metal3 50); hold before repair
+       -0.641 ns at the memories' data inputs, then 133 hold buffers;
+       setup -0.744 ns (`u_estimator.sum[19]`), hold -0.132 ns
+   * - detailed route, ten passes
+     - 15,024 violations after the first pass, 1,424 after the last
+       (1,208 shorts, 212 Metal spacing, 4 cut spacing)
+   * - antenna repair after detailed routing
+     - stopped: 5 of the diodes for 463 nets could not be legalized, and the
+       stage wrote no database
+
+The violations after detailed routing sit in the memory column, where the
+read registers' nets (`u_estimator.read_word`) meet the memories' own Metal5
+straps at a 20.16 um pitch and the Metal4 stripes in the gaps, and a few at
+the converter pins under quads 2 and 3. The route was run again with no
+antenna repair (`antenna_rounds 0`), by the route and final stage scripts
+on the stage databases already built, since only that setting changed. It
+repeated the first pass exactly (15,024 violations after the first pass,
+1,424 after the last) and took 1,814 s.
+
+The final stage then stopped in the stream merge, because four cells of the
+memory's own GDS (`RM_IHPSG13_1P_BITKIT_16x2_EDGE_TB` and three more) are
+empty in the kit's file and the merge counted every empty cell as an error.
+The merge now allows cells that are empty in the view that brings them. The
+flow's report on its own extraction gave setup -1.562 ns and hold
+-0.225 ns.
+
+.. image:: tic_top_final.png
+
+Flat timing of run F4
+~~~~~~~~~~~~~~~~~~~~~
+
+`make flat-timing` read the top's and the partitions' netlists and
+parasitics from the two sign-off runs of F4. The per-lane spread of data
+minus `fwd_clk` arrival at the capture flops, in ns, at both corners in
+`func`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - quad 0
+     - quad 1
+     - quad 2
+     - quad 3
+   * - 0
+     - 0.253 / 0.100
+     - 0.253 / 0.100
+     - 0.292 / 0.116
+     - 0.252 / 0.099
+   * - 1
+     - 0.255 / 0.100
+     - 0.255 / 0.100
+     - 0.331 / 0.126
+     - 0.237 / 0.091
+   * - 2
+     - 0.261 / 0.099
+     - 0.261 / 0.099
+     - **0.464** / 0.173
+     - 0.261 / 0.099
+   * - 3
+     - 0.276 / 0.108
+     - 0.256 / 0.102
+     - **0.521** / 0.195
+     - 0.276 / 0.108
+
+The figures are slow / fast against the limit of 0.350 ns. Lanes 2 and 3
+of quad 2 miss at the slow corner. The row under quad 2 holds 43 wire
+repeaters and 10 of the clock's delay buffers, and only 6 of that quad's
+30 converter pin buffers stand in it, so the others were legalized away
+from their pins. The pin buffers
+must be fixed at their pins before repair, or the row kept for them.
+
+.. list-table:: Clock figures of the flat view, run F4
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - slow
+     - fast
+   * - `fwd_clk` insertion to the capture flops
+     - 2.7 ns
+     - 1.008 ns
+     - 0.438 ns
+   * - `clk_core` insertion from the block pin
+     - 4.6 ns
+     - **4.738 ns**
+     - 2.191 ns
+   * - `clk_core` insertion inside a partition
+     - 2.7 ns
+     - 1.422 ns
+     - 0.655 ns
+   * - `clk_core` skew across the block
+     - 0.8 ns
+     - **1.370 ns**
+     - **0.807 ns**
+   * - `clk_core` skew inside a partition
+     - 0.5 ns
+     - 0.217 ns
+     - 0.116 ns
+
+The flat view also repeats the setup and hold misses of the top's sign-off
+below. In the first flat run 955 drivers had no parasitics. All of them
+drive no net (the tree builder's dummy loads `clkload*` and a few cells in
+the partitions), so the script now counts only drivers with a load and
+names the others in a note.

@@ -109,10 +109,39 @@ if {$parasitics} {
       ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     stop "no parasitic annotation report"
   }
-  verdict "drivers without parasitics" $unannotated 0 ""
+  # The tree builder's dummy loads and a few cells drive no net, so the
+  # extractor has nothing to annotate there. Only drivers with a load count.
+  set dangling 0
+  if {$unannotated > 0} {
+    lassign [quietly {report_parasitic_annotation -report_unannotated}] status listing
+    set file [open $out/unannotated.txt w]
+    puts $file $listing
+    close $file
+    set listed 0
+    foreach line [split $listing \n] {
+      set name [string trim $line]
+      if {$name eq "" || [string match "Found *" $name]} {
+        continue
+      }
+      incr listed
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        stop "unannotated driver $name is not a pin"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+        incr dangling
+      }
+    }
+    if {$listed != $unannotated} {
+      stop "unannotated driver list has $listed pins, the summary $unannotated"
+    }
+    puts "NOTE $run: $dangling unannotated drivers have no load and are not counted"
+  }
+  verdict "drivers without parasitics" [expr {$unannotated - $dangling}] 0 ""
   verdict "drivers with some loads unannotated" $partial 0 ""
-  if {$unannotated + $partial > 0} {
-    report_parasitic_annotation -report_unannotated > $out/unannotated.txt
+  if {$partial > 0} {
+    report_parasitic_annotation -report_unannotated > $out/partial.txt
   }
 } else {
   puts "NOTE $run: parasitics skipped, wires have no delay"

@@ -52,6 +52,12 @@ from = ["rst_core_n", "rst_reg_n", "rst_adc_n"]
 modes = ["scan"]
 reason = "test_mode bypasses the reset synchronizers, and the resets are timed as tester inputs on test_clk"
 
+[[crossing]]
+scheme = "reset"
+from = ["reset_branch[0]"]
+modes = ["func"]
+reason = "the core reset clears the register port's core_up synchronizer in clk_reg at once, and its release reaches clk_reg through that two-flop synchronizer, so that a done level from before the core reset is never acknowledged"
+
 # register port
 [[crossing]]
 scheme = "synchroniser"
