@@ -304,3 +304,73 @@ below. In the first flat run 955 drivers had no parasitics. All of them
 drive no net (the tree builder's dummy loads `clkload*` and a few cells in
 the partitions), so the script now counts only drivers with a load and
 names the others in a note.
+
+Sign-off of the top, run F4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+`signoff run signoff/tic_top.toml` ran once on the top of run F4, the first
+whole run at this level. Many checks failed only because their
+`signoff/pending` rows from run F1 still stood although nothing under them
+failed (structure, placement, equiv, parasitics, grid, corners, constrained,
+exceptions, sdc, macros, power, ir, rtl), and those rows are removed. The
+real misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - routing, lvs
+     - 974 Metal4 and 353 Metal5 shorts, 221 spacing violations, 447 shorts
+       to the supply; lvs 2 shorts, one VDD to VSS
+     - the router's 1,424 violations, in the memory column and under quad 2
+   * - drc
+     - 104 markers of the kit's deck: M5.b 46, M4.b 41, M4.e 14, M2.b 3
+     - the same router violations; the deck took 3,543 s
+   * - antenna
+     - 463 nets, ratio up to 598.58 against 200
+     - no antenna repair at the top
+   * - slack
+     - setup -2.407 ns (`u_estimator.tag_select` to `u_estimator.travel_word`,
+       46 endpoints), hold -0.315 ns into the memories' `A_DIN` (141); in
+       scan, output hold -2.268 ns at `reg_rdata`, removal -0.410 ns at
+       `u_core_reset_sync`, setup -0.444 ns at the converter inputs of quad 2
+     - the estimator's read multiplexer spans the memory column, the gated
+       memory tree is early against the write data, and the `clk_reg` tree
+       arrives 3.2 ns before `test_clk`'s mean in scan
+   * - clocks
+     - port register skew 0.726 ns (`dsp_data`), 3.229 ns in scan
+       (`clk_reg` registers), clock slew 241 ps at six read registers
+     - the delay chains of the tree and the short `clk_reg` tree
+   * - electrical
+     - slew at 71 pins up to 3.991 ns, capacitance at 27 pins up to 569.7 fF
+       (`u_estimator.read_word`), fanout 27 at 3 pins
+     - long read register nets across the column, repairs that the
+       congested routing undid
+   * - crossings
+     - one reset crossing without an entry, `reset_branch[0]` into the
+       register port's `core_up` synchronizer
+     - a deliberate crossing that the configuration did not list; the entry
+       was added after the run, and `--only crossings` then passed
+   * - gatesim
+     - calibration, cal_guards, cal_reject and commit_window hang on both
+       netlists at every seed
+     - the sign-off command's own gate-level build, a `tool:` row (below)
+
+The gate-level failure was traced to the sign-off command. It writes each
+`sg13g2_slgcp_1` into the flattened netlist as an inline latch, and the
+simulator's optimisation then evaluates the latch only on the rising edge
+of `clk_core`. The estimator's two clock gates never open, the estimator
+waits in its check state for 31,041 cycles, and STATUS keeps CAL_BUSY. The
+same netlists passed all four tests in a build that kept the cells as
+instances of a cell model, and in one with that optimisation off. The
+design and the testbench are unchanged, and the row stays open as a
+`tool:` row.
+
+The verdict was SIGNOFF FAIL, with 7 checks passed. Every check that
+failed did so on a stale row only, and every real miss was on the pending
+list. Static drop passed at 0.192% (2.3 mV) against 1.5%, and power at the
+workload was 228.2 mW at the typical corner, partitions included. The
+partition check `levels` stays open until the partition passes a whole
+run.

@@ -156,3 +156,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - 0
      - 26,918
      - 368,711
+   * - F4
+     - `tic_top`
+     - GDS and sign-off
+     - -1.562
+     - -19.55
+     - -0.225
+     - 571
+     - 1,424
+     - 13,091
+     - 272,705

@@ -9,14 +9,14 @@ in sample order. An estimator captures a calibration tone into eight SRAMs
 and computes every sub-ADC's offset, gain and skew. Each quad is handled by
 the hardened partition `tic_quad`, placed four times.
 
-![placed top level, run F3](runs/tic_top_place.png)
+![routed top level, run F4](runs/tic_top_final.png)
 
 The design is **not signed off**. The RTL is frozen at commit dbd96e3. The
 partition has been through GDS and the whole sign-off four times (runs F1
-to F4, runs/first_pass.rst and runs/closure.rst). In run F3 the top's
-memories moved to a column at the east edge, which took the top's global
-routing after the clock tree from 76,889 of overflow to 411. The top has not
-been detail-routed or signed off yet. Every miss is listed in
+to F4, runs/first_pass.rst and runs/closure.rst), and in run F4 five of its
+endpoints miss by 37 ps at most. The top has been through GDS and the whole
+sign-off once (run F4), after its memories moved to a column at the east
+edge, with the misses listed below. Every miss is listed in
 `signoff/pending` with its figure.
 
 ## Targets and results
@@ -33,11 +33,14 @@ been detail-routed or signed off yet. Every miss is listed in
 | channels between partitions | at most 25 um | 20.16 um, no cells | floorplan check, run F1 |
 | partition setup and hold, routed, slow and fast corners, both modes | no violation | setup -0.013 ns (1 endpoint), output setup -0.037 ns (2), scan hold -0.013 ns (2) | sign-off slack, run F4 |
 | partition drc, lvs, routing, antenna, electrical | clean | clean | sign-off, run F4 |
-| partition static IR drop | 1.5% | 0.095% (1.14 mV), worst rail | sign-off ir, run F2; passes in F3 and F4 |
-| top routed | no overflow, no violation | global routing overflow 411 after the clock tree, not detail-routed | run F3, runs/closure.rst |
-| top setup and hold | no violation | after the clock tree setup -0.012 ns and hold met; at global routing hold -1.120 ns before repair | run F3 |
-| per-lane arrival spread at the capture flops | 350 ps | not measured flat; 85 ps in a trial on an earlier partition tree without wire parasitics | runs/own_checks.rst |
-| clock insertion and skew across the hierarchy | 2.7 / 4.6 ns, 0.5 / 0.8 ns | not measured flat; top registers at up to 4.49 ns after the top's tree | run F1 |
+| partition static IR drop | 1.5% | 0.092% (1.1 mV), worst rail | sign-off ir, run F4 |
+| top static IR drop | 1.5% | 0.192% (2.3 mV), worst rail | sign-off ir, run F4 |
+| power at the workload, typical corner | none | partition 48.9 mW, top with partitions 228.2 mW | sign-off power, run F4 |
+| top routed | no overflow, no violation | global overflow 571 after the tree; 1,424 router violations, 2 shorts in lvs | run F4, runs/closure.rst |
+| top setup and hold | no violation | setup -2.407 ns (46 endpoints), hold -0.315 ns (141); scan output hold -2.268 ns at `reg_rdata` | sign-off slack, run F4 |
+| per-lane arrival spread at the capture flops, both corners | 350 ps | 14 of 16 lanes within, at most 0.331 ns; quad 2 lanes 2 and 3 0.464 and 0.521 ns at slow | flat timing, run F4 |
+| `fwd_clk` insertion, `clk_core` insertion in a partition and from the pin | 2.7, 2.7, 4.6 ns | 1.008, 1.422, 4.738 ns at slow | flat timing, run F4 |
+| `clk_core` skew in a partition and across the block | 0.5, 0.8 ns | 0.217, 1.370 ns at slow | flat timing, run F4 |
 | partition cells (36,000 in the locked limits) | at most the limit | 26,918 without buffers, 30,834 with | synthesis, run F1 |
 | top's own cells (26,000 in the locked limits) | at most the limit | 13,091 without buffers, 13,510 with | synthesis, run F1 |
 
@@ -53,25 +56,33 @@ four times (runs F1 and F2 in runs/first_pass.rst, F3 and F4 in
 runs/closure.rst).
 
 Open, each with its figure in `signoff/pending`:
-- The top has not been detail-routed. After the clock tree its global
-  routing overflows by 411, mostly beside the memory column, and the
-  global-route parasitics show hold misses of up to 1.12 ns at the output
-  retiming registers, which the tree's estimate did not show. Every sign-off
-  check of the top except the early one waits on the routed top.
-- After the tree, the top's `clk_core` registers arrive 2.58 to 4.42 ns
-  after the block pin (run F3, placement parasitics, slow corner). That is
-  within the 4.6 ns insertion limit, but 1.84 ns apart against 0.8 ns of
-  skew, and the tree builder adds chains of about 20 delay buffers to both
-  the partitions' and the registers' branches.
+- The top's detailed routing leaves 1,424 violations, mostly in the memory
+  column where the read registers' nets meet the memories' Metal5 straps.
+  Sign-off finds 104 DRC markers there and under quad 2, and lvs two
+  shorts. The top repairs no antennas yet (463
+  nets), because diodes could not be legalized in the west strip and the
+  memory gaps.
+- The top misses setup by 2.407 ns on the estimator's read multiplexer and
+  hold by 0.315 ns into the memories, and has electrical misses on the
+  same nets.
+- The top's `clk_core` tree reaches 4.738 ns of insertion and 1.370 ns of
+  skew at the slow corner. The tree builder adds chains of about 20 delay
+  buffers to both the partitions' and the registers' branches. In `scan`
+  the `clk_reg` registers arrive 3.2 ns before the mean of `test_clk`, so
+  output hold at `reg_rdata` misses by 2.268 ns.
+- Lanes 2 and 3 of quad 2 miss the 350 ps spread (0.464 and 0.521 ns),
+  because the row under that quad filled with repeaters and the converter
+  pins' buffers were legalized away from their pins.
 - The partition misses setup by 0.013 ns into `xe_out[17]`, output setup by
-  0.037 ns at `xe_out[3]` and scan hold by 0.013 ns from `xe_in[11]`, five
-  endpoints in all (run F4). Every other sign-off check of the partition
-  passes.
-- Flat timing across the hierarchy, with the lane spread, clock insertion
-  and skew, needs the routed top and has not been run. Its script and
-  self-test are in place (runs/own_checks.rst).
-- The sign-off command's whole run has not passed at either level, so
-  nothing is signed off and runs/signoff.csv holds no row.
+  0.037 ns at `xe_out[3]` and scan hold by 0.013 ns from `xe_in[11]` (run
+  F4). Every other sign-off check of the partition passes.
+- The top's gate-level simulation is an open `tool:` row. The sign-off
+  command's gate-level build writes the clock-gate cells inline, and its
+  simulator then never opens the estimator's two clock gates, so the four
+  calibration tests hang on both netlists. The project's own gate-level
+  run, with the cells kept as instances, stands in for it
+  (runs/own_checks.rst).
+- Nothing is signed off, and runs/signoff.csv holds no row.
 
 ## Tools
 
