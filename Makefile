@@ -39,7 +39,7 @@ define run
 	echo "$(LEVEL): $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtime.txt
 endef
 
-.PHONY: cases pictures xcheck xcheck-selftest synth floorplan pdn global_place place cts global_route route final abstract quad top top-place signoff scan-shift scan-shift-selftest flat-timing flat-timing-selftest ci ci-flow top-synth check-floorplan check-floorplan-quad check-floorplan-selftest clean FORCE
+.PHONY: cases pictures xcheck xcheck-selftest synth floorplan pdn global_place place cts global_route route final abstract quad top top-place signoff scan-shift scan-shift-selftest flat-timing flat-timing-selftest gate-sim gate-sim-selftest ci ci-flow top-synth check-floorplan check-floorplan-quad check-floorplan-selftest clean FORCE
 FORCE:
 
 synth: $(BUILD)/1_synth.v
@@ -225,6 +225,13 @@ flat-timing:
 
 flat-timing-selftest:
 	bash scripts/flat_timing.sh --selftest --placed 5_place --no-parasitics
+
+# calibration tests on the top's gate-level netlists, and their failure with the data clock gate shut
+gate-sim:
+	bash scripts/gate_sim.sh
+
+gate-sim-selftest:
+	bash scripts/gate_sim.sh --selftest
 
 # four-state simulation of the synthesized levels, and its failure without a reset
 xcheck:

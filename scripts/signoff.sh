@@ -51,6 +51,7 @@ step floorplan_tic_top make check-floorplan LEVEL=tic_top CHECK_STAGE=9_final
 step xcheck make xcheck
 step scan_shift make scan-shift
 step flat_timing make flat-timing
+step gate_sim make gate-sim
 
 echo
 printf '%s\n' "${results[@]}" | tee "$out/summary.txt"
