@@ -480,6 +480,8 @@ in 1,227 s (82 ns of simulated time per second). It failed with wrong output
 words from 836 ns on and no `reg_ack` for any register access, which led
 to the two changes above. With the changes, the model of the
 synthesized netlists builds in 636 s and that of `build/tic_top/9_final.v`
-and `build/tic_quad/9_final.v` in 826 s, on a loaded machine. The test runs
-and the self-test had not finished when this section was written, so the
-row has no result of this script yet.
+and `build/tic_quad/9_final.v` in 826 s, on a loaded machine. In run F4 the script
+ran `calibration` at seed 1 only. It passed on the synthesized netlists
+(1,723 s) and on the routed ones (2,168 s), and the self-test passed, as
+`calibration` failed with the data clock gate tied low (2,205 s). The tests
+`cal_guards`, `cal_reject` and `commit_window` have not run yet.
