@@ -136,7 +136,7 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.hash
 # routed-database ECO, one session for each mode
 SCAN_SDC = $(subst .func.,.scan.,$(SDC))
 
-$(BUILD)/8_eco_func.hash: $(BUILD)/8_route.odb flow/eco.tcl $(SETTINGS) $(SDC) FORCE
+$(BUILD)/8_eco_func.hash: $(BUILD)/8_route.odb flow/eco.tcl flow/extract.tcl $(SETTINGS) $(SDC) FORCE
 	$(call hash,$(SDC))
 
 $(BUILD)/8_eco_func.odb: $(BUILD)/8_eco_func.hash
@@ -146,7 +146,7 @@ $(BUILD)/8_eco_func.odb: $(BUILD)/8_eco_func.hash
 	echo "$(LEVEL): eco func took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtime.txt
 	@grep '^8_eco_func' $(BUILD)/eco_func.log
 
-$(BUILD)/8_eco.hash: $(BUILD)/8_eco_func.odb flow/eco.tcl $(SETTINGS) $(SCAN_SDC) FORCE
+$(BUILD)/8_eco.hash: $(BUILD)/8_eco_func.odb flow/eco.tcl flow/extract.tcl $(SETTINGS) $(SCAN_SDC) FORCE
 	$(call hash,$(SCAN_SDC))
 
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.hash
@@ -156,7 +156,7 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.hash
 	echo "$(LEVEL): eco scan took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtime.txt
 	@grep '^8_eco' $(BUILD)/eco_scan.log
 
-$(BUILD)/9_final.hash: $(BUILD)/8_eco.odb flow/final.tcl flow/gds.py $(SETTINGS) $(SDC) FORCE
+$(BUILD)/9_final.hash: $(BUILD)/8_eco.odb flow/final.tcl flow/extract.tcl flow/gds.py $(SETTINGS) $(SDC) FORCE
 	$(call hash,$(SDC))
 
 $(BUILD)/9_final.gds: $(BUILD)/9_final.hash

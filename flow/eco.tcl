@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/extract.tcl
 set mode $::env(MODE)
 set stage $::env(ECO_STAGE)
 read_stage_corners $::env(ECO_INPUT)
@@ -15,19 +16,16 @@ set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
 # Extraction drops the router's patches from the database, so each stage is
 # extracted in a session of its own and only its parasitics are read here.
 proc extract {name} {
-  global out flow_dir repair_corners
+  global out flow_dir
   set script [open $out/${name}_extract.tcl w]
   puts $script "source $flow_dir/common.tcl"
+  puts $script "source $flow_dir/extract.tcl"
   puts $script "read_stage $name"
   puts $script "rename_port_nets"
-  puts $script "define_process_corner -ext_model_index 0 X"
-  puts $script "extract_parasitics -ext_model_file \$platform/rcx_patterns.rules"
-  puts $script "write_spef $out/$name.spef"
+  puts $script "write_corner_spefs $out/$name"
   close $script
   exec openroad -no_splash -exit $out/${name}_extract.tcl > $out/${name}_extract.log 2>@1
-  foreach corner [dict keys $repair_corners] {
-    read_spef -corner $corner $out/$name.spef
-  }
+  read_corner_spefs $out/$name
 }
 
 # routed parasitics
@@ -104,12 +102,18 @@ foreach net [$block getNets] {
 puts "$stage: [llength $changed] cells added or resized, $touched nets rerouted"
 global_route -end_incremental -congestion_report_file $out/${stage}_congestion.rpt
 
+# With nothing changed the wires are the input's, and so are its router
+# markers.
 set iterations [expr {[info exists route_iterations] ? $route_iterations : 64}]
-detailed_route -output_drc $out/${stage}_drc.rpt -droute_end_iter $iterations -verbose 1
-set rounds [expr {[info exists antenna_rounds] ? $antenna_rounds : 3}]
-for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
-  repair_antennas {*}$antenna_options
+if {$touched == 0 && [llength $changed] == 0} {
+  file copy -force $out/$::env(ECO_INPUT)_drc.rpt $out/${stage}_drc.rpt
+} else {
   detailed_route -output_drc $out/${stage}_drc.rpt -droute_end_iter $iterations -verbose 1
+  set rounds [expr {[info exists antenna_rounds] ? $antenna_rounds : 3}]
+  for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
+    repair_antennas {*}$antenna_options
+    detailed_route -output_drc $out/${stage}_drc.rpt -droute_end_iter $iterations -verbose 1
+  }
 }
 check_antennas -report_file $out/${stage}_antennas.rpt
 if {![design_is_routed]} {

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/extract.tcl
 read_stage_corners 8_eco
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -18,10 +19,8 @@ write_def $out/9_final.def
 write_verilog $out/9_final.v
 
 # parasitics and timing at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/9_final.spef
-read_spef $out/9_final.spef
+write_corner_spefs $out/9_final
+read_corner_spefs $out/9_final
 report_stage_timing 9_final
 
 # layout stream

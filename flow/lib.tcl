@@ -20,7 +20,8 @@ if {$routed} {
   set ::clock_tree_built 1
   read_constraints $copy
   set_propagated_clock [all_clocks]
-  read_spef $out/9_final.spef
+  # the corner's own parasitics: slow_1p08V_125C reads 9_final_slow.spef
+  read_spef $out/9_final_[lindex [split $corner_name _] 0].spef
 } else {
   read_constraints $copy
   estimate_parasitics -placement
