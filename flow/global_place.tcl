@@ -7,25 +7,94 @@ set_parasitics
 # The global placer drew the register port's clk_reg registers toward the
 # register decode at the east edge, which stretched the clk_reg tree across
 # the die with 3.6 ns of skew, and moving them afterwards left their tie
-# cells and input logic behind. They are fixed next to their pins in the
-# strip west of the partitions while the rest is placed around them.
+# cells and input logic behind. They are fixed in the strip west of the
+# partitions while the rest is placed around them. Each stands level with
+# the port that it serves, found through up to three cells: placed in name
+# order, the strip carried 300 um wires between registers and pins and
+# overflowed at global routing (trial T8).
+proc port_level {inst depth} {
+  set seen [dict create [$inst getName] 1]
+  set front [list $inst]
+  for {set step 0} {$step < $depth} {incr step} {
+    set levels {}
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$iterm isClocked]} {
+          continue
+        }
+        foreach bterm [$net getBTerms] {
+          set box [[lindex [$bterm getBPins] 0] getBBox]
+          lappend levels [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        # resets, enables and selects reach every register: not followed
+        if {[$net getITermCount] > 4} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {![dict exists $seen [$neighbour getName]]} {
+            dict set seen [$neighbour getName] 1
+            lappend next $neighbour
+          }
+        }
+      }
+    }
+    if {[llength $levels] > 0} {
+      return [expr {[tcl::mathop::+ {*}$levels] / double([llength $levels])}]
+    }
+    set front $next
+  }
+  return ""
+}
+
 set fixed_registers {}
 if {[info exists strip_clock]} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pitch [expr {2 * 3.78}]
+  set targets {}
+  set unplaced 0
+  foreach cell [all_registers -clock $strip_clock] {
+    set inst [sta::sta_to_db_inst $cell]
+    set level [port_level $inst 3]
+    if {$level eq ""} {
+      set level [expr {round($strip_y * $dbu)}]
+      incr unplaced
+    }
+    lappend targets [list $level [$inst getName] $inst]
+  }
+  # one register in every other row, since the strip is one flop wide and
+  # its clock buffers, port buffers and diodes need the rows between
+  set slot -1
+  set strip_top 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set strip_top [expr {max($strip_top, [[$inst getBBox] yMax] / double($dbu))}]
+    }
+  }
+  set slots [expr {int(($strip_top - $strip_y) / $pitch)}]
+  foreach entry [lsort -real -index 0 [lsort -index 1 $targets]] {
+    lassign $entry level name inst
+    set wanted [expr {round(($level / double($dbu) - $strip_y) / $pitch)}]
+    set slot [expr {max($slot + 1, $wanted)}]
+    lappend order [list $inst $slot]
+  }
+  # registers pushed past the top slot move down together
+  set excess [expr {$slot - ($slots - 1)}]
   set index 0
-  set registers [lmap cell [all_registers -clock $strip_clock] {list [get_full_name $cell] $cell}]
-  foreach pair [lsort -index 0 $registers] {
-    set inst [sta::sta_to_db_inst [lindex $pair 1]]
-    # one register in every other row, since the strip is one flop wide and
-    # its clock buffers, port buffers and diodes need the rows between
-    set x $strip_x
-    set y [expr {$strip_y + $index * 2 * 3.78}]
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  foreach pair $order {
+    lassign $pair inst slot
+    if {$excess > 0} {
+      set slot [expr {max($index, $slot - $excess)}]
+    }
+    set y [expr {$strip_y + $slot * $pitch}]
+    $inst setLocation [expr {round($strip_x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
     lappend fixed_registers $inst
     incr index
   }
-  puts "global_place: $index $strip_clock registers fixed in the west strip"
+  puts "global_place: $index $strip_clock registers fixed in the west strip level with their ports, $unplaced with no port within three cells"
 }
 
 # The output registers were drawn up to 1.1 mm from their pins, which put
@@ -120,6 +189,42 @@ if {[info exists capture_registers]} {
     lappend fixed_registers $inst
   }
   puts "global_place: [llength $flops] capture flops fixed over [llength $pins] pins"
+}
+
+# The OR chain that carries the estimator's read word south registers each
+# pair's word once. Left to the placer, those registers sat in the column's
+# gaps among the buses and overflowed them. Each pair's registers stand in a
+# block of rows west of the column, level with the gap above its lower
+# memory, so that one link of the chain spans one pair pitch.
+if {[info exists chain_registers]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set memories {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram && [regexp $memory_pattern [$inst getName] -> bank pair]} {
+      dict set memories $bank$pair [$inst getBBox]
+    }
+  }
+  set column_x [expr {[[dict get $memories a0] xMin] / double($dbu)}]
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {![regexp $chain_registers [$inst getName] -> pair bit]} {
+      continue
+    }
+    set low [expr {[[dict get $memories b$pair] yMax] / double($dbu) + $sram_halo}]
+    set row [expr {$bit % $chain_rows}]
+    set slot [expr {$bit / $chain_rows}]
+    set x [expr {$column_x - $sram_halo - ($slot + 1) * $chain_pitch}]
+    set y [expr {ceil(($low - $margin_y) / 3.78) * 3.78 + $margin_y + $row * 3.78}]
+    $inst setLocation [site_x $x] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    lappend fixed_registers $inst
+    incr placed
+  }
+  if {$placed == 0} {
+    error "global_place: no register matches $chain_registers"
+  }
+  puts "global_place: $placed chain registers fixed west of the column"
 }
 
 # timing-driven placement stays off, since it has failed with scan flops on this kit

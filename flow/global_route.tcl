@@ -14,13 +14,19 @@ dict for {layer adjustment} $layer_adjustments {
 if {$global_max_layer ne $max_layer} {
   set_global_routing_layer_adjustment $global_max_layer 1.0
 }
-# A level may route its clock nets without the tree's wide rule.
+# A level may route its clock nets without the tree builder's wide rule,
+# keeping only the rules that it names (the top's own trunk and band wires).
 if {[info exists clock_ndr] && !$clock_ndr} {
+  set kept [expr {[info exists clock_ndr_kept] ? $clock_ndr_kept : {}}]
+  set stripped 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] ni $kept} {
       $net setNonDefaultRule NULL
+      incr stripped
     }
   }
+  puts "global_route: wide rule taken off $stripped clock nets, kept: $kept"
 }
 
 # Partition pins on a gcell row that lies mostly over the partition count

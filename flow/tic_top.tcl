@@ -36,6 +36,10 @@ set strip_y 60.0
 set pinned_outputs {dsp_data* dsp_valid}
 set pinned_rows 6
 set pinned_inputs {adc*_data* adc*_frame}
+# estimator read chain: registers of pair N, bit B, in rows west of the column
+set chain_registers {^u_estimator\.chain_word\\?\[([0-3])\\?\]\\?\[(\d+)\\?\]}
+set chain_rows 10
+set chain_pitch 20.16
 set scan_chains 4
 set scan_band 15.12
 set sync_first_stage {*stage1*}
@@ -75,16 +79,13 @@ set eco_hold_margin 0.05
 set layer_adjustments {Metal2 0.5 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 set gcell_size 7.2
 
-# The top's global routing still overflows. It stops after 15 rounds against
-# congestion and detailed routing after ten passes, leaving what remains to
-# the reports.
-set congestion_iterations 15
-
 # The global router gave up the clock nets' wide rule one batch at a time,
 # restarting its rounds against congestion after each batch, so the top's
 # clock nets are routed at the default width from the start.
 set clock_ndr 0
-set route_iterations 10
+# The own trunk and band wires (a few dozen nets) keep their double width and
+# spacing: without it the trunk's 2.4 mm on Metal5 had default width.
+set clock_ndr_kept {clock_trunk}
 
 # Antenna repair may hop a long Metal2 or Metal3 run up to a higher layer as
 # well as add a diode, since diodes alone found no legal site in the crowded
