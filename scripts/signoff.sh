@@ -52,6 +52,8 @@ step xcheck make xcheck
 step scan_shift make scan-shift
 step flat_timing make flat-timing
 step gate_sim make gate-sim
+step views make views
+step model_check make model-check
 
 echo
 printf '%s\n' "${results[@]}" | tee "$out/summary.txt"

@@ -139,3 +139,13 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[mutants.keep]]
 module = "tic_clock_gate"
 reason = "a clock gate must be simulated as the kit's cell, or the gated banks race the registers that feed them"
+
+# The partition's abstract and timing views, committed for the top's owner,
+# equal the ones that the flow builds from the signed-off database.
+[[rebuilt]]
+committed = "views/tic_quad.lef"
+built = "build/tic_quad/tic_quad.lef"
+
+[[rebuilt]]
+committed = "views/tic_quad_*.lib"
+built = "build/tic_quad/tic_quad_*.lib"

@@ -1,0 +1,16 @@
+name,figure,value
+tic_quad,bench_latency_cycles,18
+tic_quad,bench_samples_per_cycle,16
+tic_quad,cell_area_um2,503763
+tic_quad,core_area_um2,715309
+tic_quad,die_area_um2,731203
+tic_quad,excepted_endpoints,128
+tic_quad,exceptions,13
+tic_quad,hold_slack_ns,0.074792
+tic_quad,max_delays_ns,7.2727
+tic_quad,period_ns,7.2727
+tic_quad,power_mw,49.0784
+tic_quad,setup_slack_ns,0.105557
+tic_quad,synth_cells,30834
+tic_quad,timed_endpoints,14250
+tic_quad,wire_length_um,1.36395e+06
