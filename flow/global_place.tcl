@@ -57,12 +57,12 @@ if {[info exists strip_clock]} {
   set unplaced 0
   foreach cell [all_registers -clock $strip_clock] {
     set inst [sta::sta_to_db_inst $cell]
-    set level [port_level $inst 3]
-    if {$level eq ""} {
-      set level [expr {round($strip_y * $dbu)}]
+    set target [port_level $inst 3]
+    if {$target eq ""} {
+      set target [expr {round($strip_y * $dbu)}]
       incr unplaced
     }
-    lappend targets [list $level [$inst getName] $inst]
+    lappend targets [list $target [$inst getName] $inst]
   }
   # one register in every other row, since the strip is one flop wide and
   # its clock buffers, port buffers and diodes need the rows between
@@ -75,8 +75,8 @@ if {[info exists strip_clock]} {
   }
   set slots [expr {int(($strip_top - $strip_y) / $pitch)}]
   foreach entry [lsort -real -index 0 [lsort -index 1 $targets]] {
-    lassign $entry level name inst
-    set wanted [expr {round(($level / double($dbu) - $strip_y) / $pitch)}]
+    lassign $entry target name inst
+    set wanted [expr {round(($target / double($dbu) - $strip_y) / $pitch)}]
     set slot [expr {max($slot + 1, $wanted)}]
     lappend order [list $inst $slot]
   }

@@ -163,6 +163,9 @@ proc join_partition_chains {master} {
       incr joined
     }
   }
+  if {$joined == 0} {
+    error "scan: no scan_in pin of a $master instance found"
+  }
   puts "scan: $joined partition chains joined to their ports"
 }
 
