@@ -654,9 +654,18 @@ Two groups of registers are fixed before global placement, so that the rest
 is placed around them:
 
 * the `clk_reg` registers of the register port, in the strip west of the
-  partitions next to their pins, and
+  partitions, one in every other row, each level with the port that it
+  serves (found through up to three cells, nets of more than four pins not
+  followed) and in the order of those ports;
 * the output registers (`dsp_data`, `dsp_valid`), each over its pin in a band
-  of six rows along the south edge.
+  of six rows along the south edge; and
+* the estimator's chain registers (`chain_word`), each pair's 48 in ten rows
+  west of the memory column, level with the gap above the pair's lower
+  memory, so that one link of the read chain spans one pair pitch.
+
+In name order the strip's registers stood up to 300 um from their pins, and
+the 30 um strip overflowed by 45 on Metal4 at the first global route of the
+top (trial T8); in the order of their ports it overflowed by none.
 
 Inside the partition the rising and falling capture flops of each
 converter bit are fixed over its pin, one above the other, in the four rows
@@ -768,6 +777,20 @@ pipeline, so the tag stages can follow the pairs down the column.
 `READ_DELAY` is 8 in place of 4, and the tags carry the same samples to the
 DFT 4 cycles later.
 
+Partition abstract
+------------------
+
+The partition's LEF abstract blocks Metal1 to Metal4 over the whole
+partition and gives each pin its place on the edge. The abstract writer
+leaves the pins without antenna values, and the top's antenna check would
+then take a partition input for a pin with no gate behind it and never
+protect a long top wire into it. `flow/abstract.tcl` therefore gives each
+input pin the gate area of the cells that it drives inside the partition,
+and each output pin the diffusion area of its driver, both summed from the
+kit's cell abstract, at the pin's layer. A pin with neither stops the
+stage. The metal inside the partition between the pin and the gate is not
+counted.
+
 Timing models
 -------------
 
@@ -797,9 +820,18 @@ setup and hold against those parasitics with the level's ECO margins,
 legalizes only the new and resized cells with every other cell locked,
 strips the wires of each net whose pins changed, moved or were resized,
 and routes again. Fill, the stream and the views then follow from
-`8_eco`, and sign-off is repeated in full. The ECO margins are those of
-the repair stages, because the flow's extraction read the worst setup path
-0.155 ns better than sign-off did (run F4).
+`8_eco`, and sign-off is repeated in full.
+
+Each ECO session, the final stage and the partition's timing views read
+parasitics for each corner (`flow/extract.tcl`): one extraction with the
+kit's rules, written at nominal for typical and with the capacitance scaled
+by 1.12 at slow and 0.88 at fast. Sign-off's own extraction takes the
+capacitance about 11% over and under nominal at those corners (its timing
+help), so the flow errs a little to the safe side. With one nominal set the
+flow had read the worst setup path 0.155 ns better than sign-off (run F4);
+on run F5's partition the final stage reads +0.136 ns and sign-off
++0.106 ns. The partition's ECO margins (0.2 ns setup, 0.08 ns hold) date
+from the nominal set and were kept for run F5.
 
 .. code-block:: sh
 

@@ -504,3 +504,91 @@ placement of the chain registers is not in the flow yet. The global-route
 stage with its repair and antenna repair was not finished in these runs
 (its incremental reroute ran over 20 minutes after about 500 diodes), and
 no detailed routing, drc or lvs has run on the new grid.
+
+Run F5, partition: sign-off pass
+--------------------------------
+
+The partition of run F5 was built by make with the net fix above and with
+parasitics for each corner in the ECO and final stages (flow of commit
+9475969). The flow's single nominal extraction had read 0.155 ns of setup
+that sign-off did not see (run F4). Each corner now gets the extraction
+scaled as sign-off scales its own (capacitance 1.12 times nominal at slow,
+0.88 at fast).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run F4
+     - run F5
+   * - flow setup after detailed routing, slow
+     - +0.204 ns (nominal parasitics, first F5 try)
+     - -0.016 ns (slow parasitics)
+   * - ECO in functional mode
+     - 
+     - 8 cells added or resized, 42 nets rerouted, 0 violations
+   * - ECO in scan mode
+     - 
+     - 14 cells added or resized, 28 nets rerouted, 0 violations
+   * - flow setup / hold at the final stage
+     - 
+     - +0.136 / +0.101 ns
+   * - sign-off setup / hold
+     - -0.037 / -0.013 ns (five endpoints)
+     - +0.106 / +0.075 ns
+   * - sign-off verdict
+     - FAIL (slack)
+     - SIGNOFF PASS, 28 checks passed (runs/signoff_tic_quad_f5.txt)
+
+The run was recorded with `--record` (runs/signoff.csv). The partition's
+views of this run are committed under views/.
+
+Trial T8 and run F5 of the top: strip order and antennas
+--------------------------------------------------------
+
+Trial T8 (stage scripts at four threads, run F4's partition views) took
+the flow with the memory grid of runs C1 to C4, the chain registers fixed
+west of the column, and the clock trunk's wide rule kept. Its first global
+route overflowed by 54, 45 of it on Metal4 in the west strip and over
+quad 0, and antenna repair stopped on congestion again. The strip's
+`clk_reg` registers had been placed in name order, one every other row,
+while their ports run in another order along the west edge. The wires between
+pins, port buffers and registers ran up to 300 um along the 30 um strip,
+and the global router took some of them over the partition. With each
+register level with its port the overflow was 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial T7
+     - trial T8, name order
+     - trial T8, port order
+     - run F5 top (make)
+   * - overflow after the first global route
+     - 312
+     - 54
+     - 0
+     - 0
+   * - antenna repair at global routing
+     - stopped on congestion (GRT-0232)
+     - not finished after 20 minutes
+     - 0 violations left, 209 s
+     - 0 violations left
+   * - jumpers, diodes (first round)
+     - 234, 402
+     - 171, 466
+     - 172, 448
+     - 158, 286
+   * - setup / hold at global routing
+     - 
+     - 
+     - -0.260 / -0.029 ns
+     - -0.357 / -0.027 ns
+
+Run F5 of the top reads the partition views of run F5, whose pins now
+carry antenna areas. Its worst setup at global routing is an adder in the
+estimator's transform (`u_dft.real_high[15]`, five endpoints under zero),
+and its hold misses are scan inputs of the estimator's pack registers at
+fast (-0.03 ns, inside the repair margin), which the ECO stages repair.
+
