@@ -60,6 +60,15 @@ if {![info exists antennas_after_route]} {
 check_placement -verbose
 global_connect
 
-estimate_parasitics -global_routing
+# Once the incremental route after repair had left congestion, antenna
+# repair ended with no violation but without routes (EST-0005 on the top,
+# run F5). The nets are then routed again around the placed diodes.
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "global_route: no routes after antenna repair ($message), routing again"
+  global_route -congestion_iterations $iterations -congestion_report_file $out/7_congestion_final.rpt \
+    -grid_origin $origin -allow_congestion
+  puts "global_route: [check_antennas] nets over the antenna ratio after routing again"
+  estimate_parasitics -global_routing
+}
 report_stage_timing 7_global_route
 write_stage 7_global_route
