@@ -195,7 +195,9 @@ proc clock_buffer {name location input {master ""}} {
   set inst [odb::dbInst_create $::block $cell $name]
   place_cell $inst $x $y
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $::block $name]
+  # The net takes a name of its own: a net and a cell of one name made the
+  # written netlist unreadable and the parasitics reader mix them up.
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   lappend ::made_insts $inst
@@ -765,6 +767,9 @@ foreach corner $corners {
 }
 puts "clock_top: target [join [lmap corner $corners {format "%.3f ns at %s" [dict get $target $corner] $corner}] {, }], [llength $delay_cells] delay cells"
 
+# global_connect skips cells marked do-not-touch, so the tree's cells are
+# tied to the supply first (run F5 left them unconnected).
+global_connect
 foreach inst $made_insts {
   $inst setDoNotTouch 1
 }

@@ -61,6 +61,9 @@ buffer_ports -inputs -outputs
 if {[info exists pinned_inputs]} {
   set block [ord::get_db_block]
   set row_y [expr {round($margin_y * 1000)}]
+  # global_connect skips cells marked do-not-touch, so the buffers are tied
+  # to the supply first (run F5 left them unconnected).
+  global_connect
   set pinned 0
   set taken {}
   foreach port [get_ports $pinned_inputs] {

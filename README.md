@@ -109,13 +109,15 @@ The test command is `make ci`. `.ci/run` installs what it can and calls it.
 | command | does |
 |---|---|
 | `make ci` | sign-off lock, design, testbench, coverage and mutants at both levels; both levels through placement with the early sign-off; the floorplan check, the scan shift simulation and the four-state reset check, each with its bad-input self-test, and the flat timing script's self-test |
-| `make signoff` | rebuilds `tic_quad` and then `tic_top` to GDS, runs `signoff run` on each level and the own checks, and prints a summary |
+| `make signoff` | rebuilds `tic_quad` and then `tic_top` to GDS, runs `signoff run` on each level, the own checks, the hand-off views and the model check, and prints a summary |
 | `make quad`, `make top` | the flow to GDS (build/LEVEL/9_final.gds, .odb, .def, .v, .spef and the picture); for the partition also its LEF and one Liberty view per corner |
 | `make top-place` | both levels through placement, with the partition's views from its placement |
 | `make scan-shift`, `make flat-timing` | the own checks on the built levels: a pattern through every scan chain, and flat timing across the hierarchy with lane spread, clock insertion and skew |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make xcheck` | four-state Icarus simulation of the synthesized levels: every control output known after reset |
 | `make pictures` | scales the routed pictures into runs/ |
+| `make eco LEVEL=...` | the routed-database ECO, once for each mode (plan, ECO flow) |
+| `make views`, `make model-check` | the hand-off views, and the top's timing models against flat timing (with `make model-check-selftest`) |
 | `python3 model/test_model.py` | the model's own tests |
 
 `build/` holds every result and can be a link to a cache folder; every stage
@@ -123,13 +125,18 @@ reruns when the content of its inputs changes.
 
 ## Hand-off views
 
+`make views` builds the hand-off set into build/views/ from the signed-off
+databases and sign-off's parasitics, with a manifest of every file, its size
+and checksum, the commit and the sign-off runs (doc/integration.rst).
+
 | view | file |
 |---|---|
-| GDS | build/tic_top/9_final.gds (partitions merged), build/tic_quad/9_final.gds |
-| netlist | build/LEVEL/9_final.v |
-| parasitics | build/LEVEL/9_final.spef |
-| partition abstract | build/tic_quad/tic_quad.lef |
-| partition timing | build/tic_quad/tic_quad_CORNER.lib for the slow, typical and fast corners |
+| GDS | build/views/tic_top.gds (partitions and memories merged) |
+| netlist | build/views/tic_top.v, build/views/tic_quad.v |
+| parasitics | build/views/tic_top_CORNER.spef, build/views/tic_quad_CORNER.spef |
+| top abstract | build/views/tic_top.lef |
+| top timing | build/views/tic_top_CORNER.lib (`func`), build/views/tic_top_scan_CORNER.lib (`scan`) |
+| partition abstract and timing | views/tic_quad.lef, views/tic_quad_CORNER.lib (committed, held equal to the built ones by sign-off's `rebuilt` check) |
 | constraints | constraints/LEVEL.MODE.sdc for `func` and `scan` |
 
 ## Layout of the repository
