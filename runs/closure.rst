@@ -592,3 +592,111 @@ estimator's transform (`u_dft.real_high[15]`, five endpoints under zero),
 and its hold misses are scan inputs of the estimator's pack registers at
 fast (-0.03 ns, inside the repair margin), which the ECO stages repair.
 
+
+Run F5 of the top: routed, ECO and sign-off
+-------------------------------------------
+
+Run F5 of the top was built by make (flow of commit 28377eb) on the
+partition views of run F5. Global routing had no overflow, and antenna
+repair ended with none left, but without routes (EST-0005); the stage then
+routed again around the diodes, with 51 congestion entries and 254 nets
+over the antenna ratio by the global router's count. Detailed routing took
+64 passes and three antenna rounds (3,830 s): 257, then 20, then 5 nets,
+with 422, 44 and a few diodes, and ended with 5 Metal5 shorts, three of
+them to VDD over the memory column, and no antenna violation. The
+functional ECO added or resized 347 cells and rerouted 777 nets with 0
+router violations. The scan ECO added 150 hold buffers on the register
+port's paths and stopped at its incremental global route on congestion
+(GRT-0232), so the stage `8_eco` and the final stage of this run were not
+built by make.
+
+Sign-off ran on two final databases written by the final stage's script
+outside make: the routed database before any ECO (a whole run, still in
+its `drc` check when this record was written), and the database after the
+functional ECO (`--only slack,clocks,electrical`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run F4
+     - run F5, routed
+     - run F5, after the functional ECO
+   * - routing
+     - 1,424 router violations, 974 + 353 shorts
+     - passes
+     - not run
+   * - antenna
+     - 463 nets, ratio up to 598.58
+     - passes
+     - not run
+   * - lvs
+     - 2 shorts
+     - every comparison passes; the partition inside is not shown clean
+       in that run's folder
+     - not run
+   * - setup, slow corner
+     - -2.407 ns, 46 endpoints
+     - -1.091 ns, 40 endpoints (`u_estimator.u_memory_a0.enable`)
+     - -0.081 ns, 4 endpoints (`u_dft.real_weight`)
+   * - recovery, slow corner
+     - 
+     - 
+     - -0.346 ns, 11 endpoints (`quad_reset_pipe[0]` to the estimator)
+   * - hold, fast corner
+     - -0.315 ns, 141 endpoints
+     - -0.112 ns, 70 endpoints
+     - -0.090 ns, 2 endpoints
+   * - scan: removal / input hold, slow corner
+     - -0.410 / -2.268 ns (output hold)
+     - -2.094 / -1.504 ns
+     - -2.142 / -1.551 ns
+   * - `clk_core` port register skew, slow corner
+     - 0.726 ns against 0.5 ns
+     - passes
+     - passes
+   * - scan: `clk_reg` registers from `test_clk`'s mean
+     - 3.229 ns early
+     - 1.974 ns late
+     - 2.025 ns late
+   * - clock pin slew, typical
+     - 241 ps at 6 pins
+     - 216 ps at 24 pins
+     - 215 ps at 23 pins (`pair_word`)
+   * - electrical, slow corner
+     - slew 71 pins, capacitance 27, fanout 3
+     - slew 35, capacitance 22, fanout 1 (48)
+     - slew 15 (4.323 ns at a diode), capacitance 2, fanout 1 (48)
+   * - parasitics
+     - passes
+     - 360 nets without full parasitics
+     - not run
+   * - grid
+     - passes
+     - 1,000 supply pins on no net
+     - not run
+
+Two faults of the flow showed only at sign-off and are fixed at their
+cause (commit 6b9a4ec), checked at the clock-tree stage of trial T8 but not
+yet through routing: each net of the own `clk_core` tree had the name of
+its buffer, which made the written netlist unreadable (the routed gate-level
+simulation could not start) and lost those nets' parasitics; and
+`global_connect` skips do-not-touch cells, which left the converter pin
+buffers and the tree's cells without supply.
+
+Still open at the cause:
+
+* In scan, the `clk_reg` registers arrive about 2 ns after `test_clk`'s
+  mean at the port registers. The own tree delays `clk_reg` to the mean of
+  the top's `clk_core` registers (4.42 ns at slow), but the mean that
+  scan's budgets count from also takes the converter capture flops behind
+  the short `fwd_clk` trees (2.77 ns at slow), and the `clk_reg` tree's
+  slow-to-fast ratio differs from the delay cells', so that it ends 0.47 ns
+  late at slow and 0.44 ns early at fast. The scan ECO's 150 hold buffers
+  answer the symptom and congested the strip. The fix belongs in the tree:
+  aim `clk_reg` at the scan mean of the port registers.
+* The recovery miss from `quad_reset_pipe[0]` crosses the band to the
+  estimator's registers at the east edge in one cycle.
+* The fanout of 48 at `_14206_/X` and the slew at the diode `ANTENNA_108`
+  are left by repair; the memory address and read-enable slews are those
+  of run F4.
