@@ -100,7 +100,10 @@ foreach net [$block getNets] {
   incr touched
 }
 puts "$stage: [llength $changed] cells added or resized, $touched nets rerouted"
-global_route -end_incremental -congestion_report_file $out/${stage}_congestion.rpt
+# Congestion left by the new cells is for detailed routing to settle, and
+# its violations are reported, so the incremental route may end with it
+# (the top's scan ECO of run F5 stopped here on GRT-0232).
+global_route -end_incremental -congestion_report_file $out/${stage}_congestion.rpt -allow_congestion
 
 # With nothing changed the wires are the input's, and so are its router
 # markers.

@@ -9,15 +9,16 @@ in sample order. An estimator captures a calibration tone into eight SRAMs
 and computes every sub-ADC's offset, gain and skew. Each quad is handled by
 the hardened partition `tic_quad`, placed four times.
 
-![routed top level, run F4](runs/tic_top_final.png)
+![routed top level, run F5 after its functional ECO](runs/tic_top_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit dbd96e3. The
-partition has been through GDS and the whole sign-off four times (runs F1
-to F4, runs/first_pass.rst and runs/closure.rst), and in run F4 five of its
-endpoints miss by 37 ps at most. The top has been through GDS and the whole
-sign-off once (run F4), after its memories moved to a column at the east
-edge, with the misses listed below. Every miss is listed in
-`signoff/pending` with its figure.
+The partition `tic_quad` is **signed off**: run F5 gives SIGNOFF PASS with
+every check passed (runs/signoff_tic_quad_f5.txt, recorded in
+runs/signoff.csv). The top `tic_top` is **not signed off**. In run F5 it
+routes with its antenna and routing checks passing, and its misses, listed
+below and in `signoff/pending` with their figures, are in timing, clocks in
+scan, electrical limits, and two faults of the flow that are fixed but not
+yet rerun. The RTL is frozen at commit dbd96e3, with the later changes
+listed in the plan (RTL freeze).
 
 ## Targets and results
 
@@ -29,69 +30,58 @@ edge, with the misses listed below. Every miss is listed in
 | line and branch coverage, all runs | 90% | 100% and 100% at both levels | sign-off coverage, runs/coverage.rst |
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at both levels | sign-off mutants, runs/coverage.rst |
 | partition utilization at the start of placement | 58% | 57.8% | floorplan check, run F1 |
-| top utilization at the start of placement | 52% | 51.8% | floorplan check, run F1 |
+| top utilization at the start of placement | 52% | 55.2% inside the outline frozen at the RTL freeze (the check allows 4 points over the target there) | floorplan check, run F5 |
 | channels between partitions | at most 25 um | 20.16 um, no cells | floorplan check, run F1 |
-| partition setup and hold, routed, slow and fast corners, both modes | no violation | setup -0.013 ns (1 endpoint), output setup -0.037 ns (2), scan hold -0.013 ns (2) | sign-off slack, run F4 |
-| partition drc, lvs, routing, antenna, electrical | clean | clean | sign-off, run F4 |
-| partition static IR drop | 1.5% | 0.092% (1.1 mV), worst rail | sign-off ir, run F4 |
+| partition setup and hold, routed, slow and fast corners, both modes | no violation | setup +0.106 ns, hold +0.075 ns | sign-off slack, run F5 (flow of commit 9475969) |
+| partition, every sign-off check | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off, run F5 |
+| partition static IR drop | 1.5% | 0.083% (1.0 mV), worst rail | sign-off ir, run F5 |
 | top static IR drop | 1.5% | 0.192% (2.3 mV), worst rail | sign-off ir, run F4 |
-| power at the workload, typical corner | none | partition 48.9 mW, top with partitions 228.2 mW | sign-off power, run F4 |
-| top routed | no overflow, no violation | global overflow 571 after the tree; 1,424 router violations, 2 shorts in lvs | run F4, runs/closure.rst |
-| top setup and hold | no violation | setup -2.407 ns (46 endpoints), hold -0.315 ns (141); scan output hold -2.268 ns at `reg_rdata` | sign-off slack, run F4 |
+| power at the workload, typical corner | none | partition 49.1 mW (run F5), top with partitions 228.2 mW (run F4) | sign-off power |
+| top routed | no overflow, no violation | global overflow 0 before repair; 5 router violations (Metal5 shorts) after 64 passes; sign-off routing and antenna pass | run F5 routed, runs/closure.rst |
+| top setup and hold, func | no violation | setup -0.081 ns (4 endpoints), recovery -0.346 ns (11), hold -0.090 ns (2) | sign-off slack, run F5 after the functional ECO |
+| top timing in scan | no violation | removal -2.142 ns, input hold -1.551 ns (`clk_reg` registers 2.0 ns after `test_clk`'s mean) | sign-off slack and clocks, run F5 after the functional ECO |
 | per-lane arrival spread at the capture flops, both corners | 350 ps | 14 of 16 lanes within, at most 0.331 ns; quad 2 lanes 2 and 3 0.464 and 0.521 ns at slow | flat timing, run F4 |
 | `fwd_clk` insertion, `clk_core` insertion in a partition and from the pin | 2.7, 2.7, 4.6 ns | 1.008, 1.422, 4.738 ns at slow | flat timing, run F4 |
 | `clk_core` skew in a partition and across the block | 0.5, 0.8 ns | 0.217, 1.370 ns at slow | flat timing, run F4 |
 | partition cells (36,000 in the locked limits) | at most the limit | 26,918 without buffers, 30,834 with | synthesis, run F1 |
-| top's own cells (26,000 in the locked limits) | at most the limit | 13,091 without buffers, 13,510 with | synthesis, run F1 |
+| top's own cells (26,000 in the locked limits) | at most the limit | 13,825 without buffers, 14,254 with | synthesis, run F5 |
 
 ## Status
 
-The RTL is frozen at commit dbd96e3 (plan, Floorplan). Closed: the interface
-specification and plan, the design review table with the second review's
-cases, the reference model and its vectors, the RTL of both levels, the
-testbench (12 runs, passing at both levels, 100% line and branch coverage,
-every drawn mutant caught), constraints by level and mode, and the flow to
-GDS. The partition has been through `make quad` and the whole sign-off
-four times (runs F1 and F2 in runs/first_pass.rst, F3 and F4 in
-runs/closure.rst).
+Closed: the interface specification and plan, the design review table,
+the reference model and its vectors, the RTL of both levels, the testbench
+(12 runs, passing at both levels, 100% line and branch coverage, every
+drawn mutant caught), constraints by level and mode, the flow to GDS with
+its ECO stage, and the partition's sign-off (run F5, runs/closure.rst).
+The partition's abstract and timing views are committed under views/ and
+held equal to the built ones by sign-off.
 
-Since run F4 (runs/closure.rst, run F5 and trial T7): the estimator's read
-word is registered in each memory pair's gap and travels one pair a cycle,
-which removes the 2.407 ns setup miss at placement and after the tree in
-trial T7. The partition clones its shared exchange registers and fixes its
-capture flops over their pins, the top fixes its converter pin buffers at
-their pins, the outline stays at the frozen size, and a routed-database ECO
-stage (`make eco`) repairs each mode. The figures below are still those of
-run F4 until run F5 has been through sign-off.
+The top of run F5 (runs/closure.rst, run F5 of the top) was routed by make
+from the partition's run F5 views; its scan ECO stopped on congestion, and
+its sign-off figures come from final databases written by the final
+stage's script outside make. Figures in the table above that name run F4
+were not measured again in run F5.
 
 Open, each with its figure in `signoff/pending`:
-- The top's detailed routing leaves 1,424 violations, mostly in the memory
-  column where the read registers' nets meet the memories' Metal5 straps.
-  Sign-off finds 104 DRC markers there and under quad 2, and lvs two
-  shorts. The top repairs no antennas yet (463
-  nets), because diodes could not be legalized in the west strip and the
-  memory gaps.
-- The top misses setup by 2.407 ns on the estimator's read multiplexer and
-  hold by 0.315 ns into the memories, and has electrical misses on the
-  same nets.
-- The top's `clk_core` tree reaches 4.738 ns of insertion and 1.370 ns of
-  skew at the slow corner. The tree builder adds chains of about 20 delay
-  buffers to both the partitions' and the registers' branches. In `scan`
-  the `clk_reg` registers arrive 3.2 ns before the mean of `test_clk`, so
-  output hold at `reg_rdata` misses by 2.268 ns.
-- Lanes 2 and 3 of quad 2 miss the 350 ps spread (0.464 and 0.521 ns),
-  because the row under that quad filled with repeaters and the converter
-  pins' buffers were legalized away from their pins.
-- The partition misses setup by 0.013 ns into `xe_out[17]`, output setup by
-  0.037 ns at `xe_out[3]` and scan hold by 0.013 ns from `xe_in[11]` (run
-  F4). Every other sign-off check of the partition passes.
-- The top's gate-level simulation is an open `tool:` row. The sign-off
-  command's gate-level build writes the clock-gate cells inline, and its
-  simulator then never opens the estimator's two clock gates, so the four
-  calibration tests hang on both netlists. The project's own gate-level
-  run, with the cells kept as instances, stands in for it
-  (runs/own_checks.rst).
-- Nothing is signed off, and runs/signoff.csv holds no row.
+- In scan the `clk_reg` registers arrive about 2 ns after `test_clk`'s mean
+  at the port registers (removal -2.142 ns, input hold -1.551 ns). The own
+  tree balances `clk_reg` to the top's `clk_core` registers, not to scan's
+  mean, which the converter capture flops pull earlier.
+- Setup -0.081 ns and recovery -0.346 ns at the estimator, hold -0.090 ns at
+  two scan inputs, electrical misses at 15 slew, 2 capacitance and one
+  fanout pin, and clock pin slew at 23 read registers of the memory column.
+- Two faults of the flow that sign-off found in run F5 are fixed in the
+  flow but not yet rerun: the own clock tree's nets shared their buffers'
+  names (the netlist could not be read and 360 nets lost parasitics), and
+  1,000 supply pins of do-not-touch cells were on no net.
+- drc of run F5 had not finished; run F4 had 104 markers.
+- The top's gate-level simulation is an open `tool:` row: the sign-off
+  command's gate-level build never opens the estimator's two clock gates,
+  so four calibration tests hang (tried again with signoff 1.6d in run F5).
+  The project's own gate-level run, with the cells kept as instances,
+  stands in for it (runs/own_checks.rst).
+- Flat timing, the top's hand-off views and the model check have not run
+  on run F5, and no release is made.
 
 ## Tools
 
