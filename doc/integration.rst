@@ -9,9 +9,12 @@ the merged GDS. The ports, registers and behaviour are stated in the
 interface specification, and this document gives what the chip's layout and
 timing need on top of it.
 
-The design is not signed off. Figures below are from run F4 unless stated
-otherwise, and each table that holds them names its run. Open items are
-collected in the last section.
+The partition is signed off (run F5); the top is not. Figures below are
+from run F4 unless stated otherwise, and each table that holds them names
+its run. Open items are collected in the last section, whose table is that
+of run F4; the top's open items of run F5, with their figures, are in the
+sign-off pending list and in the closure runs (run F5 of the top). The
+partition's views of run F5 are committed under views/.
 
 Views
 -----
