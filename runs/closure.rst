@@ -700,3 +700,10 @@ Still open at the cause:
 * The fanout of 48 at `_14206_/X` and the slew at the diode `ANTENNA_108`
   are left by repair; the memory address and read-enable slews are those
   of run F4.
+* With the incremental global route allowed to end with congestion
+  (commit 35cc425), the scan ECO was run again by its script on run F5's
+  functional ECO database. It passed global routing and stopped in detailed
+  routing on a connectivity error (DRT-0206) on the net between the own
+  tree's `clock_trunk_tap` and `wire7865`, a repeater that the functional
+  ECO's electrical repair had put into the trunk. The ECO must keep repair
+  off the own tree's nets; until then `make top` stops at the scan ECO.
