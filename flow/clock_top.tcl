@@ -538,6 +538,47 @@ clock_tree_synthesis -clk_nets $tap_names -sink_clustering_enable -sink_clusteri
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $tree_buffers -root_buf sg13g2_buf_16 -repair_clock_nets
 
+# The tree builder's wire repair also buffers the own tree's long nets (run
+# F5 put one repeater into the trunk). Such repeaters join the own tree: they
+# keep its wide rule and are held with it, so that no later repair resizes
+# them and the trunk is never rerouted apart from its wires (the scan ECO of
+# run F5 stopped on DRT-0206 at that repeater's output).
+set own_nets $made_nets
+set joined 0
+for {set index 0} {$index < [llength $own_nets]} {incr index} {
+  set net [lindex $own_nets $index]
+  if {[$net getName] in $tap_names} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || $inst in $made_insts || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {![string match wire* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    lappend made_insts $inst
+    lappend own_nets [$output getNet]
+    assign_ndr -ndr clock_trunk -net [[$output getNet] getName]
+    incr joined
+  }
+}
+puts "clock_top: $joined repeaters of the tree builder joined the own tree"
+
+# The kit's clock wire estimate (2.49 ohm and 0.145 fF a micron) is that of
+# a narrow lower-metal wire, as the tree builder's leaf nets are. The own
+# tree's long nets are routed wide on the upper metals: run F5's extraction
+# gave its trunk nets 0.55 to 0.71 ohm and 0.09 to 0.14 fF a micron. With
+# the kit's figure one 630 um trunk stage read 0.92 ns at slow, and the top's
+# clk_core registers 4.62 ns against 3.56 ns with the extracted figures,
+# while clk_reg, whose tree has no long nets, moved by 0.06 ns. The leaf
+# trees are built with the kit's figure, and the balance and the repair that
+# follow use the extracted ones, so that the balance holds once routed. The
+# leaf nets then read a little fast, alike on every branch.
+set_wire_rc -clock -resistance 0.6e-3 -capacitance 1.1e-4
+
 # mean of the early and late rising arrival, in ns
 proc arrival {iterm corner} {
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]

@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/common.tcl
 read_stage_corners 5_place
+if {[info exists level_dont_use]} {
+  set_dont_use $level_dont_use
+}
 read_flow_constraints
 set_parasitics
 estimate_parasitics -placement

@@ -3,6 +3,9 @@ source $flow_dir/extract.tcl
 set mode $::env(MODE)
 set stage $::env(ECO_STAGE)
 read_stage_corners $::env(ECO_INPUT)
+if {[info exists level_dont_use]} {
+  set_dont_use $level_dont_use
+}
 set ::clock_tree_built 1
 if {$mode eq "func"} {
   read_flow_constraints
@@ -59,6 +62,9 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin -sequence unbuffer,sizeup,swap,buffer -max_passes 200
+if {[info exists repair_design_again]} {
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only new and resized cells move. The others are locked while the new ones
@@ -82,22 +88,61 @@ foreach inst $locked {
 }
 global_connect
 
+# Nets at the input's router violations are routed again too (run F5 of
+# the top left detailed routing with 5 shorts, which its ECO's reroute
+# cleared).
+set marked {}
+set file [open $out/$::env(ECO_INPUT)_drc.rpt]
+foreach line [split [read $file] \n] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  foreach source [split [string trim $sources]] {
+    if {![regexp {^net:(.+)$} $source -> name]} {
+      continue
+    }
+    # a port's net may have been renamed ahead of extraction
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set bterm [$block findBTerm [string map {\\ {}} $name]]
+      if {$bterm ne "NULL"} {
+        set net [$bterm getNet]
+      }
+    }
+    if {$net eq "NULL" || $net eq ""} {
+      error "$stage: router violation on net $name, which is not in the database"
+    }
+    if {![$net isSpecial]} {
+      dict set marked [$net getName] 1
+    }
+  }
+}
+close $file
+puts "$stage: [dict size $marked] nets at the input's router violations"
+
 # Every net whose pins changed, moved or were resized loses its wires and is
 # routed again.
 set touched 0
+set clock_touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $net_before $name] && [dict get $net_before $name] eq [net_pins $net]} {
+  if {![dict exists $marked $name] && [dict exists $net_before $name] && [dict get $net_before $name] eq [net_pins $net]} {
     continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_touched $name
+  }
   incr touched
+}
+if {[llength $clock_touched]} {
+  puts "$stage: [llength $clock_touched] clock nets rerouted: [lrange $clock_touched 0 19]"
 }
 puts "$stage: [llength $changed] cells added or resized, $touched nets rerouted"
 # Congestion left by the new cells is for detailed routing to settle, and

@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/common.tcl
 read_stage_corners 6_cts
+if {[info exists level_dont_use]} {
+  set_dont_use $level_dont_use
+}
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
@@ -46,6 +49,9 @@ global_route -congestion_iterations $iterations -congestion_report_file $out/7_c
 estimate_parasitics -global_routing
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -sequence unbuffer,sizeup,swap,buffer -max_passes 200
+if {[info exists repair_design_again]} {
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+}
 set hold_options [expr {[info exists hold_buffer_percent] ? "-max_buffer_percent $hold_buffer_percent" : ""}]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 global_route -start_incremental

@@ -53,6 +53,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "place: $shared_ties memory tie cells removed"
 buffer_ports -inputs -outputs
+if {[info exists level_dont_use]} {
+  set_dont_use $level_dont_use
+}
 
 # Converter pin buffers stand at their pins in the row under each partition,
 # which then holds nothing else, so that every lane of a quad sees the same
@@ -116,6 +119,9 @@ estimate_parasitics -placement
 # nets, which only timing-driven repair replaces.
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -max_passes 200
+if {[info exists repair_design_again]} {
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+}
 
 # Repeaters that repair_design drops over a partition must travel half its
 # height to reach a row, beyond the default displacement limit.

@@ -53,6 +53,15 @@ set cts_cluster_diameter 50
 set cts_buffer_distance 75
 set cts_options {}
 set setup_margin 0.0
+# Repair at the top also leaves out the two-drive buffer. In run F5 its
+# fanout trees on the estimator's reset drove 240 to 350 fF each in up to
+# 1.0 ns, and the recovery check from quad_reset_pipe missed by 0.35 ns,
+# which timing repair does not mend.
+set level_dont_use {sg13g2_buf_2}
+# Timing repair's unbuffer move undid electrical repair on three reset nets
+# in run F5 (a fanout of 48 stayed to sign-off), so electrical repair runs
+# again after it.
+set repair_design_again 1
 set hold_margin 0.03
 
 # own distribution ahead of the tree builder
