@@ -105,7 +105,7 @@ $(BUILD)/4_global_place.odb: $(BUILD)/4_global_place.hash
 	$(call run,global_place)
 	@grep '^scan' $(BUILD)/global_place.log
 
-$(BUILD)/5_place.hash: $(BUILD)/4_global_place.odb flow/place.tcl $(SETTINGS) $(SDC) FORCE
+$(BUILD)/5_place.hash: $(BUILD)/4_global_place.odb flow/place.tcl $(if $(filter tic_top,$(LEVEL)),flow/fanout.tcl) $(SETTINGS) $(SDC) FORCE
 	$(call hash,$(SDC))
 
 $(BUILD)/5_place.odb: $(BUILD)/5_place.hash

@@ -121,6 +121,8 @@ repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -sequence unbuffer,sizeup,swap,buffer -max_passes 200
 if {[info exists repair_design_again]} {
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+  source $flow_dir/fanout.tcl
+  split_fanout 8 sg13g2_buf_4
 }
 
 # Repeaters that repair_design drops over a partition must travel half its
