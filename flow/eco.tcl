@@ -150,6 +150,42 @@ puts "$stage: [llength $changed] cells added or resized, $touched nets rerouted"
 # (the top's scan ECO of run F5 stopped here on GRT-0232).
 global_route -end_incremental -congestion_report_file $out/${stage}_congestion.rpt -allow_congestion
 
+# Antenna repair routes the diodes' nets again in the session's global
+# router, which marks their guides congested where the incremental route
+# ended with congestion, and detailed routing then refuses them all
+# (DRT-0352, the top's functional ECO of run F6). The incremental route was
+# allowed to end congested, so those guides are written again unmarked.
+proc clear_congested_guides {} {
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    set guides [$net getGuides]
+    set congested 0
+    foreach guide $guides {
+      if {[$guide isCongested]} {
+        set congested 1
+        break
+      }
+    }
+    if {!$congested} {
+      continue
+    }
+    set kept [lmap guide $guides {
+      list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isJumper] [$guide isConnectedToTerm]
+    }]
+    foreach guide $guides {
+      odb::dbGuide_destroy $guide
+    }
+    foreach entry $kept {
+      lassign $entry layer via_layer box jumper term
+      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+    incr nets
+  }
+  puts "eco: guides of $nets nets marked congested written again unmarked"
+}
+
 # With nothing changed the wires are the input's, and so are its router
 # markers.
 set iterations [expr {[info exists route_iterations] ? $route_iterations : 64}]
@@ -160,6 +196,7 @@ if {$touched == 0 && [llength $changed] == 0} {
   set rounds [expr {[info exists antenna_rounds] ? $antenna_rounds : 3}]
   for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
     repair_antennas {*}$antenna_options
+    clear_congested_guides
     detailed_route -output_drc $out/${stage}_drc.rpt -droute_end_iter $iterations -verbose 1
   }
 }
