@@ -53,11 +53,10 @@ set cts_cluster_diameter 50
 set cts_buffer_distance 75
 set cts_options {}
 set setup_margin 0.0
-# Repair at the top also leaves out the two-drive buffer. In run F5 its
-# fanout trees on the estimator's reset drove 240 to 350 fF each in up to
-# 1.0 ns, and the recovery check from quad_reset_pipe missed by 0.35 ns,
-# which timing repair does not mend.
-set level_dont_use {sg13g2_buf_2}
+# Repair at the top keeps the two-drive buffer. Without it (run F6),
+# electrical repair built fanout trees of sg13g2_dlygate4sd3_1, a delay cell
+# that the library describes as a buffer, at about 1.1 ns a stage. The
+# stages still take a level_dont_use list where a level sets one.
 # Timing repair's unbuffer move undid electrical repair on three reset nets
 # in run F5 (a fanout of 48 stayed to sign-off), so electrical repair runs
 # again after it.
