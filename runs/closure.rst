@@ -223,9 +223,7 @@ memory's own GDS (`RM_IHPSG13_1P_BITKIT_16x2_EDGE_TB` and three more) are
 empty in the kit's file and the merge counted every empty cell as an error.
 The merge now allows cells that are empty in the view that brings them. The
 flow's report on its own extraction gave setup -1.562 ns and hold
--0.225 ns.
-
-.. image:: tic_top_final.png
+-0.225 ns. (The picture of the top in runs/ is now that of run F6.)
 
 Flat timing of run F4
 ~~~~~~~~~~~~~~~~~~~~~
@@ -707,3 +705,140 @@ Still open at the cause:
   tree's `clock_trunk_tap` and `wire7865`, a repeater that the functional
   ECO's electrical repair had put into the trunk. The ECO must keep repair
   off the own tree's nets; until then `make top` stops at the scan ECO.
+
+Run F6 of the top: clock tree against extracted wires, ECO fixes
+-----------------------------------------------------------------
+
+Run F6 rebuilt the top by make from placement (flow of commits ed552d3,
+47d1e91 and 0936624) on the partition's run F5 views. The partition's
+stages that read the changed scripts ran again and wrote the same
+databases, so its final stage, views and sign-off of run F5 stand.
+
+Causes found in run F5's data, and what changed:
+
+* The kit's clock wire estimate (2.49 ohm and 0.145 fF a micron) read the
+  own tree's wide upper-metal nets about four times too resistive. Run
+  F5's extraction gave its trunk nets 0.55 to 0.71 ohm and 0.09 to
+  0.14 fF a micron; with the kit's figure one 630 um trunk stage read
+  0.92 ns. The tree is now balanced and repaired against the extracted
+  figures (the leaf trees are still built with the kit's), and its target
+  fell from 4.42 to 3.26 ns at slow and from 2.72 to 1.70 ns at fast, with
+  198 delay cells in place of 273.
+* Run F5's record put the scan miss of the `clk_reg` registers on the
+  converter capture flops. That was wrong: the port budgets count from the
+  mean over the top's own registers, and sign-off read the `clk_core`
+  registers 1.9 ns early because the 360 own-tree nets had lost their
+  parasitics to the name clash. With the names apart (commit 6b9a4ec) and
+  the balance above, sign-off of run F6 finds the scan port register skew
+  within its limit, and scan removal at `u_reg_reset_sync` falls from
+  -2.142 to -0.505 ns (2 endpoints); the input hold miss at `reg_req` is
+  gone.
+* The repeater in the trunk (`wire7865` in run F5) was put there by the
+  tree builder's wire repair, not by the ECO. Repeaters of that kind now
+  join the own tree, keep its rule and are held.
+* The fanout of 48 came from timing repair's unbuffer move; electrical
+  repair, run again, reported the nets repaired without adding a buffer.
+  `flow/fanout.tcl` splits such nets into held buffer groups at placement:
+  4 nets, 15 buffers, no fanout miss at sign-off.
+* The ECO now also routes again the nets at its input's router violations.
+
+Figures of run F6 (slow corner unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - placement
+     - worst setup -0.10 ns; 4 nets split with 15 buffers
+   * - clock tree
+     - partitions 3.228 to 3.256 ns, registers 3.211 to 3.353 ns,
+       `clk_reg` 3.382 ns (fast 1.672 to 1.679, 1.630 to 1.715 and
+       1.472 ns); setup -0.022 ns, hold +0.030 ns
+   * - global route
+     - overflow 0 at the first route; antenna repair ended without routes
+       (EST-0005) and the stage routed again; 2,151 s; setup -1.211 ns,
+       hold -0.125 ns
+   * - detailed route
+     - 3,421 s, three antenna rounds, 3 router violations (Metal5 shorts)
+       and 1 antenna net left
+   * - functional ECO
+     - routed setup -2.385 ns before; 227 cells, 545 nets; its first try
+       stopped in detailed routing (DRT-0352) after antenna repair, which
+       marks guides congested (fixed in commit 0936624); then 0 router
+       violations, 0 antenna nets; setup -3.285 ns, hold -0.191 ns
+   * - scan ECO
+     - 334 hold buffers, 344 cells, 692 nets; stopped in detailed routing
+       (DRT-0206) on the net from the held trunk repeater to the trunk tap
+
+Two faults of run F6 itself:
+
+* With the two-drive buffer left out of the top's repair, electrical
+  repair built its fanout trees of `sg13g2_dlygate4sd3_1`, a delay cell
+  that the library describes as a buffer, at about 1.1 ns a stage. That is
+  the setup miss of -3.285 ns. Trial T9 repeated placement, the clock tree
+  and global routing with the two-drive buffer allowed again; the setting
+  is withdrawn.
+* The ECO's detailed routing broke the own tree's nets, which carry a
+  non-default rule: the final database written from the functional ECO has
+  37 of the 57 such nets open in the layout (routing and lvs opens, and
+  Min_Area markers on them), while a final database written from the
+  routed database before the ECO passes sign-off's routing check. The same
+  break is what stopped the scan ECO with DRT-0206 in runs F5 and F6.
+
+Sign-off ran as a whole run on a final database written by the final
+stage's script outside make from the functional ECO's database (the scan
+ECO had stopped):
+SIGNOFF FAIL, 20 checks passed; its figures cover the 37 open nets only
+as far as their parasitics were extracted, so the own tree's arrivals in
+it are not final.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run F5, after the functional ECO
+     - run F6, after the functional ECO
+   * - grid, antenna, ir, power
+     - grid: 1,000 supply pins on no net
+     - pass (drop 0.206%, 232.1 mW at the workload)
+   * - routing, lvs, parasitics
+     - routing and lvs passed on the routed database; 360 nets without
+       parasitics
+     - 37 open nets of the own tree, Min_Area markers on them, 12 Metal2
+       shorts of a partition clock net to `u_quad0`
+   * - drc
+     - not finished (run F4: 104 markers)
+     - 90 markers, all minimum area on the same open nets
+   * - setup, slow
+     - -0.081 ns, 4 endpoints
+     - -3.285 ns, 76 endpoints (delay-cell fanout trees)
+   * - recovery, slow
+     - -0.346 ns
+     - +0.063 ns
+   * - hold, fast
+     - -0.090 ns, 2 endpoints
+     - -0.108 ns, 28 endpoints
+   * - scan: removal, slow
+     - -2.142 ns
+     - -0.505 ns, 2 endpoints
+   * - scan: input hold at `reg_req`
+     - -1.551 ns
+     - passes
+   * - port register skew, slow: `clk_core` / `clk_reg` / scan
+     - 0.303 / 0.005 / 2.025 ns (limits 0.5 / 1.2 / 1.2)
+     - 0.198 / 0.007 / 0.449 ns
+   * - clock pin slew, typical
+     - 215 ps at 23 pins
+     - 199 ps at 18 pins (`read_word`)
+   * - electrical, slow
+     - slew 15, capacitance 2, fanout 1 (48)
+     - slew 31, capacitance 7, fanout none
+   * - levels
+     - no whole run with the partition's pass
+     - passes
+   * - gatesim
+     - `tool:` row
+     - `tool:` row, same four tests on both netlists
+
+.. image:: tic_top_final.png

@@ -166,3 +166,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - 1,424
      - 13,091
      - 272,705
+   * - F6
+     - `tic_top`
+     - functional ECO; final and sign-off outside make (closure.rst, run F6)
+     - -3.285
+     - -45.77
+     - -0.191
+     - 0
+     - 0 router violations; 90 drc markers
+     - 13,825
+     - 293,508
