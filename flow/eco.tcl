@@ -120,6 +120,19 @@ foreach line [split [read $file] \n] {
 close $file
 puts "$stage: [dict size $marked] nets at the input's router violations"
 
+# The own clock tree's nets carry a non-default rule, whose wires detailed
+# routing does not keep whole when it starts from a routed database: after
+# the top's functional ECO of run F6, 37 of its 57 nets were open in the
+# layout, none before. They are routed afresh with the changed nets.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial]} {
+    dict set marked [$net getName] 1
+    incr ruled
+  }
+}
+puts "$stage: $ruled nets with a non-default rule routed afresh"
+
 # Every net whose pins changed, moved or were resized loses its wires and is
 # routed again.
 set touched 0

@@ -841,4 +841,18 @@ it are not final.
      - `tool:` row
      - `tool:` row, same four tests on both netlists
 
+Trial E1: the functional ECO with the own tree's nets routed afresh
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial E1 repeated run F6's functional ECO outside make, on run F6's routed
+database and with run F6's settings, with one change to the ECO: every net
+with a non-default rule (the own tree's 57) loses its wires and is routed
+afresh with the changed nets. Detailed routing took two antenna rounds and
+ended with 0 router violations and 0 antenna nets; the flow's report reads
+setup -2.888 ns (the delay-cell trees are still there) and hold +0.017 ns.
+On a final database written from it, sign-off's routing, lvs and
+parasitics checks pass (`--only routing,lvs,parasitics`). The change is in
+the ECO stage (flow/eco.tcl); it has not been through a make run, and the
+scan ECO, which stopped on the same nets, was not repeated.
+
 .. image:: tic_top_final.png

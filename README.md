@@ -9,15 +9,17 @@ in sample order. An estimator captures a calibration tone into eight SRAMs
 and computes every sub-ADC's offset, gain and skew. Each quad is handled by
 the hardened partition `tic_quad`, placed four times.
 
-![routed top level, run F5 after its functional ECO](runs/tic_top_final.png)
+![routed top level, run F6 after its functional ECO (final database written outside make)](runs/tic_top_final.png)
 
 The partition `tic_quad` is **signed off**: run F5 gives SIGNOFF PASS with
 every check passed (runs/signoff_tic_quad_f5.txt, recorded in
-runs/signoff.csv). The top `tic_top` is **not signed off**. In run F5 it
-routes with its antenna and routing checks passing, and its misses, listed
-below and in `signoff/pending` with their figures, are in timing, clocks in
-scan, electrical limits, and two faults of the flow that are fixed but not
-yet rerun. The RTL is frozen at commit dbd96e3, with the later changes
+runs/signoff.csv). The top `tic_top` is **not signed off**. In run F6 its
+sign-off passes 20 checks, among them grid, antenna, ir, levels and the
+clock port skew in both modes; its misses, listed below and in
+`signoff/pending` with their figures, are 37 own-tree nets that the ECO's
+routing left open (fixed in the ECO stage and shown in a trial, not yet
+through make), timing through fanout trees of a delay cell (setting
+withdrawn), electrical limits and clock pin slew. The RTL is frozen at commit dbd96e3, with the later changes
 listed in the plan (RTL freeze).
 
 ## Targets and results
@@ -35,11 +37,11 @@ listed in the plan (RTL freeze).
 | partition setup and hold, routed, slow and fast corners, both modes | no violation | setup +0.106 ns, hold +0.075 ns | sign-off slack, run F5 (flow of commit 9475969) |
 | partition, every sign-off check | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off, run F5 |
 | partition static IR drop | 1.5% | 0.083% (1.0 mV), worst rail | sign-off ir, run F5 |
-| top static IR drop | 1.5% | 0.192% (2.3 mV), worst rail | sign-off ir, run F4 |
-| power at the workload, typical corner | none | partition 49.1 mW (run F5), top with partitions 228.2 mW (run F4) | sign-off power |
-| top routed | no overflow, no violation | global overflow 0 before repair; 5 router violations (Metal5 shorts) after 64 passes; sign-off routing and antenna pass | run F5 routed, runs/closure.rst |
-| top setup and hold, func | no violation | setup -0.081 ns (4 endpoints), recovery -0.346 ns (11), hold -0.090 ns (2) | sign-off slack, run F5 after the functional ECO |
-| top timing in scan | no violation | removal -2.142 ns, input hold -1.551 ns (`clk_reg` registers 2.0 ns after `test_clk`'s mean) | sign-off slack and clocks, run F5 after the functional ECO |
+| top static IR drop | 1.5% | 0.206% (2.5 mV), worst rail | sign-off ir, run F6 |
+| power at the workload, typical corner | none | partition 49.1 mW (run F5), top with partitions 232.1 mW (run F6) | sign-off power |
+| top routed | no overflow, no violation | global overflow 0 before repair; 3 router violations after detailed routing, 0 after the functional ECO; sign-off antenna passes, routing fails on 37 own-tree nets that the ECO left open (passes in trial E1) | run F6, runs/closure.rst |
+| top setup and hold, func | no violation | setup -3.285 ns (76 endpoints, delay-cell fanout trees), recovery +0.063 ns, hold -0.108 ns (28) | sign-off slack, run F6 after the functional ECO |
+| top timing in scan | no violation | removal -0.505 ns (2 endpoints), shift hold -0.108 ns; port register skew 0.449 ns against 1.2 ns | sign-off slack and clocks, run F6 after the functional ECO (scan ECO not applied) |
 | per-lane arrival spread at the capture flops, both corners | 350 ps | 14 of 16 lanes within, at most 0.331 ns; quad 2 lanes 2 and 3 0.464 and 0.521 ns at slow | flat timing, run F4 |
 | `fwd_clk` insertion, `clk_core` insertion in a partition and from the pin | 2.7, 2.7, 4.6 ns | 1.008, 1.422, 4.738 ns at slow | flat timing, run F4 |
 | `clk_core` skew in a partition and across the block | 0.5, 0.8 ns | 0.217, 1.370 ns at slow | flat timing, run F4 |
@@ -56,32 +58,42 @@ its ECO stage, and the partition's sign-off (run F5, runs/closure.rst).
 The partition's abstract and timing views are committed under views/ and
 held equal to the built ones by sign-off.
 
-The top of run F5 (runs/closure.rst, run F5 of the top) was routed by make
-from the partition's run F5 views; its scan ECO stopped on congestion, and
-its sign-off figures come from final databases written by the final
-stage's script outside make. Figures in the table above that name run F4
-were not measured again in run F5.
+The top of run F6 (runs/closure.rst, run F6 of the top) was built by make
+through routing and the functional ECO; its scan ECO stopped in detailed
+routing, and its sign-off figures come from a final database written by
+the final stage's script outside make from the functional ECO. Figures in
+the table above that name runs F4 or F5 were not measured again in run F6.
 
 Open, each with its figure in `signoff/pending`:
-- In scan the `clk_reg` registers arrive about 2 ns after `test_clk`'s mean
-  at the port registers (removal -2.142 ns, input hold -1.551 ns). The own
-  tree balances `clk_reg` to the top's `clk_core` registers, not to scan's
-  mean, which the converter capture flops pull earlier.
-- Setup -0.081 ns and recovery -0.346 ns at the estimator, hold -0.090 ns at
-  two scan inputs, electrical misses at 15 slew, 2 capacitance and one
-  fanout pin, and clock pin slew at 23 read registers of the memory column.
-- Two faults of the flow that sign-off found in run F5 are fixed in the
-  flow but not yet rerun: the own clock tree's nets shared their buffers'
-  names (the netlist could not be read and 360 nets lost parasitics), and
-  1,000 supply pins of do-not-touch cells were on no net.
-- drc of run F5 had not finished; run F4 had 104 markers.
+- The ECO's detailed routing breaks the own clock tree's nets, which carry
+  a non-default rule: after run F6's functional ECO 37 of the 57 such nets
+  were open in the layout (routing and lvs), while the routed database
+  before the ECO passes the routing check. The same break stopped the scan
+  ECO (DRT-0206), so `make top` ends there. The ECO now routes those nets
+  afresh; with that change the functional ECO, repeated outside make (trial
+  E1 in runs/closure.rst), passes sign-off's routing, lvs and parasitics
+  checks. It has not been through a make run.
+- Setup -3.285 ns in run F6: its electrical repair built fanout trees of a
+  delay cell, because the two-drive buffer had been left out of the top's
+  repair. The setting is withdrawn; trial T9 repeated placement to global
+  routing without it. Hold misses up to -0.108 ns at 28 endpoints (fast),
+  scan removal -0.505 ns at `u_reg_reset_sync`, electrical misses (slew at
+  31 pins, capacitance at 7), and clock pin slew of 199 ps against 150 ps
+  at 18 read registers of the memory column.
+- drc of the top has not passed in any run (run F4: 104 markers).
 - The top's gate-level simulation is an open `tool:` row: the sign-off
   command's gate-level build never opens the estimator's two clock gates,
-  so four calibration tests hang (tried again with signoff 1.6d in run F5).
-  The project's own gate-level run, with the cells kept as instances,
-  stands in for it (runs/own_checks.rst).
+  so four calibration tests hang (tried again with signoff 1.6d during run
+  F6, same four tests on both netlists). The project's own gate-level run,
+  with the cells kept as instances, stands in for it (runs/own_checks.rst).
 - Flat timing, the top's hand-off views and the model check have not run
-  on run F5, and no release is made.
+  on runs F5 or F6, and no release is made.
+
+Resolved in run F6: the `clk_reg` scan skew (port register skew now within
+its limit in scan; run F5's record named the wrong cause, corrected in
+runs/closure.rst), the recovery miss from `quad_reset_pipe[0]`, the fanout
+of 48, and the two flow faults of run F5 (net names of the own tree, supply
+pins of do-not-touch cells: `grid` passes).
 
 ## Tools
 
