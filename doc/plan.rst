@@ -329,6 +329,17 @@ the mean of the top's `clk_core` registers. Its port budgets count from its
 own mean and move with it, so in `scan` every register stands near the mean
 of `test_clk`.
 
+The balance is measured on placement parasitics. The own tree's long nets
+are routed wide on the upper metals, and the kit's clock wire figure (2.49
+ohm and 0.145 fF a micron) read them about four times too resistive, so
+that run F5's tree was balanced about 1 ns later than it routed. From run
+F6 the tree builder's leaf trees are built with the kit's figure, and the
+balance and repair that follow use the figures extracted on run F5's trunk
+(0.6 ohm and 0.11 fF a micron). Run F6's tree then stood at 3.26 ns at
+slow and 1.70 ns at fast, and sign-off found the port register skew within
+its limits in both modes. Repeaters that the tree builder's wire repair
+puts into the own tree join it and are held with it.
+
 The forwarded clocks keep their direct path, since their insertion against
 the data pins is set by the converter window. In `scan` a converter input
 is budgeted from the mean of `test_clk` and captured on the falling edge of
@@ -819,8 +830,13 @@ own (extraction drops the router's patches), repairs slew, capacitance,
 setup and hold against those parasitics with the level's ECO margins,
 legalizes only the new and resized cells with every other cell locked,
 strips the wires of each net whose pins changed, moved or were resized,
-and routes again. Fill, the stream and the views then follow from
-`8_eco`, and sign-off is repeated in full.
+and routes again. Nets at the input's router violations, and every net
+with a non-default rule (the top's own clock tree), are routed afresh too:
+detailed routing started from a routed database did not keep the latter
+whole (run F6). Guides that antenna repair marks congested are written
+again unmarked, since the incremental route is allowed to end congested.
+Fill, the stream and the views then follow from `8_eco`, and sign-off is
+repeated in full.
 
 Each ECO session, the final stage and the partition's timing views read
 parasitics for each corner (`flow/extract.tcl`): one extraction with the
