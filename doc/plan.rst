@@ -831,7 +831,7 @@ setup and hold against those parasitics with the level's ECO margins,
 legalizes only the new and resized cells with every other cell locked,
 strips the wires of each net whose pins changed, moved or were resized,
 and routes again. Nets at the input's router violations, and every net
-with a non-default rule (the top's own clock tree), are routed afresh too:
+with the top's own clock tree rule (`clock_trunk`), are routed afresh too:
 detailed routing started from a routed database did not keep the latter
 whole (run F6). Guides that antenna repair marks congested are written
 again unmarked, since the incremental route is allowed to end congested.

@@ -123,10 +123,14 @@ puts "$stage: [dict size $marked] nets at the input's router violations"
 # The own clock tree's nets carry a non-default rule, whose wires detailed
 # routing does not keep whole when it starts from a routed database: after
 # the top's functional ECO of run F6, 37 of its 57 nets were open in the
-# layout, none before. They are routed afresh with the changed nets.
+# layout, none before. They are routed afresh with the changed nets. Only
+# the rules that the level keeps through global routing (clock_ndr_kept)
+# are taken; the partition's tree builder rules routed whole in its ECO.
 set ruled 0
+set kept_rules [expr {[info exists clock_ndr_kept] ? $clock_ndr_kept : {}}]
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial]} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![$net isSpecial] && [$rule getName] in $kept_rules} {
     dict set marked [$net getName] 1
     incr ruled
   }
