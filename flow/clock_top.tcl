@@ -44,9 +44,11 @@ set blocked {}
 foreach blockage [$block getBlockages] {
   lappend blocked [box_of [$blockage getBBox]]
 }
+set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend blocked [box_of [$inst getBBox]]
+    lappend macro_boxes [box_of [$inst getBBox]]
   }
 }
 
@@ -300,8 +302,53 @@ proc balanced_tree {name input from sinks} {
   return $leaves
 }
 
-# register groups by span
+# The registers of a group on the two sides of a macro, split at it, or
+# nothing when no macro stands between them.
+proc split_at_macro {sinks} {
+  lassign [bounds $sinks] x1 y1 x2 y2
+  foreach box $::macro_boxes {
+    lassign $box bx1 by1 bx2 by2
+    foreach axis {0 1} {
+      if {$axis == 0} {
+        lassign [list $bx1 $bx2 $by1 $by2 $y1 $y2] low high across_low across_high from to
+      } else {
+        lassign [list $by1 $by2 $bx1 $bx2 $x1 $x2] low high across_low across_high from to
+      }
+      if {$across_low >= $to || $across_high <= $from} {
+        continue
+      }
+      set before {}
+      set after {}
+      foreach sink $sinks {
+        set at [lindex $sink $axis]
+        if {$at <= $low} {
+          lappend before $sink
+        } elseif {$at >= $high} {
+          lappend after $sink
+        }
+      }
+      if {[llength $before] && [llength $after] && [llength $before] + [llength $after] == [llength $sinks]} {
+        return [list $before $after]
+      }
+    }
+  }
+  return {}
+}
+
+# register groups by span; a group never spans a macro, since the tree
+# builder's buffers between its registers would stand over the macro and be
+# legalized beyond it (run F6: leaf buffers of the memory column's registers
+# legalized up to 300 um from their registers, and clock pin slew of 199 ps
+# there against 150 ps)
 proc tap_groups {sinks} {
+  set parts [split_at_macro $sinks]
+  if {[llength $parts]} {
+    set groups {}
+    foreach part $parts {
+      lappend groups {*}[tap_groups $part]
+    }
+    return $groups
+  }
   lassign [bounds $sinks] x1 y1 x2 y2
   set span [expr {max($x2 - $x1, $y2 - $y1)}]
   if {[llength $sinks] < 2 || $span <= $::clock_tap_span ||

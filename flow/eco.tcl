@@ -58,36 +58,6 @@ foreach net [$block getNets] {
   }
 }
 
-# repair against the routed wires
-global_route -start_incremental
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup -setup_margin $eco_setup_margin -sequence unbuffer,sizeup,swap,buffer -max_passes 200
-if {[info exists repair_design_again]} {
-  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-}
-repair_timing -hold -hold_margin $eco_hold_margin
-
-# Only new and resized cells move. The others are locked while the new ones
-# are legalized around them.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement -max_displacement $displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-
 # Nets at the input's router violations are routed again too (run F5 of
 # the top left detailed routing with 5 shorts, which its ECO's reroute
 # cleared).
@@ -137,35 +107,100 @@ foreach net [$block getNets] {
 }
 puts "$stage: $ruled nets with a non-default rule routed afresh"
 
-# Every net whose pins changed, moved or were resized loses its wires and is
-# routed again.
+# The wires of these nets are taken off before the incremental route starts.
+# It counts every wire in the database as used tracks and gives them back
+# only for the nets that it reroutes itself; a wire destroyed behind its
+# back stays counted. In run F6's functional ECO, and again in trial E2
+# with the grid origin set, nets that the repair touched were routed round
+# the quads through the tracks that their own old wires still held
+# (_19672_/D from 778 um of guides to 6,984 um, 6.3 ns of slew).
 set touched 0
 set clock_touched {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $marked $name] && [dict exists $net_before $name] && [dict get $net_before $name] eq [net_pins $net]} {
-    continue
-  }
+proc take_off_wire {net} {
+  global touched clock_touched
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
   if {[$net getSigType] eq "CLOCK"} {
-    lappend clock_touched $name
+    lappend clock_touched [$net getName]
   }
   incr touched
+}
+foreach name [dict keys $marked] {
+  take_off_wire [$block findNet $name]
+}
+
+# The incremental global route loads the routed guides on a grid of its own
+# unless it is given the global-route stage's origin, whose gcell rows
+# start at the partitions' north edge. On a grid from the die's corner the
+# partitions' pins lie in gcells mostly over the partition, which count as
+# full: in the top's functional ECO of run F6, nets to and from partition
+# pins that the repair touched were routed round the quads (eb_slip of
+# quad 3 from 1,750 um of guides to 8,900 um, 0.40 pF to 1.12 pF, 5.9 ns of
+# slew).
+set origin {0 0}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $sram} {
+    set origin [list 0 [expr {[[$inst getBBox] yMax] % round($gcell_size * 1000)}]]
+  }
+}
+puts "$stage: incremental global route on grid origin $origin"
+
+# repair against the routed wires
+global_route -start_incremental -grid_origin $origin
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -setup_margin $eco_setup_margin -sequence unbuffer,sizeup,swap,buffer -max_passes 200
+if {[info exists repair_design_again]} {
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+}
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Only new and resized cells move. The others are locked while the new ones
+# are legalized around them.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement -max_displacement $displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Congestion left by the new cells is for detailed routing to settle, and
+# its violations are reported, so the incremental route may end with it
+# (the top's scan ECO of run F5 stopped here on GRT-0232). The router
+# takes off the wires of the nets that the repair touched and routes them
+# again where their pins moved.
+global_route -end_incremental -grid_origin $origin -congestion_report_file $out/${stage}_congestion.rpt \
+  -allow_congestion
+
+# Every other net whose pins changed, moved or were resized loses what is
+# left of its wires and is routed again on its guides.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $marked $name] || ([dict exists $net_before $name] && [dict get $net_before $name] eq [net_pins $net])} {
+    continue
+  }
+  take_off_wire $net
 }
 if {[llength $clock_touched]} {
   puts "$stage: [llength $clock_touched] clock nets rerouted: [lrange $clock_touched 0 19]"
 }
 puts "$stage: [llength $changed] cells added or resized, $touched nets rerouted"
-# Congestion left by the new cells is for detailed routing to settle, and
-# its violations are reported, so the incremental route may end with it
-# (the top's scan ECO of run F5 stopped here on GRT-0232).
-global_route -end_incremental -congestion_report_file $out/${stage}_congestion.rpt -allow_congestion
 
 # Antenna repair routes the diodes' nets again in the session's global
 # router, which marks their guides congested where the incremental route
