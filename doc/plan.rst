@@ -835,6 +835,26 @@ with the top's own clock tree rule (`clock_trunk`), are routed afresh too:
 detailed routing started from a routed database did not keep the latter
 whole (run F6). Guides that antenna repair marks congested are written
 again unmarked, since the incremental route is allowed to end congested.
+
+The incremental global route counts every wire in the database as used
+tracks, and gives them back only for the nets that it reroutes itself. So
+the wires of the nets that are routed afresh are taken off before it
+starts, the router takes off those of the nets that the repair touched, and
+only what is left of other changed nets is stripped after it ends. It also
+runs on the global-route stage's grid, whose gcell rows start at the
+partitions' north edge. Without both, run F6's functional ECO routed nets
+to and from partition pins round the quads (eb_slip of quad 3 from 1,750 to
+8,900 um of guides, 5.9 ns of slew), and trial E3 on the same database with
+both in place ended at -0.226 ns of setup against run F6's -3.285 ns.
+
+At the top the functional ECO takes a second round, on its own extracted
+result, when that still misses setup or a slew or capacitance limit, since
+repair can only estimate the nets that it changes. The scan ECO repairs
+with the scan constraints only, and in trial E3 its electrical repair put a
+two-drive buffer on a functional path (-0.226 to -0.698 ns); with the
+functional misses repaired first, it finds little to buffer. The partition
+keeps one round and the wire order of its signed-off run F5, under which
+its databases are unchanged.
 Fill, the stream and the views then follow from `8_eco`, and sign-off is
 repeated in full.
 
