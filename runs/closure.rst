@@ -855,4 +855,187 @@ parasitics checks pass (`--only routing,lvs,parasitics`). The change is in
 the ECO stage (flow/eco.tcl); it has not been through a make run, and the
 scan ECO, which stopped on the same nets, was not repeated.
 
+Run F6 corrected: the cause of its setup and electrical misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record above puts run F6's setup miss of -3.285 ns on the delay-cell
+fanout trees. That holds for the routed database before the ECO (-2.385 ns,
+`u_estimator.state` to the memories' enable registers through two
+`sg13g2_dlygate4sd3_1` fanout stages), but not for the ECO's result: its
+worst path runs from `u_quad3/eb_slip` through a wire of 1.12 pF, and the
+slew misses of up to 5.9 ns are on such wires too. The ECO's incremental
+global route had routed the nets that repair touched round the quads
+(`eb_slip` of quad 3 from 1,750 um of guides and 0.40 pF after detailed
+routing to 8,900 um and 1.12 pF; `_19672_/D` from 778 um to 6,984 um). Two
+faults of the ECO stage caused it:
+
+* The incremental route built its own grid from the die's corner, while
+  the global-route stage starts its gcell rows at the partitions' north
+  edge; on that grid the partitions' pins lie in gcells mostly over the
+  partition, which count as full.
+* It counts every wire in the database as used tracks and gives them back
+  only for the nets that it reroutes itself. The ECO destroyed the touched
+  nets' wires itself, before the incremental route ended, so their old
+  tracks stayed counted.
+
+Trial E2 repeated run F6's functional ECO outside make with the grid origin
+alone: setup -1.855 ns and the same detours (`_19672_/D`, 6,984 um). Trial
+E3 added the order in which wires are taken off (the nets routed afresh
+before the incremental route starts, the touched nets by the router
+itself): setup -0.226 ns, hold -0.080 ns, no router violation, worst slew
+0.88 ns at a memory address pin; its scan ECO then ended with scan hold
++0.038 ns and no router violation. Sign-off of trial E3's final database
+(`--only slack,electrical,clocks,routing,lvs,parasitics`) passed routing,
+lvs, parasitics, clocks and every hold and removal check in both modes; it
+failed setup at -0.698 ns (75 endpoints) and the slew limit at 3 memory
+pins (0.884 ns against 0.595 ns) and the capacitance limit at 2 register
+outputs (314.1 and 304.5 fF against 300 fF). The setup loss from -0.226 to
+-0.698 ns came from the scan ECO: its electrical repair, which sees no
+functional path, put a two-drive buffer on a functional fanout net. The
+top's functional ECO now takes a second round on its own extraction while
+setup or a slew or capacitance limit is missed.
+
+The partition keeps one round and its old wire order: with the top's order
+its scan ECO added 10 cells where run F5 added 14, so its views would
+change; with its old order its functional ECO writes a database identical
+to run F5's (checksum).
+
+Clock taps at the memory column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run F6's clock pin slew miss (199 ps against 150 ps at typical, 18
+registers of `u_estimator.read_word`) came from tap groups that spanned a
+memory: the tree builder put its buffers between the group's registers,
+over the memory, and legalization carried them up to 570 um, beyond it
+(to the die's east edge and the gaps' ends). A tap's register group is now
+split at any macro that stands between its registers. On run F6's placement
+(trial T10, clock tree only) no clock buffer then moves over 100 um in
+legalization (7 before), and leaf nets reaching a register over 150 um from
+their buffer fall from 57 to 20; the tree builder still puts a few distant
+registers into a leaf (up to 348 um). Run F7's tree has 21 such leaves.
+
+Run F7 of the top: ECO on the global-route grid, taps split at macros
+----------------------------------------------------------------------
+
+Run F7 rebuilt the top by make from its floorplan with the flow of commit
+2d198f4 (the two-drive buffer allowed again since commit 29acfbe, the
+split tap groups, and the ECO as above) on the partition's run F5 views. The partition's stages
+that read the changed scripts ran again and wrote the same databases, so
+its final stage, views and sign-off of run F5 stand.
+
+Figures of run F7 (slow corner unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - placement
+     - worst setup +0.02 ns
+   * - clock tree
+     - 57 taps, 115 own-tree buffers, 237 delay cells; partitions 3.244 to
+       3.326 ns, registers 3.240 to 3.359 ns, `clk_reg` 3.477 ns (fast
+       1.676 to 1.715, 1.644 to 1.721 and 1.512 ns); setup +0.004 ns,
+       hold +0.030 ns; 21 leaf nets reach a register over 150 um from
+       their buffer
+   * - global route
+     - overflow 0; antenna repair ended without routes (EST-0005) and the
+       stage routed again; 1,829 s; setup -0.204 ns, hold -0.034 ns
+   * - detailed route
+     - 4,912 s, three antenna rounds (211, 10 and 3 nets), 23 router
+       violations: Metal5 shorts to VDD of five address nets of the
+       memories of pair 3
+   * - functional ECO, round 1
+     - routed setup -0.508 ns and hold -0.007 ns before; 198 cells, 534
+       nets; setup -0.017 ns, hold +0.037 ns, 4 slew and capacitance
+       misses, 22 router violations (the same five nets)
+   * - functional ECO, round 2
+     - 16 cells, 112 nets; setup -0.031 ns, hold +0.045 ns, 36 router
+       violations (the same five nets)
+   * - scan ECO
+     - scan hold -0.054 ns before; 10 cells, 82 nets; scan hold +0.032 ns,
+       10 router violations (the same five nets)
+   * - final
+     - setup -0.033 ns, hold +0.032 ns (the flow's extraction)
+
+Sign-off of run F7 ran as a whole run on the final database that make
+wrote (signoff 1.6d, runs/signoff_tic_top_f7.txt): SIGNOFF FAIL, 22 checks
+passed. Its `drc`, `parasitics` and `clocks` lines fail only because their
+pending rows no longer had anything to hold; the rows are removed. The
+misses are routing, lvs, slack and electrical below, and the `tool:` row of
+gatesim.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run F6, after the functional ECO
+     - run F7
+   * - grid, antenna, ir, power, placement, macros, levels
+     - pass (drop 0.206%, 232.1 mW)
+     - pass (drop 0.21%, 231.6 mW)
+   * - parasitics
+     - 37 nets of the own tree open
+     - pass
+   * - routing
+     - 37 open nets, Min_Area markers, 12 Metal2 shorts
+     - 5 Metal5 shorts of the address nets of pair 3's memories, four of
+       them to VDD
+   * - lvs
+     - the same 37 opens
+     - one short, VDD to those nets; every other comparison passes
+   * - drc
+     - 90 markers, minimum area on the open nets
+     - pass (the kit's deck; the partition and the memories as black
+       boxes, density not checked)
+   * - setup, slow
+     - -3.285 ns, 76 endpoints
+     - -0.033 ns, 2 endpoints (`u_dft.imag_clear[0]` to `u_dft.imag_carry`)
+   * - hold, recovery, removal, both modes
+     - hold -0.108 ns (28 func, 52 scan), scan removal -0.505 ns
+     - pass at every corner
+   * - clocks (port register skew in both modes, clock pin slew)
+     - clock pin slew 199 ps at 18 pins
+     - pass
+   * - electrical
+     - slew 31 pins (up to 5.9 ns), capacitance 7
+     - slew at `A_ADDR[0]` of pair 0's memories (0.617 ns against
+       0.595 ns at slow), capacitance 301.2 fF against 300 fF at one
+       register output
+   * - gatesim
+     - `tool:` row
+     - `tool:` row, the same four tests on both netlists
+
+What is left, and its cause:
+
+* The five shorts are all on the address bus of pair 3's memories. Its
+  repeaters (`wire7924` to `wire7928`, put there by electrical repair at
+  placement) stand at the east end of the gap of pair 2, where the column
+  has free rows, so the nets come down over `u_memory_a3` on Metal5 to its
+  pin row, which the macro grid's Metal5 stripe covers. The ECO routes them
+  again on the same guides, and the shorts stay (23 after detailed
+  routing, 22 and 36 after the functional rounds, 10 after the scan ECO, 5
+  at sign-off). The column has room only at the gaps' east ends; the same
+  lack of room carried the clock buffers away (above). Repeater sites for
+  the memory buses in their own gap, or a placement density limit in the
+  gaps' west halves, is the next step; not tried.
+* Setup of -0.033 ns at two endpoints, and the memory address slew at pair
+  0, are within what one more ECO round reaches; the second functional
+  round moved setup from -0.017 to -0.031 ns, so the margin of that round
+  needs care.
+
+Flat timing of run F7 (`make flat-timing` on sign-off's parasitics of
+both levels): every lane within 0.293 ns at slow and 0.112 ns at fast
+(limit 0.35 ns); `fwd_clk` insertion 1.108 ns; `clk_core` insertion from
+the pin 3.836 ns at slow and 1.800 ns at fast (limit 4.6 ns), inside a
+partition 1.306 ns with 0.162 ns of skew (limits 2.7 and 0.5 ns). It fails
+`clk_core` skew across the block at slow, 1.061 ns against 0.8 ns (0.510 ns
+at fast), and in `scan`, hold at 272 endpoints, up to -1.561 ns, into the
+partitions' synchronizer first stages and buffer words, which flat timing
+in `scan` times across the partition's own clock domains (run F4 failed the
+same way, -2.308 ns); and setup as sign-off. Neither the skew nor the flat
+scan hold is a sign-off check here; both are open.
+
+The picture is run F7's final database.
+
 .. image:: tic_top_final.png

@@ -176,3 +176,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - 0 router violations; 90 drc markers
      - 13,825
      - 293,508
+   * - F7
+     - `tic_top`
+     - GDS by make and sign-off (closure.rst, run F7)
+     - -0.033
+     - -0.035
+     - +0.032
+     - 0
+     - 10 router violations; sign-off: 5 Metal5 shorts, drc passes
+     - 13,825
+     - not measured

@@ -9,17 +9,18 @@ in sample order. An estimator captures a calibration tone into eight SRAMs
 and computes every sub-ADC's offset, gain and skew. Each quad is handled by
 the hardened partition `tic_quad`, placed four times.
 
-![routed top level, run F6 after its functional ECO (final database written outside make)](runs/tic_top_final.png)
+![routed top level, run F7 (final database built by make)](runs/tic_top_final.png)
 
 The partition `tic_quad` is **signed off**: run F5 gives SIGNOFF PASS with
 every check passed (runs/signoff_tic_quad_f5.txt, recorded in
-runs/signoff.csv). The top `tic_top` is **not signed off**. In run F6 its
-sign-off passes 20 checks, among them grid, antenna, ir, levels and the
-clock port skew in both modes; its misses, listed below and in
-`signoff/pending` with their figures, are 37 own-tree nets that the ECO's
-routing left open (fixed in the ECO stage and shown in a trial, not yet
-through make), timing through fanout trees of a delay cell (setting
-withdrawn), electrical limits and clock pin slew. The RTL is frozen at commit dbd96e3, with the later changes
+runs/signoff.csv). The top `tic_top` is **not signed off**. Run F7 built it
+by make from floorplan to the final database; its sign-off passes every
+hold, recovery and removal check in both modes, clocks, parasitics, grid,
+antenna, ir, drc and levels. Its misses, listed below and in `signoff/pending`
+with their figures, are five Metal5 shorts of one memory address bus
+(routing, lvs), setup of -0.033 ns at two endpoints, slew just over the
+limit at two memory address pins and capacitance 1.2 fF over at one
+register output, and the `tool:` row of gate-level simulation. The RTL is frozen at commit dbd96e3, with the later changes
 listed in the plan (RTL freeze).
 
 ## Targets and results
@@ -37,14 +38,14 @@ listed in the plan (RTL freeze).
 | partition setup and hold, routed, slow and fast corners, both modes | no violation | setup +0.106 ns, hold +0.075 ns | sign-off slack, run F5 (flow of commit 9475969) |
 | partition, every sign-off check | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off, run F5 |
 | partition static IR drop | 1.5% | 0.083% (1.0 mV), worst rail | sign-off ir, run F5 |
-| top static IR drop | 1.5% | 0.206% (2.5 mV), worst rail | sign-off ir, run F6 |
-| power at the workload, typical corner | none | partition 49.1 mW (run F5), top with partitions 232.1 mW (run F6) | sign-off power |
-| top routed | no overflow, no violation | global overflow 0 before repair; 3 router violations after detailed routing, 0 after the functional ECO; sign-off antenna passes, routing fails on 37 own-tree nets that the ECO left open (passes in trial E1) | run F6, runs/closure.rst |
-| top setup and hold, func | no violation | setup -3.285 ns (76 endpoints, delay-cell fanout trees), recovery +0.063 ns, hold -0.108 ns (28) | sign-off slack, run F6 after the functional ECO |
-| top timing in scan | no violation | removal -0.505 ns (2 endpoints), shift hold -0.108 ns; port register skew 0.449 ns against 1.2 ns | sign-off slack and clocks, run F6 after the functional ECO (scan ECO not applied) |
-| per-lane arrival spread at the capture flops, both corners | 350 ps | 14 of 16 lanes within, at most 0.331 ns; quad 2 lanes 2 and 3 0.464 and 0.521 ns at slow | flat timing, run F4 |
-| `fwd_clk` insertion, `clk_core` insertion in a partition and from the pin | 2.7, 2.7, 4.6 ns | 1.008, 1.422, 4.738 ns at slow | flat timing, run F4 |
-| `clk_core` skew in a partition and across the block | 0.5, 0.8 ns | 0.217, 1.370 ns at slow | flat timing, run F4 |
+| top static IR drop | 1.5% | 0.21% (2.5 mV), worst rail | sign-off ir, run F7 |
+| power at the workload, typical corner | none | partition 49.1 mW (run F5), top with partitions 231.6 mW (run F7) | sign-off power |
+| top routed | no overflow, no violation | global overflow 0; 23 router violations after detailed routing, 10 after the ECOs; sign-off antenna passes, routing fails on 5 Metal5 shorts of the address bus of pair 3's memories (four to VDD) | run F7, runs/closure.rst |
+| top setup and hold, func | no violation | setup -0.033 ns (2 endpoints); hold and recovery pass at every corner | sign-off slack, run F7 |
+| top timing in scan | no violation | hold and removal pass at every corner; port register skew within the command's window | sign-off slack and clocks, run F7 |
+| per-lane arrival spread at the capture flops, both corners | 350 ps | all 16 lanes within, at most 0.293 ns at slow and 0.112 ns at fast | flat timing, run F7 |
+| `fwd_clk` insertion, `clk_core` insertion in a partition and from the pin | 2.7, 2.7, 4.6 ns | 1.108, 1.306, 3.836 ns at slow | flat timing, run F7 |
+| `clk_core` skew in a partition and across the block | 0.5, 0.8 ns | 0.162 ns; 1.061 ns at slow (0.510 ns at fast) | flat timing, run F7 |
 | partition cells (36,000 in the locked limits) | at most the limit | 26,918 without buffers, 30,834 with | synthesis, run F1 |
 | top's own cells (26,000 in the locked limits) | at most the limit | 13,825 without buffers, 14,254 with | synthesis, run F5 |
 
@@ -58,42 +59,37 @@ its ECO stage, and the partition's sign-off (run F5, runs/closure.rst).
 The partition's abstract and timing views are committed under views/ and
 held equal to the built ones by sign-off.
 
-The top of run F6 (runs/closure.rst, run F6 of the top) was built by make
-through routing and the functional ECO; its scan ECO stopped in detailed
-routing, and its sign-off figures come from a final database written by
-the final stage's script outside make from the functional ECO. Figures in
-the table above that name runs F4 or F5 were not measured again in run F6.
+The top of run F7 (runs/closure.rst, run F7 of the top) was built by make
+with the flow of commit 2d198f4 and signed off as a whole run on its final
+database (runs/signoff_tic_top_f7.txt). Figures in the table above that name
+runs F1 to F5 were not measured again in run F7.
 
 Open, each with its figure in `signoff/pending`:
-- The ECO's detailed routing breaks the own clock tree's nets, which carry
-  a non-default rule: after run F6's functional ECO 37 of the 57 such nets
-  were open in the layout (routing and lvs), while the routed database
-  before the ECO passes the routing check. The same break stopped the scan
-  ECO (DRT-0206), so `make top` ends there. The ECO now routes those nets
-  afresh; with that change the functional ECO, repeated outside make (trial
-  E1 in runs/closure.rst), passes sign-off's routing, lvs and parasitics
-  checks. It has not been through a make run.
-- Setup -3.285 ns in run F6: its electrical repair built fanout trees of a
-  delay cell, because the two-drive buffer had been left out of the top's
-  repair. The setting is withdrawn; trial T9 repeated placement to global
-  routing without it. Hold misses up to -0.108 ns at 28 endpoints (fast),
-  scan removal -0.505 ns at `u_reg_reset_sync`, electrical misses (slew at
-  31 pins, capacitance at 7), and clock pin slew of 199 ps against 150 ps
-  at 18 read registers of the memory column.
-- drc of the top has not passed in any run (run F4: 104 markers).
+- Five Metal5 shorts, four of them to VDD, on the address bus of the
+  memories of pair 3 (routing; the one lvs short). The bus's repeaters stand
+  at the east end of the gap above, the only free rows of the column, so the
+  nets come down over the memory to a pin row under the macro grid's Metal5
+  stripe, and every ECO routes them again on the same guides.
+- Setup -0.033 ns at two endpoints, slew at the `A_ADDR[0]` pins of pair 0's
+  memories 4% over their limit, capacitance 301.2 fF against 300 fF at one
+  register output.
 - The top's gate-level simulation is an open `tool:` row: the sign-off
   command's gate-level build never opens the estimator's two clock gates,
-  so four calibration tests hang (tried again with signoff 1.6d during run
-  F6, same four tests on both netlists). The project's own gate-level run,
+  so four calibration tests hang (tried again with signoff 1.6d in run F7,
+  same four tests on both netlists). The project's own gate-level run,
   with the cells kept as instances, stands in for it (runs/own_checks.rst).
-- Flat timing, the top's hand-off views and the model check have not run
-  on runs F5 or F6, and no release is made.
+- Flat timing of run F7 passes the lane spread and insertion targets and
+  fails `clk_core` skew across the block at slow (1.061 ns against 0.8 ns)
+  and hold in `scan` across the partitions' own clock domains (272
+  endpoints, as in run F4).
+- The top's hand-off views and the model check have not run on a signed-off
+  top, and no release is made.
 
-Resolved in run F6: the `clk_reg` scan skew (port register skew now within
-its limit in scan; run F5's record named the wrong cause, corrected in
-runs/closure.rst), the recovery miss from `quad_reset_pipe[0]`, the fanout
-of 48, and the two flow faults of run F5 (net names of the own tree, supply
-pins of do-not-touch cells: `grid` passes).
+Resolved in run F7: the ECO's detours round the quads (run F6's setup of
+-3.285 ns and slews up to 5.9 ns: the incremental route now uses the
+global-route grid and gets its tracks back), the own tree's nets opened by
+the ECO, hold, scan removal, the clock pin slew in the memory column (tap
+groups split at macros) and the scan ECO's stop in detailed routing.
 
 ## Tools
 
