@@ -12,12 +12,13 @@ timing need on top of it.
 The partition is signed off (run F5); the top is not. Figures below are
 from run F4 unless stated otherwise, and each table that holds them names
 its run. Open items are collected in the last section, whose table is that
-of run F4; the top's open items of run F6, with their figures, are in the
-sign-off pending list and in the closure runs (run F6 of the top). The
+of run F4; the top's open items of run F7, with their figures, are in the
+sign-off pending list and in the closure runs (run F7 of the top). The
 partition's views of run F5 are committed under views/. From run F6 on,
 the top's own clock tree is balanced to about 3.3 ns at slow and 1.7 ns at
-fast (run F4: 4.7 ns at slow), so the mean arrivals below will change with
-the next signed-off run.
+fast (run F4: 4.7 ns at slow); run F7's flat timing reads a `clk_core`
+insertion from the pin of 3.836 ns at slow and 1.800 ns at fast, so the
+mean arrivals below will change with the next signed-off run.
 
 Views
 -----
