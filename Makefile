@@ -39,7 +39,7 @@ define run
 	echo "$(LEVEL): $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtime.txt
 endef
 
-.PHONY: eco cases pictures xcheck xcheck-selftest synth floorplan pdn global_place place cts global_route route final abstract quad top top-place signoff scan-shift scan-shift-selftest flat-timing flat-timing-selftest gate-sim gate-sim-selftest ci ci-flow top-synth check-floorplan check-floorplan-quad check-floorplan-selftest clean FORCE
+.PHONY: eco eco_fix cases pictures xcheck xcheck-selftest synth floorplan pdn global_place place cts global_route route final abstract quad top top-place signoff scan-shift scan-shift-selftest flat-timing flat-timing-selftest gate-sim gate-sim-selftest ci ci-flow top-synth check-floorplan check-floorplan-quad check-floorplan-selftest clean FORCE
 FORCE:
 
 synth: $(BUILD)/1_synth.v
@@ -51,6 +51,7 @@ cts: $(BUILD)/6_cts.odb
 global_route: $(BUILD)/7_global_route.odb
 route: $(BUILD)/8_route.odb
 eco: $(BUILD)/8_eco.odb
+eco_fix: $(BUILD)/8_eco_fix.odb
 final: $(BUILD)/9_final.gds
 abstract: $(QUAD_VIEWS)
 
@@ -156,7 +157,17 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.hash
 	echo "$(LEVEL): eco scan took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtime.txt
 	@grep '^8_eco' $(BUILD)/eco_scan.log
 
-$(BUILD)/9_final.hash: $(BUILD)/8_eco.odb flow/final.tcl flow/extract.tcl flow/gds.py $(SETTINGS) $(SDC) FORCE
+# The top's last violations: a fix stage on the scan ECO's database, in func.
+$(BUILD)/8_eco_fix.hash: $(BUILD)/8_eco.odb flow/eco_fix.tcl flow/extract.tcl $(SETTINGS) $(SDC) $(SCAN_SDC) FORCE
+	$(call hash,$(SDC))
+
+$(BUILD)/8_eco_fix.odb: $(BUILD)/8_eco_fix.hash
+	$(call run,eco_fix)
+	@grep '^8_eco_fix' $(BUILD)/eco_fix.log
+
+FINAL_INPUT = $(if $(filter tic_top,$(LEVEL)),8_eco_fix,8_eco)
+
+$(BUILD)/9_final.hash: $(BUILD)/$(FINAL_INPUT).odb flow/final.tcl flow/extract.tcl flow/gds.py $(SETTINGS) $(SDC) FORCE
 	$(call hash,$(SDC))
 
 $(BUILD)/9_final.gds: $(BUILD)/9_final.hash

@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/extract.tcl
-read_stage_corners 8_eco
+# The top's last violations are fixed by a stage of their own after the
+# scan ECO.
+read_stage_corners [expr {$level eq "tic_top" ? "8_eco_fix" : "8_eco"}]
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -1,0 +1,422 @@
+# The top's last violations, fixed on the scan ECO's routed database in func.
+# Three causes remained in run F7, each fixed where it starts:
+# - Repeaters of the memory buses that the global-route stage's repair had
+#   legalized into the gap of another pair (the address nets of pair 3 from
+#   the east end of pair 2's gap). Their nets came down over the memory to its
+#   pin row under the macro grid's Metal5 strap and shorted to it in every
+#   ECO, since the incremental route reroutes only nets whose pins move. Such
+#   a repeater moves into the gap of its loads.
+# - Slew and capacitance misses on nets that run round the memory column,
+#   whose detour repair's estimate does not see: the driver is sized up one
+#   drive step.
+# - Setup on the discrete transform's carry chains, forty gates deep: the
+#   single-drive gates of each failing path are sized up one step. Timing
+#   repair was tried first and reported the paths met, but it times the nets
+#   that it changes with no wire at all (EST-0027) and the routed result
+#   still missed by 0.022 ns. Sizing keeps every wire as routed, so the
+#   extracted parasitics stay valid while the stage times its own changes.
+# Extraction after routing can show new small misses, so the stage takes a
+# second round on its own extracted result when one remains.
+source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/extract.tcl
+set stage 8_eco_fix
+set input 8_eco
+if {$level ne "tic_top"} {
+  error "$stage: the fix stage is the top's"
+}
+read_stage_corners $input
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_parasitics
+set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Extraction drops the router's patches from the database, so the stage is
+# extracted in a session of its own and only its parasitics are read here.
+proc extract_in_session {name} {
+  global out flow_dir
+  set script [open $out/${name}_extract.tcl w]
+  puts $script "source $flow_dir/common.tcl"
+  puts $script "source $flow_dir/extract.tcl"
+  puts $script "read_stage $name"
+  puts $script "rename_port_nets"
+  puts $script "write_corner_spefs $out/$name"
+  close $script
+  exec openroad -no_splash -exit $out/${name}_extract.tcl > $out/${name}_extract.log 2>@1
+  read_corner_spefs $out/$name
+}
+
+rename_port_nets
+extract_in_session $input
+report_stage_timing ${stage}_before
+
+# a net's pins, their cells, masters and places
+proc net_pins {net} {
+  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return [lsort $pins]
+}
+
+# nets at a stage's router violations
+proc violated_nets {report} {
+  global block
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> name] && [$block findNet $name] ne "NULL" && ![[$block findNet $name] isSpecial]} {
+          dict set nets $name 1
+        }
+      }
+    }
+  }
+  close $file
+  return [dict keys $nets]
+}
+
+# The incremental route takes the global-route stage's grid origin (see the
+# ECO stage): its gcell rows start at the partitions' north edge.
+set origin {0 0}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $sram} {
+    set origin [list 0 [expr {[[$inst getBBox] yMax] % round($gcell_size * 1000)}]]
+  }
+}
+
+# A pair's gap lies between the pin edges of its two memories.
+set column {}
+set gaps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} {
+    continue
+  }
+  if {![regexp $memory_pattern [$inst getName] -> bank pair]} {
+    error "$stage: memory [$inst getName] does not match $memory_pattern"
+  }
+  set box [$inst getBBox]
+  # memory a of a pair stands above its gap, pins down; memory b below it
+  dict set gaps $pair [expr {$bank eq "a" ? "top" : "bottom"}] [expr {$bank eq "a" ? [$box yMin] : [$box yMax]}]
+  lappend column [$box xMin] [$box xMax]
+}
+set column_low [tcl::mathfunc::min {*}$column]
+set column_high [tcl::mathfunc::max {*}$column]
+proc pair_of {inst} {
+  global sram memory_pattern
+  if {[[$inst getMaster] getName] eq $sram && [regexp $memory_pattern [$inst getName] -> bank pair]} {
+    return $pair
+  }
+  return ""
+}
+
+# A buffer in the column whose loads are all pins of one pair's memories
+# (antenna diodes aside) belongs in that pair's gap, at its loads' mean x.
+proc move_memory_repeaters {} {
+  global block dbu gaps column_low column_high stage
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set pairs {}
+    set xs {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lappend pairs [pair_of [$iterm getInst]]
+      lappend xs [[$iterm getBBox] xMin]
+    }
+    set pairs [lsort -unique $pairs]
+    if {[llength $pairs] != 1 || [lindex $pairs 0] eq ""} {
+      continue
+    }
+    set pair [lindex $pairs 0]
+    lassign [$inst getLocation] x y
+    set low [dict get $gaps $pair bottom]
+    set high [dict get $gaps $pair top]
+    if {$x < $column_low || $x > $column_high || ($y >= $low && $y <= $high)} {
+      continue
+    }
+    set mean [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+    puts "$stage: [$inst getName] from ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) into the gap of pair $pair"
+    $inst setLocation $mean [expr {($low + $high) / 2}]
+    lappend moved [$inst getName]
+  }
+  return $moved
+}
+
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# the next larger drive of a cell's function, or nothing
+set no_use $repair_dont_use
+if {[info exists level_dont_use]} {
+  lappend no_use {*}$level_dont_use
+}
+proc next_drive {cell} {
+  global no_use
+  if {![regexp {^(.*)_(\d+)$} $cell -> base drive]} {
+    return ""
+  }
+  set best ""
+  foreach lib_cell [get_lib_cells ${base}_*] {
+    set name [get_name $lib_cell]
+    if {[regexp "^${base}_(\\d+)\$" $name -> size] && $size > $drive && $name ni $no_use
+        && ($best eq "" || $size < [lindex $best 0])} {
+      set best [list $size $name]
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc size_up {cell why} {
+  global stage
+  set master [get_property $cell ref_name]
+  set bigger [next_drive $master]
+  if {$bigger eq ""} {
+    return 0
+  }
+  puts "$stage: $why: [get_full_name $cell] from $master to $bigger"
+  replace_cell $cell $bigger
+  return 1
+}
+
+# registers, latches and clock cells: a pin that a clock reaches
+proc clocked {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_clock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Setup: the single-drive gates on the worst path of every endpoint below
+# the margin, one step up, until none is below it or nothing is left to size.
+proc size_setup_paths {margin} {
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    set sized {}
+    set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      return
+    }
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[dict exists $sized $name] || [clocked $cell]} {
+          continue
+        }
+        if {![regexp {_1$} [get_property $cell ref_name]]} {
+          continue
+        }
+        if {[size_up $cell "setup pass $pass"]} {
+          dict set sized $name 1
+        }
+      }
+    }
+    if {[dict size $sized] == 0} {
+      return
+    }
+  }
+}
+
+# Slew and capacitance: the driver of each violator one step up.
+proc size_electrical {} {
+  global out stage round
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set report $out/${stage}_round${round}_electrical$pass.rpt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set drivers {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      if {![regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      # brackets in a cell's name are escaped, a bus pin's index is not
+      set split [string last / $name]
+      set pin [get_pins [escaped [string range $name 0 [expr {$split - 1}]]][string range $name $split end]]
+      if {[llength $pin] != 1} {
+        error "$stage: violator $name is not one pin"
+      }
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } else {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      foreach d $driver {
+        dict set drivers [get_full_name [get_cells -of_objects $d]] 1
+      }
+    }
+    close $file
+    if {[dict size $drivers] == 0} {
+      return
+    }
+    foreach name [dict keys $drivers] {
+      if {![size_up [get_cells [escaped $name]] "electrical pass $pass"]} {
+        puts "$stage: $name has no larger drive"
+      }
+    }
+  }
+}
+
+set violated [violated_nets $out/${input}_drc.rpt]
+puts "$stage: [llength $violated] nets at the input's router violations: $violated"
+set iterations [expr {[info exists route_iterations] ? $route_iterations : 64}]
+for {set round 1} {$round <= 2} {incr round} {
+  set net_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set net_before [$net getName] [net_pins $net]
+    }
+  }
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  # The own clock tree's nets with a kept non-default rule are routed
+  # afresh, as in the ECO stage: detailed routing that starts from a routed
+  # database does not keep their wires whole. In a trial of this stage
+  # without it, the extracted clock arrived up to 0.77 ns earlier at the
+  # estimator's registers (u_memory_a0.enable from 3.82 to 3.05 ns at slow),
+  # and setup and hold both missed. Their wires, and those of the nets at
+  # router violations, are taken off before the incremental route starts,
+  # which counts every wire in the database as used tracks.
+  set marked {}
+  foreach name $violated {
+    dict set marked $name 1
+  }
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && ![$net isSpecial] && [$rule getName] in $clock_ndr_kept} {
+      dict set marked [$net getName] 1
+    }
+  }
+  foreach name [dict keys $marked] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -start_incremental -grid_origin $origin
+
+  set moved [move_memory_repeaters]
+  puts "$stage: round $round: [llength $moved] memory-bus repeaters moved into their loads' gap"
+  size_setup_paths $eco_setup_margin
+  size_electrical
+  repair_timing -hold -hold_margin 0.02
+
+  # Only new, resized and moved cells are legalized, round the others locked.
+  set locked {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $name
+    }
+  }
+  detailed_placement -max_displacement $displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $moved {
+    lassign [[$block findInst $name] getLocation] x y
+    puts "$stage: $name legalized at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+  }
+  global_connect
+
+  global_route -end_incremental -grid_origin $origin -congestion_report_file $out/${stage}_congestion.rpt \
+    -allow_congestion
+
+  # Every net whose pins changed, moved or were resized loses its wires and
+  # is routed again on its guides.
+  set rerouted [dict size $marked]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $marked $name] && (![dict exists $net_before $name] || [dict get $net_before $name] ne [net_pins $net])} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  foreach name $violated {
+    if {[dict get $net_before $name] eq [net_pins [$block findNet $name]]} {
+      puts "$stage: $name at a router violation kept its pins and is routed again on its old guides"
+    }
+  }
+  puts "$stage: round $round: [llength $changed] cells added, resized or moved, $rerouted nets rerouted"
+
+  detailed_route -output_drc $out/${stage}_drc.rpt -droute_end_iter $iterations -verbose 1
+  for {set antenna_round 0} {$antenna_round < 3 && [check_antennas]} {incr antenna_round} {
+    repair_antennas {*}$antenna_options
+    detailed_route -output_drc $out/${stage}_drc.rpt -droute_end_iter $iterations -verbose 1
+  }
+  check_antennas -report_file $out/${stage}_antennas.rpt
+  if {![design_is_routed]} {
+    error "$stage: unrouted nets remain"
+  }
+  set violated [violated_nets $out/${stage}_drc.rpt]
+  puts "$stage: [regexp -all {violation type} [read [open $out/${stage}_drc.rpt]]] router violations"
+
+  write_stage $stage
+  extract_in_session $stage
+  report_stage_timing $stage
+
+  set slack [lindex [exec head -1 $out/${stage}_timing.rpt] end]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$round == 2 || ($slack >= 0 && $electrical == 0 && [llength $violated] == 0)} {
+    break
+  }
+  puts "$stage: round $round ends at setup $slack ns with $electrical slew and capacitance misses"
+  foreach kind {timing drc antennas} {
+    file copy -force $out/${stage}_$kind.rpt $out/${stage}_round${round}_$kind.rpt
+  }
+}
+
+# The fix is made in func; scan is timed on the same parasitics in a session
+# of its own, for the log (sign-off times both modes).
+set script [open $out/${stage}_scan.tcl w]
+puts $script "source $flow_dir/common.tcl"
+puts $script "source $flow_dir/extract.tcl"
+puts $script "read_stage_corners $stage"
+puts $script "set ::clock_tree_built 1"
+puts $script "read_constraints [string map {.func. .scan.} $::env(SDC)]"
+puts $script "set_propagated_clock \[all_clocks\]"
+puts $script "rename_port_nets"
+puts $script "read_corner_spefs $out/$stage"
+puts $script "report_stage_timing ${stage}_scan"
+close $script
+exec openroad -no_splash -exit $out/${stage}_scan.tcl > $out/${stage}_scan.log 2>@1
+set file [open $out/${stage}_scan.log]
+set text [read $file]
+close $file
+if {![regexp -line "^${stage}_scan: .*\$" $text summary]} {
+  error "$stage: the scan timing session gave no summary ($out/${stage}_scan.log)"
+}
+puts $summary
