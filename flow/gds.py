@@ -50,5 +50,9 @@ for cell in result.each_cell():
 
 if errors:
     sys.exit(f"gds: {errors} errors, {gds_file} not written")
-result.write(gds_file)
+# No timestamps, so that the same database always streams the same bytes and
+# a rerun of the final stage leaves a signed-off layout as it was.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(gds_file, save)
 print(f"gds: wrote {gds_file} with {result.cells()} cells")
