@@ -855,8 +855,27 @@ two-drive buffer on a functional path (-0.226 to -0.698 ns); with the
 functional misses repaired first, it finds little to buffer. The partition
 keeps one round and the wire order of its signed-off run F5, under which
 its databases are unchanged.
-Fill, the stream and the views then follow from `8_eco`, and sign-off is
-repeated in full.
+
+At the top a fix stage follows the scan ECO (`flow/eco_fix.tcl`, make's
+`eco_fix`, database `8_eco_fix`), in `func`, for what the ECO's repair cannot
+see. It moves into a pair's gap every repeater in the memory column whose
+loads are all pins of that pair's memories: the incremental route reroutes
+only nets whose pins move, and run F7's five address nets of pair 3, driven
+from repeaters in pair 2's gap, shorted to the macro grid's Metal5 strap in
+every ECO. It sizes up by one drive step the driver of each slew or
+capacitance miss, since repair's estimate does not see a net's detour round
+the memory column, and the single-drive gates on the worst path of each
+endpoint below the ECO setup margin, since timing repair times the nets
+that it changes with no wire (EST-0027) and reported paths met that missed
+after routing. Sizing keeps every wire, so the extracted parasitics stay
+valid while the stage times its own changes. Hold is repaired at a 0.02 ns
+margin. The changed nets and the own tree's ruled nets are routed again, and
+the stage takes a second round on its own extraction if a miss remains; it
+then times `scan` on the same parasitics for its log.
+Fill, the stream and the views then follow from `8_eco` (`8_eco_fix` at the
+top), and sign-off is repeated in full. The stream carries no timestamps, so
+a rerun of the final stage on the same database writes the same bytes, and
+a signed-off layout stays signed off.
 
 Each ECO session, the final stage and the partition's timing views read
 parasitics for each corner (`flow/extract.tcl`): one extraction with the
@@ -873,7 +892,7 @@ from the nominal set and were kept for run F5.
 
    make eco LEVEL=tic_quad          # both modes on the routed partition
    make final abstract LEVEL=tic_quad
-   make eco final LEVEL=tic_top
+   make eco eco_fix final LEVEL=tic_top
    signoff run signoff/tic_quad.toml
    signoff run signoff/tic_top.toml
 
