@@ -97,3 +97,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis, and scan_out is tied low in the RTL"
+
+# hand-off views of the top, built by make views from a sign-off run
+[[rebuilt]]
+committed = "views/tic_top.lef"
+built = "build/views/tic_top.lef"
+
+[[rebuilt]]
+committed = "views/tic_top_*.lib"
+built = "build/views/tic_top_*.lib"
