@@ -1036,6 +1036,121 @@ in `scan` times across the partition's own clock domains (run F4 failed the
 same way, -2.308 ns); and setup as sign-off. Neither the skew nor the flat
 scan hold is a sign-off check here; both are open.
 
-The picture is run F7's final database.
+The picture of run F7's final database has been replaced by run F8's
+(below).
+
+Run F8 of the top: a fix stage after the ECO
+--------------------------------------------
+
+Run F7 corrected: the repeaters of pair 3's address nets (`wire7924` to
+`wire7928`) were not placed by electrical repair at placement, as written
+above. They are absent from the placed and clock-tree databases and appear
+in the global-route stage's database, whose repair put them in.
+
+The incremental route of the ECO reroutes a net only when its pins move to
+another gcell, so the five nets at router violations kept their guides in
+every ECO, and a net taken off by the ECO was routed again on them. A
+trial of the incremental route on run F7's scan ECO database with the
+nets' driver disconnected and connected again, with a Metal5 capacity
+adjustment over the memories' pin rows, and with their wires destroyed
+first, wrote the same guides each time: in the straddling gcell row
+261.9 to 269.1 um, which lies over `u_memory_a3` but for 0.34 um, on
+Metal5 from x 3,168 to 3,471 um. A trial that moved the five repeaters into
+the gap of pair 3 gave the five nets short Metal2 guides inside that gap,
+and their input nets came round the memory through the gap's own rows.
+
+Run F8 is run F7 with the fix stage of commit ab8054f (plan, ECO flow)
+after its scan ECO, and the final stage again with the stream of commit
+68d9ccf. It ran by make on run F7's databases up to `8_eco`, which the
+flow's other scripts had left unchanged. The stage, in one round of 373 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - before (run F7's `8_eco`, extracted again)
+     - setup -0.033 ns, hold +0.032 ns, 10 router violations on four of
+       the five nets
+   * - repeaters into their loads' gap
+     - 19 (10 into pair 3's gap, 7 into pair 0's, 2 into pair 2's), each
+       legalized within 6 um of its loads' mean x
+   * - setup sizing
+     - 63 single-drive gates on the worst paths of the 4 endpoints below
+       0.05 ns, one step up, in one pass
+   * - electrical sizing
+     - `wire6636` (drives `A_ADDR[0]` of pair 0) buf_8 to buf_16, `_13692_`
+       (drives `A_DIN[14]` of `u_memory_a2`) mux2_1 to mux2_2,
+       `u_dft.real_lower[14]` sdfrbpq_1 to sdfrbpq_2
+   * - hold repair at 0.02 ns
+     - none needed
+   * - reroute
+     - 85 cells added, resized or moved; 259 nets routed again, among them
+       the own tree's 59 ruled nets; 41 resized gates moved by
+       legalization, by at most 10.5 um, and `wire6636`, resized in the
+       crowded gap of pair 1, by 174 um; 0 router violations, antenna
+       clean
+   * - after
+     - setup +0.078 ns, hold +0.031 ns, no slew or capacitance miss; `scan`
+       setup +0.528 ns, hold +0.031 ns
+
+The partition's final stage ran again with the new stream and wrote the
+same database as run F5 (same checksum). Its stream had changed in its
+timestamps only, and the top's lvs then found nothing that signed the
+partition's layout off, so the partition was signed off again as a whole
+run on the new stream (runs/signoff_tic_quad_f8.txt): SIGNOFF PASS, 30
+checks, its recorded figures within 2%.
+
+Sign-off of run F8 ran as a whole run with `--record` on the final
+database that make wrote (signoff 1.6d, runs/signoff_tic_top_f8.txt):
+SIGNOFF OPEN, 29 checks passed, the only open check being the `tool:` row of
+gatesim. Its figures are the top's rows of runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run F7
+     - run F8
+   * - routing
+     - 5 Metal5 shorts of the address nets of pair 3's memories
+     - pass
+   * - lvs
+     - one short, VDD to those nets
+     - pass, the partition as a black box signed off in its own run
+   * - drc
+     - pass
+     - pass (3,065 s)
+   * - setup, slow
+     - -0.033 ns, 2 endpoints
+     - +0.078 ns
+   * - hold, recovery, removal, both modes
+     - pass
+     - pass, hold +0.031 ns
+   * - electrical
+     - slew at `A_ADDR[0]` of pair 0's memories, capacitance at one
+       register output
+     - pass
+   * - grid, antenna, ir, power, clocks, parasitics, levels, goals
+     - pass
+     - pass (drop 0.21%, 231.6 mW)
+   * - gatesim
+     - `tool:` row
+     - `tool:` row, the same four tests on both netlists
+
+Flat timing of run F8 (`make flat-timing` on sign-off's parasitics of both
+levels, build/own_checks/flat_timing_f8): every lane within 0.293 ns at slow
+and 0.112 ns at fast; `fwd_clk` insertion 1.108 ns; `clk_core` insertion
+from the pin 3.853 ns at slow and 1.810 ns at fast, inside a partition
+1.306 ns with 0.162 ns of skew; setup +0.078 ns flat. It still fails
+`clk_core` skew across the block at slow (1.081 ns against 0.8 ns, 0.522 ns
+at fast) and, in `scan`, hold at 272 endpoints up to -1.568 ns into the
+partitions' synchronizer first stages and buffer words. Those paths start
+at flops behind a partition's `fwd_clk` pin, whose test clock arrives
+about 0.9 ns after the root, and end at flops behind its `clk_core` pin, at
+about 3.6 ns (`u_quad2/frame_toggle` to `u_align.u_frame_sync.stage1`).
+Both need the top's clock tree, and neither was worked on in run F8.
+
+The picture is run F8's final database.
 
 .. image:: tic_top_final.png

@@ -186,3 +186,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - 10 router violations; sign-off: 5 Metal5 shorts, drc passes
      - 13,825
      - not measured
+   * - F8
+     - `tic_top`
+     - run F7 with the fix stage after its ECO; GDS by make and sign-off (closure.rst, run F8)
+     - +0.078
+     - 0.000
+     - +0.031
+     - 0
+     - 0 router violations; sign-off: routing, lvs and drc pass
+     - 13,825
+     - not measured

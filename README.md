@@ -9,19 +9,18 @@ in sample order. An estimator captures a calibration tone into eight SRAMs
 and computes every sub-ADC's offset, gain and skew. Each quad is handled by
 the hardened partition `tic_quad`, placed four times.
 
-![routed top level, run F7 (final database built by make)](runs/tic_top_final.png)
+![routed top level, run F8 (final database built by make)](runs/tic_top_final.png)
 
 The partition `tic_quad` is **signed off**: run F5 gives SIGNOFF PASS with
-every check passed (runs/signoff_tic_quad_f5.txt, recorded in
-runs/signoff.csv). The top `tic_top` is **not signed off**. Run F7 built it
-by make from floorplan to the final database; its sign-off passes every
-hold, recovery and removal check in both modes, clocks, parasitics, grid,
-antenna, ir, drc and levels. Its misses, listed below and in `signoff/pending`
-with their figures, are five Metal5 shorts of one memory address bus
-(routing, lvs), setup of -0.033 ns at two endpoints, slew just over the
-limit at two memory address pins and capacitance 1.2 fF over at one
-register output, and the `tool:` row of gate-level simulation. The RTL is frozen at commit dbd96e3, with the later changes
-listed in the plan (RTL freeze).
+every check passed, repeated in run F8 on its rebuilt stream
+(runs/signoff_tic_quad_f8.txt, recorded in runs/signoff.csv). The top
+`tic_top` gives **SIGNOFF OPEN** in run F8 (runs/signoff_tic_top_f8.txt,
+recorded in runs/signoff.csv): 29 checks pass, among them routing, lvs,
+drc, slack in both modes and electrical, and the only open check is
+gate-level simulation, a `tool:` row of `signoff/pending` for which the
+project's own gate-level run stands in. So the top is not signed off in
+the command's sense. The RTL is frozen at commit dbd96e3, with the later
+changes listed in the plan (RTL freeze).
 
 ## Targets and results
 
@@ -38,14 +37,15 @@ listed in the plan (RTL freeze).
 | partition setup and hold, routed, slow and fast corners, both modes | no violation | setup +0.106 ns, hold +0.075 ns | sign-off slack, run F5 (flow of commit 9475969) |
 | partition, every sign-off check | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off, run F5 |
 | partition static IR drop | 1.5% | 0.083% (1.0 mV), worst rail | sign-off ir, run F5 |
-| top static IR drop | 1.5% | 0.21% (2.5 mV), worst rail | sign-off ir, run F7 |
-| power at the workload, typical corner | none | partition 49.1 mW (run F5), top with partitions 231.6 mW (run F7) | sign-off power |
-| top routed | no overflow, no violation | global overflow 0; 23 router violations after detailed routing, 10 after the ECOs; sign-off antenna passes, routing fails on 5 Metal5 shorts of the address bus of pair 3's memories (four to VDD) | run F7, runs/closure.rst |
-| top setup and hold, func | no violation | setup -0.033 ns (2 endpoints); hold and recovery pass at every corner | sign-off slack, run F7 |
-| top timing in scan | no violation | hold and removal pass at every corner; port register skew within the command's window | sign-off slack and clocks, run F7 |
-| per-lane arrival spread at the capture flops, both corners | 350 ps | all 16 lanes within, at most 0.293 ns at slow and 0.112 ns at fast | flat timing, run F7 |
-| `fwd_clk` insertion, `clk_core` insertion in a partition and from the pin | 2.7, 2.7, 4.6 ns | 1.108, 1.306, 3.836 ns at slow | flat timing, run F7 |
-| `clk_core` skew in a partition and across the block | 0.5, 0.8 ns | 0.162 ns; 1.061 ns at slow (0.510 ns at fast) | flat timing, run F7 |
+| top static IR drop | 1.5% | 0.21% (2.5 mV), worst rail | sign-off ir, run F8 |
+| power at the workload, typical corner | none | partition 49.1 mW (run F5), top with partitions 231.6 mW (run F8) | sign-off power |
+| top routed | no overflow, no violation | global overflow 0; 0 router violations after the fix stage; sign-off routing, antenna, drc and lvs pass | run F8, runs/closure.rst |
+| top setup and hold, func | no violation | setup +0.078 ns, hold +0.031 ns; recovery and removal pass at every corner | sign-off slack, run F8 |
+| top timing in scan | no violation | setup, hold and removal pass at every corner; port register skew within the command's window | sign-off slack and clocks, run F8 |
+| top, every sign-off check | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, gate-level simulation open as a `tool:` row | sign-off, run F8 |
+| per-lane arrival spread at the capture flops, both corners | 350 ps | all 16 lanes within, at most 0.293 ns at slow and 0.112 ns at fast | flat timing, run F8 |
+| `fwd_clk` insertion, `clk_core` insertion in a partition and from the pin | 2.7, 2.7, 4.6 ns | 1.108, 1.306, 3.853 ns at slow | flat timing, run F8 |
+| `clk_core` skew in a partition and across the block | 0.5, 0.8 ns | 0.162 ns; **1.081 ns at slow** (0.522 ns at fast) | flat timing, run F8 |
 | partition cells (36,000 in the locked limits) | at most the limit | 26,918 without buffers, 30,834 with | synthesis, run F1 |
 | top's own cells (26,000 in the locked limits) | at most the limit | 13,825 without buffers, 14,254 with | synthesis, run F5 |
 
@@ -59,37 +59,36 @@ its ECO stage, and the partition's sign-off (run F5, runs/closure.rst).
 The partition's abstract and timing views are committed under views/ and
 held equal to the built ones by sign-off.
 
-The top of run F7 (runs/closure.rst, run F7 of the top) was built by make
-with the flow of commit 2d198f4 and signed off as a whole run on its final
-database (runs/signoff_tic_top_f7.txt). Figures in the table above that name
-runs F1 to F5 were not measured again in run F7.
+The top of run F8 (runs/closure.rst, run F8 of the top) is run F7 built by
+make up to its scan ECO with the flow of commit 2d198f4, followed by the fix
+stage and final stage of commit 68d9ccf, and signed off as a whole run on
+its final database (runs/signoff_tic_top_f8.txt). Figures in the table
+above that name runs F1 to F5 were not measured again in run F8.
 
-Open, each with its figure in `signoff/pending`:
-- Five Metal5 shorts, four of them to VDD, on the address bus of the
-  memories of pair 3 (routing; the one lvs short). The bus's repeaters stand
-  at the east end of the gap above, the only free rows of the column, so the
-  nets come down over the memory to a pin row under the macro grid's Metal5
-  stripe, and every ECO routes them again on the same guides.
-- Setup -0.033 ns at two endpoints, slew at the `A_ADDR[0]` pins of pair 0's
-  memories 4% over their limit, capacitance 301.2 fF against 300 fF at one
-  register output.
+Open:
 - The top's gate-level simulation is an open `tool:` row: the sign-off
   command's gate-level build never opens the estimator's two clock gates,
-  so four calibration tests hang (tried again with signoff 1.6d in run F7,
+  so four calibration tests hang (tried again with signoff 1.6d in run F8,
   same four tests on both netlists). The project's own gate-level run,
   with the cells kept as instances, stands in for it (runs/own_checks.rst).
-- Flat timing of run F7 passes the lane spread and insertion targets and
-  fails `clk_core` skew across the block at slow (1.061 ns against 0.8 ns)
+- Flat timing of run F8 passes the lane spread and insertion targets and
+  fails `clk_core` skew across the block at slow (1.081 ns against 0.8 ns)
   and hold in `scan` across the partitions' own clock domains (272
-  endpoints, as in run F4).
-- The top's hand-off views and the model check have not run on a signed-off
-  top, and no release is made.
+  endpoints up to -1.568 ns, from flops behind a partition's `fwd_clk` pin
+  to flops behind its `clk_core` pin). Both need work on the top's clock
+  tree.
+- The ECO stage and the fix stage share a few blocks of code (extraction in
+  a session of its own, a net's pin list), left apart so that the ECO
+  stage's input stays unchanged under run F8's databases.
+- No release is made. The release run, `make signoff` from a clean checkout,
+  rebuilds both levels and takes longer than one working session here.
 
-Resolved in run F7: the ECO's detours round the quads (run F6's setup of
--3.285 ns and slews up to 5.9 ns: the incremental route now uses the
-global-route grid and gets its tracks back), the own tree's nets opened by
-the ECO, hold, scan removal, the clock pin slew in the memory column (tap
-groups split at macros) and the scan ECO's stop in detailed routing.
+Resolved in run F8: the five Metal5 shorts of pair 3's address bus
+(routing, lvs), setup of -0.033 ns, and the slew and capacitance misses at
+the memory pins and one register output, by the fix stage after the ECO
+(plan, ECO flow). Resolved in run F7: the ECO's detours round the quads,
+the own tree's nets opened by the ECO, hold, scan removal, the clock pin
+slew in the memory column and the scan ECO's stop in detailed routing.
 
 ## Tools
 
@@ -114,7 +113,7 @@ The test command is `make ci`. `.ci/run` installs what it can and calls it.
 | `make cases` | regenerates tests/cases from the reference model |
 | `make xcheck` | four-state Icarus simulation of the synthesized levels: every control output known after reset |
 | `make pictures` | scales the routed pictures into runs/ |
-| `make eco LEVEL=...` | the routed-database ECO, once for each mode (plan, ECO flow) |
+| `make eco LEVEL=...`, `make eco_fix LEVEL=tic_top` | the routed-database ECO, once for each mode, and the top's fix stage after it (plan, ECO flow) |
 | `make views`, `make model-check` | the hand-off views, and the top's timing models against flat timing (with `make model-check-selftest`) |
 | `python3 model/test_model.py` | the model's own tests |
 
