@@ -72,11 +72,20 @@ Open:
   same four tests on both netlists). The project's own gate-level run,
   with the cells kept as instances, stands in for it (runs/own_checks.rst).
 - Flat timing of run F8 passes the lane spread and insertion targets and
-  fails `clk_core` skew across the block at slow (1.081 ns against 0.8 ns)
-  and hold in `scan` across the partitions' own clock domains (272
-  endpoints up to -1.568 ns, from flops behind a partition's `fwd_clk` pin
-  to flops behind its `clk_core` pin). Both need work on the top's clock
-  tree.
+  fails `clk_core` skew across the block at slow (1.081 ns against 0.8 ns).
+  The memories' clock pins set it, since the clock budget leads them by
+  0.75 ns at slow for the hold of their write data; the other sinks span
+  0.495 ns. Meeting the target needs a smaller lead, with the rest of that
+  hold taken on the data side, and a rebuild of the top from its clock tree.
+- Flat timing also fails hold in `scan` at 272 endpoints (up to -1.568 ns).
+  268 of them are `D` pins of scan flops, which shift does not capture
+  since `scan_en` holds every `SCE` at 1, and 4 are removal checks of the
+  reset synchronizers, timed from a flat mean of the test clock that
+  sign-off does not use. The script does not set these aside yet.
+- The model check fails at slow on the register port's inputs (up to
+  +0.213 ns against a tolerance of 0.145 ns) and the top's scan inputs,
+  and the `scan` model has no arcs for the partitions' chains
+  (doc/integration.rst, Timing models).
 - The ECO stage and the fix stage share a few blocks of code (extraction in
   a session of its own, a net's pin list), left apart so that the ECO
   stage's input stays unchanged under run F8's databases.
@@ -124,16 +133,18 @@ reruns when the content of its inputs changes.
 
 `make views` builds the hand-off set into build/views/ from the signed-off
 databases and sign-off's parasitics, with a manifest of every file, its size
-and checksum, the commit and the sign-off runs (doc/integration.rst).
+and checksum, the commit and the sign-off runs (doc/integration.rst). The
+abstracts and timing models of both levels are committed under views/, and
+each level's sign-off holds them equal to the built ones (`rebuilt`).
 
 | view | file |
 |---|---|
 | GDS | build/views/tic_top.gds (partitions and memories merged) |
 | netlist | build/views/tic_top.v, build/views/tic_quad.v |
 | parasitics | build/views/tic_top_CORNER.spef, build/views/tic_quad_CORNER.spef |
-| top abstract | build/views/tic_top.lef |
-| top timing | build/views/tic_top_CORNER.lib (`func`), build/views/tic_top_scan_CORNER.lib (`scan`) |
-| partition abstract and timing | views/tic_quad.lef, views/tic_quad_CORNER.lib (committed, held equal to the built ones by sign-off's `rebuilt` check) |
+| top abstract | build/views/tic_top.lef (committed as views/tic_top.lef, run F8) |
+| top timing | build/views/tic_top_CORNER.lib (`func`), build/views/tic_top_scan_CORNER.lib (`scan`), committed under views/ (run F8) |
+| partition abstract and timing | views/tic_quad.lef, views/tic_quad_CORNER.lib (committed) |
 | constraints | constraints/LEVEL.MODE.sdc for `func` and `scan` |
 
 ## Layout of the repository
