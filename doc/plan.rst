@@ -813,10 +813,14 @@ meet setup and hold, and the arrival at an output. The two may differ by
 0.145 ns, 2% of the core period. The setup and hold values of a model carry
 no OCV derate on the clock and data paths behind the pin, while flat timing
 derates both by 5%, so a model is optimistic by about 5% of their sum.
-Behind the converter pins and the register port that sum stays under 3 ns,
-and 5% of it is 0.15 ns. An input captured behind the `clk_core` tree of
-the top cannot meet the bound in this way, and its difference is given to
-the chip as margin. The scan models are written with the test clock split
+Behind the converter pins that sum stays under 3 ns, and 5% of it is
+0.15 ns. An input captured behind the `clk_core` tree of the top cannot
+meet the bound in this way. Since run F6 the `clk_reg` tree is delayed to
+the mean of `clk_core`, so the register port and the top's scan inputs sit
+behind about 3.4 ns of tree as well, and in run F8 their models are
+optimistic by up to 0.213 and 0.295 ns at slow. The check fails on them,
+and the difference stands as margin that the chip must hold until the
+models carry the derate. The scan models are written with the test clock split
 into one clock for each pin, so that each arc is related to its own pin.
 
 ECO flow

@@ -409,6 +409,48 @@ names the rest in a note. That change has no self-test of its own yet: the
 self-test reads no parasitics.
 
 
+Run F8
+------
+
+In run F8 (runs/closure.rst) the scripts ran on the final databases of both
+levels and on the sign-off runs of run F8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - scan shift, `make scan-shift`
+     - `9_final` of the partition and the top
+     - pass: 4 chains of the partition (1,035 cycles) in 25 s, all 20
+       chains of the top (1,290 cycles) in 309 s
+   * - flat timing, `make flat-timing` (output in
+       build/own_checks/flat_timing_f8)
+     - the sign-off parasitics of both levels, run F8
+     - fail: all 16 lanes within 0.293 ns at slow and 0.112 ns at fast,
+       `fwd_clk` insertion 1.108 ns, `clk_core` insertion 3.853 ns from the
+       pin and 1.306 ns in a partition with 0.162 ns of skew, setup
+       +0.078 ns; `clk_core` skew across the block 1.081 ns at slow
+       against 0.8 ns, and 272 hold misses in `scan` at slow (273 at fast)
+   * - model check, `make model-check`
+     - run F8's views against flat timing on its sign-off parasitics
+     - fail in 3 of 4 sessions: register port inputs up to +0.213 ns at
+       slow in both modes, the top's scan inputs up to +0.295 ns at slow,
+       and no arcs for `scan_in[0]` to `scan_in[15]` in the `scan` models,
+       against a tolerance of 0.145 ns; the converter, frame and output
+       groups pass
+   * - model check self-test, `make model-check-selftest`
+     - run F8's views with one arc removed, one arc shifted, and a missing
+       model
+     - pass: each bad model fails
+
+Both flat timing misses are traced in runs/closure.rst (run F8 of the
+top). The skew is set by the memories' designed clock lead. Of the scan
+hold misses, 268 are `D` pins of scan flops, whose `SCE` the mode holds at
+1 so that shift never captures `D`, and 4 are removal checks timed from the
+flat mean of the test clock. The script sets neither group aside.
+
 Gate-level simulation of the calibration
 ----------------------------------------
 
