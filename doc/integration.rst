@@ -70,10 +70,9 @@ The parasitics of the slow corner carry the maximum capacitance (1.12 times
 nominal) and those of the fast corner the minimum (0.88 times), as their
 headers state. The memories have no view at -40 C, and the fast models use
 their -55 C view. The run name in the manifest is taken from `VIEWS_RUN` when
-it is given (`make views VIEWS_RUN=F8`). The views of run F8 were built
-without it, so their manifest names no run and records a tree with local
-changes at commit e9f93bc. They are tied to run F8 by the checksum of the
-database, which equals the one in the top's sign-off report.
+it is given (`make views VIEWS_RUN=F8`). The manifest of run F8's views
+names run F8 for both sign-off runs and commit 33cafc9 with a clean tree,
+and its database checksum equals the one in the top's sign-off report.
 
 Outline and orientation
 -----------------------
