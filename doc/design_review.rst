@@ -187,8 +187,11 @@ covers the finding.
        skew between the partition pins share 1.45 ns, with at most
        +0.05 ns left.
      - medium
-     - Open. Re-budget the exchange ports to valid by 20% and arrive by 55%,
-       which gives the wrap link 2.55 ns.
+     - Closed without a change. The partition's timing model, not its port
+       budget, times the link at the top, and run F8's sign-off reads
+       +2.495 ns of setup at slow on it (`u_quad0/xw_out[37]` to
+       `u_quad3/xe_in[37]`), well above the 0.2 ns that would have called
+       for a re-budget or a top stage.
      - Sign-off `slack` of the top on the wrap link
    * - R18
      - A forwarded-clock tree of 2.5 ns inside the partition, against a data
@@ -198,8 +201,9 @@ covers the finding.
      - The clock budget table caps `fwd_clk` minus data arrival at the
        capture flops at -0.5 to 1.0 ns from the block pin (plan, Clocks),
        and the capture flops are fixed over their pins. The flat timing
-       script checks the cap for every lane at both corners; it has not yet
-       run on routed views with the cap.
+       script checks the cap for every lane at both corners. On run F8's
+       routed views every lane is within it in both modes: clock minus data
+       from 0.534 to 0.883 ns at slow and from 0.254 to 0.393 ns at fast.
      - Flat timing (`clock minus data`), sign-off `slack` of the partition
        (hold at `adc_data*`)
    * - R19
@@ -209,8 +213,8 @@ covers the finding.
      - low
      - The own distribution (`flow/clock_top.tcl`) runs one unbuffered
        trunk wire up the channel from a root buffer under quad 1 to a tap
-       in the band. Its slew at the clock pins has still to be read in a
-       routed run.
+       in the band. Run F8's sign-off passes `clocks`, which reads the
+       slew at every clock pin.
      - Sign-off `clocks` (slew at the clock pins)
    * - R20
      - The plan's partition height, 1391.04 - 18.9 - 196.12 = 1176.02 um,
@@ -235,8 +239,9 @@ covers the finding.
      - high
      - The buffers are fixed at their pins and the rest of the row is
        blocked. Repeaters dropped over a partition still need up to 1,200 um
-       of vertical legalizing reach, because the row under it is closed;
-       repeater sites outside the partitions are open.
+       of vertical legalizing reach, because the row under it is closed.
+       In run F8 every lane is within 0.293 ns at slow and 0.112 ns at
+       fast.
      - Flat timing (lane spread)
    * - R23
      - Later RTL changes grew the top's cells inside the frozen outline, and
@@ -245,3 +250,42 @@ covers the finding.
      - The outline is now held at the frozen size, and the floorplan check
        accepts a starting utilization up to 4 points above the target.
      - Floorplan check, the lock's `die_area_um2` goal
+   * - R24
+     - Repeaters of the memory buses were legalized into the gap of another
+       pair, and the ECO's incremental route reroutes a net only when its
+       pins move, so their nets kept the guides over a memory's pin row
+       under the macro grid's Metal5 strap (run F7: five shorts to VDD).
+     - high
+     - The top's fix stage moves every such repeater into the gap of its
+       loads (plan, ECO flow). Run F8 has no router violation, and routing
+       and lvs pass.
+     - Sign-off `routing` and `lvs` of the top
+   * - R25
+     - Timing repair in an ECO times the nets that it changes with no wire,
+       so it reported paths met that missed after routing (run F7: setup
+       -0.033 ns), and its estimate missed nets that detour round the
+       memory column (slew at `A_ADDR[0]` of pair 0).
+     - medium
+     - The fix stage sizes gates and drivers only, so every wire stays as
+       extracted while it times its own changes. Run F8 reads setup
+       +0.078 ns and no electrical miss.
+     - Sign-off `slack` and `electrical` of the top
+   * - R26
+     - The memories' clock lead of 0.75 ns at slow, which the clock budget
+       gives them for the hold of `A_DIN`, makes them the earliest
+       `clk_core` sinks, and skew across the block reads 1.081 ns against
+       0.8 ns (run F8; 0.495 ns without the memories).
+     - medium
+     - Open. The lead must come down to about 0.45 ns at slow, with the rest
+       of the hold taken on the data side, in a rebuild from the clock
+       tree.
+     - Flat timing (`clk_core` skew across the block)
+   * - R27
+     - The kit's Liberty gives the `D` checks of a scan flop no condition on
+       `SCE`, so flat timing in scan shift times `D` pins that shift never
+       captures (run F8: 268 of 272 hold misses).
+     - low
+     - Open. The flat run is to set those checks aside where the mode's
+       constants hold `SCE` at 1, which they do at every flop of both
+       levels.
+     - Flat timing (`scan` hold)
