@@ -262,8 +262,9 @@ flat-timing-selftest:
 	bash scripts/flat_timing.sh --selftest --placed 5_place --no-parasitics
 
 # calibration tests on the top's gate-level netlists, and their failure with the data clock gate shut
+# three simulations side by side, four threads each
 gate-sim:
-	bash scripts/gate_sim.sh
+	JOBS=$${JOBS:-3} bash scripts/gate_sim.sh
 
 gate-sim-selftest:
 	bash scripts/gate_sim.sh --selftest

@@ -504,6 +504,14 @@ output folder and never in the kit:
      - the same on other netlists
    * - `NETLISTS=final TESTS=cal_guards SEED=2`
      - a subset, or another seed
+   * - `JOBS=N`
+     - N runs side by side, each on four threads (1 by default, 3 from
+       `make gate-sim`); each run's verdict is written to a file of its own
+       and read when all have ended, and a run that leaves none fails.
+       The side-by-side scheduling was tried only with a stand-in
+       simulation outside the repository (eight runs at `JOBS=3`, one of
+       them failing its bench and one timed out, each reported as a
+       failure); the self-test has not run since it was added
    * - `make gate-sim-selftest`
      - `calibration` on a copy of the synthesized top in which the `GATE`
        pin of `u_estimator.u_gate_data.u_cell` is tied low, and passes only

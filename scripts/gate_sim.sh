@@ -103,18 +103,18 @@ for netlist in $netlists; do
   echo "gate_sim: $netlist built from $sources in $((SECONDS - start)) s"
 done
 
-# runs, each from the project root where the testbench finds its vectors
-passed=0
-runs=0
-for netlist in $netlists; do
-  for test in $tests; do
-    runs=$((runs + 1))
-    log=$out/${netlist}_$test.log
-    start=$SECONDS
-    timeout $run_limit "$out/$netlist/simulation" +test=$test +seed=$seed +period_ns=$period > "$log" 2>&1
-    status=$?
-    took=$((SECONDS - start))
-    verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+# one run from the project root, where the testbench finds its vectors; its
+# verdict line goes to a file of its own
+run_one() {
+  local netlist=$1 test=$2
+  local log=$out/${netlist}_$test.log
+  local start=$SECONDS
+  timeout $run_limit "$out/$netlist/simulation" +test=$test +seed=$seed +period_ns=$period > "$log" 2>&1
+  local status=$?
+  local took=$((SECONDS - start))
+  local verdict
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+  {
     if [ $status -eq 124 ]; then
       echo "gate_sim: FAIL $netlist $test, timed out after $run_limit"
     elif [ $status -ne 0 ]; then
@@ -123,11 +123,40 @@ for netlist in $netlists; do
       echo "gate_sim: FAIL $netlist $test, no BENCH PASS or BENCH FAIL line ($took s)"
     elif [ "$verdict" = "BENCH PASS" ] && ! grep -qE '^BENCH FAIL|%Error|Assertion failed' "$log"; then
       echo "gate_sim: PASS $netlist $test ($took s)"
-      passed=$((passed + 1))
     else
       echo "gate_sim: FAIL $netlist $test, $(grep -m1 -E '^BENCH FAIL' "$log" || echo "$verdict") ($took s)"
     fi
-    [ "${verdict%% *}" = BENCH ] && [ "$verdict" != "BENCH PASS" ] && echo "$netlist $test" >> "$out/bench_failures.txt"
+  } > "$out/${netlist}_$test.verdict"
+  if [ "${verdict%% *}" = BENCH ] && [ "$verdict" != "BENCH PASS" ]; then
+    echo "$netlist $test" > "$out/${netlist}_$test.bench_failure"
+  fi
+}
+
+# JOBS runs side by side, each on four threads
+jobs_max=${JOBS:-1}
+for netlist in $netlists; do
+  for test in $tests; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do
+      wait -n
+    done
+    run_one $netlist $test &
+  done
+done
+wait
+
+passed=0
+runs=0
+rm -f "$out/bench_failures.txt"
+for netlist in $netlists; do
+  for test in $tests; do
+    runs=$((runs + 1))
+    if [ ! -s "$out/${netlist}_$test.verdict" ]; then
+      echo "gate_sim: FAIL $netlist $test, the run left no verdict"
+      continue
+    fi
+    cat "$out/${netlist}_$test.verdict"
+    grep -q '^gate_sim: PASS' "$out/${netlist}_$test.verdict" && passed=$((passed + 1))
+    [ -f "$out/${netlist}_$test.bench_failure" ] && cat "$out/${netlist}_$test.bench_failure" >> "$out/bench_failures.txt"
   done
 done
 
