@@ -118,7 +118,7 @@ The test command is `make ci`. `.ci/run` installs what it can and calls it.
 | `make signoff` | rebuilds `tic_quad` and then `tic_top` to GDS, runs `signoff run` on each level, the own checks, the hand-off views and the model check, and prints a summary |
 | `make quad`, `make top` | the flow to GDS (build/LEVEL/9_final.gds, .odb, .def, .v, .spef and the picture); for the partition also its LEF and one Liberty view per corner |
 | `make top-place` | both levels through placement, with the partition's views from its placement |
-| `make scan-shift`, `make flat-timing` | the own checks on the built levels: a pattern through every scan chain, and flat timing across the hierarchy with lane spread, clock insertion and skew |
+| `make scan-shift`, `make flat-timing`, `make gate-sim` | the own checks on the built levels: a pattern through every scan chain, flat timing across the hierarchy with lane spread, clock insertion and skew, and the four calibration tests on the top's synthesized and routed netlists (the stand-in for sign-off's gate-level simulation) |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make xcheck` | four-state Icarus simulation of the synthesized levels: every control output known after reset |
 | `make pictures` | scales the routed pictures into runs/ |
