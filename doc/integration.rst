@@ -1050,9 +1050,8 @@ make. A new run replaces the figures row by row.
    * - top gate-level simulation
      - the sign-off command's own gate-level build hangs `calibration`,
        `cal_guards`, `cal_reject` and `commit_window` on both netlists. The
-       project's own gate-level run stands in for it. It has run
-       `calibration` alone, which passed on the synthesized and routed
-       netlists of run F4, and has no result yet on those of run F8
+       project's own gate-level run stands in for it, and passes all four
+       tests on the synthesized and routed netlists of run F8
      - sign-off gatesim, a `tool:` row of the pending list, and Own checks
        (Gate-level simulation of the calibration)
    * - `clk_core` skew across the block

@@ -444,6 +444,10 @@ levels and on the sign-off runs of run F8.
      - run F8's views with one arc removed, one arc shifted, and a missing
        model
      - pass: each bad model fails
+   * - gate-level stand-in, `scripts/gate_sim.sh`
+     - the synthesized and final netlists of both levels, run F8
+     - pass: all four tests on both netlists (Gate-level simulation of the
+       calibration, run F8)
 
 Both flat timing misses are traced in runs/closure.rst (run F8 of the
 top). The skew is set by the memories' designed clock lead. Of the scan
@@ -535,3 +539,33 @@ ran `calibration` at seed 1 only. It passed on the synthesized netlists
 (1,723 s) and on the routed ones (2,168 s), and the self-test passed, as
 `calibration` failed with the data clock gate tied low (2,205 s). The tests
 `cal_guards`, `cal_reject` and `commit_window` have not run yet.
+
+Run F8
+~~~~~~
+
+On run F8's netlists the script ran all four tests on both netlist pairs,
+at seed 1, as four calls side by side (two tests each, before the `JOBS`
+option existed). Every run passed. Each model built in 781 to 803 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - synthesized netlists
+     - final netlists
+   * - `calibration`
+     - pass, 2,243 s
+     - pass, 2,787 s
+   * - `cal_guards`
+     - pass, 2,009 s
+     - pass, 3,244 s
+   * - `cal_reject`
+     - pass, 2,060 s
+     - pass, 2,747 s
+   * - `commit_window`
+     - pass, 2,438 s
+     - pass, 4,337 s
+
+The same four tests fail in the sign-off command's `gatesim` on both
+netlists of run F8, so its `tool:` row stays, with this run as its
+stand-in.

@@ -55,9 +55,10 @@ Closed: the interface specification and plan, the design review table,
 the reference model and its vectors, the RTL of both levels, the testbench
 (12 runs, passing at both levels, 100% line and branch coverage, every
 drawn mutant caught), constraints by level and mode, the flow to GDS with
-its ECO stage, and the partition's sign-off (run F5, runs/closure.rst).
-The partition's abstract and timing views are committed under views/ and
-held equal to the built ones by sign-off.
+its ECO and fix stages, the partition's sign-off (runs F5 and F8,
+runs/closure.rst), and the hand-off views of both levels. The abstracts and
+timing models are committed under views/ and held equal to the built ones
+by each level's sign-off.
 
 The top of run F8 (runs/closure.rst, run F8 of the top) is run F7 built by
 make up to its scan ECO with the flow of commit 2d198f4, followed by the fix
@@ -70,7 +71,8 @@ Open:
   command's gate-level build never opens the estimator's two clock gates,
   so four calibration tests hang (tried again with signoff 1.6d in run F8,
   same four tests on both netlists). The project's own gate-level run,
-  with the cells kept as instances, stands in for it (runs/own_checks.rst).
+  with the cells kept as instances, stands in for it and passes all four
+  tests on both netlists of run F8 (runs/own_checks.rst).
 - Flat timing of run F8 passes the lane spread and insertion targets and
   fails `clk_core` skew across the block at slow (1.081 ns against 0.8 ns).
   The memories' clock pins set it, since the clock budget leads them by
