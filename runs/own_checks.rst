@@ -515,7 +515,9 @@ output folder and never in the kit:
        The side-by-side scheduling was tried only with a stand-in
        simulation outside the repository (eight runs at `JOBS=3`, one of
        them failing its bench and one timed out, each reported as a
-       failure); the self-test has not run since it was added
+       failure). The self-test passes on the new code: `calibration` on the
+       synthesized top with the data clock gate tied low fails its bench
+       with 5 errors (1,948 s)
    * - `make gate-sim-selftest`
      - `calibration` on a copy of the synthesized top in which the `GATE`
        pin of `u_estimator.u_gate_data.u_cell` is tied low, and passes only
