@@ -16,24 +16,9 @@ set_propagated_clock [all_clocks]
 set_parasitics
 set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
 
-# Extraction drops the router's patches from the database, so each stage is
-# extracted in a session of its own and only its parasitics are read here.
-proc extract {name} {
-  global out flow_dir
-  set script [open $out/${name}_extract.tcl w]
-  puts $script "source $flow_dir/common.tcl"
-  puts $script "source $flow_dir/extract.tcl"
-  puts $script "read_stage $name"
-  puts $script "rename_port_nets"
-  puts $script "write_corner_spefs $out/$name"
-  close $script
-  exec openroad -no_splash -exit $out/${name}_extract.tcl > $out/${name}_extract.log 2>@1
-  read_corner_spefs $out/$name
-}
-
 # routed parasitics
 rename_port_nets
-extract $::env(ECO_INPUT)
+extract_in_session $::env(ECO_INPUT)
 report_stage_timing ${stage}_before
 
 # The top's functional ECO takes a second round on its own extracted result
@@ -51,16 +36,6 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
 
-  # a net's pins, their cells and places, to find the nets that repair touches
-  proc net_pins {net} {
-    set pins [lmap bterm [$net getBTerms] {$bterm getName}]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    return [lsort $pins]
-  }
-
   set net_before {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -72,32 +47,9 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
   # the top left detailed routing with 5 shorts, which its ECO's reroute
   # cleared).
   set marked {}
-  set file [open $out/${input}_drc.rpt]
-  foreach line [split [read $file] \n] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    foreach source [split [string trim $sources]] {
-      if {![regexp {^net:(.+)$} $source -> name]} {
-        continue
-      }
-      # a port's net may have been renamed ahead of extraction
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set bterm [$block findBTerm [string map {\\ {}} $name]]
-        if {$bterm ne "NULL"} {
-          set net [$bterm getNet]
-        }
-      }
-      if {$net eq "NULL" || $net eq ""} {
-        error "$stage: router violation on net $name, which is not in the database"
-      }
-      if {![$net isSpecial]} {
-        dict set marked [$net getName] 1
-      }
-    }
+  foreach name [violated_nets $out/${input}_drc.rpt] {
+    dict set marked $name 1
   }
-  close $file
   puts "$stage: [dict size $marked] nets at the input's router violations"
 
   # The own clock tree's nets carry a non-default rule, whose wires detailed
@@ -148,20 +100,7 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     }
   }
 
-  # The incremental global route loads the routed guides on a grid of its own
-  # unless it is given the global-route stage's origin, whose gcell rows
-  # start at the partitions' north edge. On a grid from the die's corner the
-  # partitions' pins lie in gcells mostly over the partition, which count as
-  # full: in the top's functional ECO of run F6, nets to and from partition
-  # pins that the repair touched were routed round the quads (eb_slip of
-  # quad 3 from 1,750 um of guides to 8,900 um, 0.40 pF to 1.12 pF, 5.9 ns of
-  # slew).
-  set origin {0 0}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $sram} {
-      set origin [list 0 [expr {[[$inst getBBox] yMax] % round($gcell_size * 1000)}]]
-    }
-  }
+  set origin [route_grid_origin]
   puts "$stage: incremental global route on grid origin $origin"
 
   # repair against the routed wires
@@ -297,7 +236,7 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
   puts "$stage: $markers router violations"
 
   write_stage $stage
-  extract $stage
+  extract_in_session $stage
   report_stage_timing $stage
 
   set slack [lindex [exec head -1 $out/${stage}_timing.rpt] end]

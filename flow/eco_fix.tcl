@@ -1,22 +1,8 @@
-# The top's last violations, fixed on the scan ECO's routed database in func.
-# Three causes remained in run F7, each fixed where it starts:
-# - Repeaters of the memory buses that the global-route stage's repair had
-#   legalized into the gap of another pair (the address nets of pair 3 from
-#   the east end of pair 2's gap). Their nets came down over the memory to its
-#   pin row under the macro grid's Metal5 strap and shorted to it in every
-#   ECO, since the incremental route reroutes only nets whose pins move. Such
-#   a repeater moves into the gap of its loads.
-# - Slew and capacitance misses on nets that run round the memory column,
-#   whose detour repair's estimate does not see: the driver is sized up one
-#   drive step.
-# - Setup on the discrete transform's carry chains, forty gates deep: the
-#   single-drive gates of each failing path are sized up one step. Timing
-#   repair was tried first and reported the paths met, but it times the nets
-#   that it changes with no wire at all (EST-0027) and the routed result
-#   still missed by 0.022 ns. Sizing keeps every wire as routed, so the
-#   extracted parasitics stay valid while the stage times its own changes.
-# Extraction after routing can show new small misses, so the stage takes a
-# second round on its own extracted result when one remains.
+# The top's last violations, fixed on the scan ECO's routed database in func:
+# memory-bus repeaters that repair left in another pair's gap, slew and
+# capacitance on nets that detour round the memory column, and setup on the
+# transform's long carry chains. Sizing keeps every wire as routed, so the
+# extracted parasitics stay valid while the stage times its own changes.
 source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/extract.tcl
 set stage 8_eco_fix
@@ -33,61 +19,11 @@ set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Extraction drops the router's patches from the database, so the stage is
-# extracted in a session of its own and only its parasitics are read here.
-proc extract_in_session {name} {
-  global out flow_dir
-  set script [open $out/${name}_extract.tcl w]
-  puts $script "source $flow_dir/common.tcl"
-  puts $script "source $flow_dir/extract.tcl"
-  puts $script "read_stage $name"
-  puts $script "rename_port_nets"
-  puts $script "write_corner_spefs $out/$name"
-  close $script
-  exec openroad -no_splash -exit $out/${name}_extract.tcl > $out/${name}_extract.log 2>@1
-  read_corner_spefs $out/$name
-}
-
 rename_port_nets
 extract_in_session $input
 report_stage_timing ${stage}_before
 
-# a net's pins, their cells, masters and places
-proc net_pins {net} {
-  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return [lsort $pins]
-}
-
-# nets at a stage's router violations
-proc violated_nets {report} {
-  global block
-  set nets {}
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source [split [string trim $sources]] {
-        if {[regexp {^net:(.+)$} $source -> name] && [$block findNet $name] ne "NULL" && ![[$block findNet $name] isSpecial]} {
-          dict set nets $name 1
-        }
-      }
-    }
-  }
-  close $file
-  return [dict keys $nets]
-}
-
-# The incremental route takes the global-route stage's grid origin (see the
-# ECO stage): its gcell rows start at the partitions' north edge.
-set origin {0 0}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $sram} {
-    set origin [list 0 [expr {[[$inst getBBox] yMax] % round($gcell_size * 1000)}]]
-  }
-}
+set origin [route_grid_origin]
 
 # A pair's gap lies between the pin edges of its two memories.
 set column {}
@@ -202,8 +138,9 @@ proc clocked {cell} {
   return 0
 }
 
-# Setup: the single-drive gates on the worst path of every endpoint below
-# the margin, one step up, until none is below it or nothing is left to size.
+# Timing repair reported these paths met, but it times the nets that it
+# changes with no wire at all (EST-0027), so single-drive gates on each
+# failing path are sized up one step instead.
 proc size_setup_paths {margin} {
   for {set pass 1} {$pass <= 5} {incr pass} {
     set sized {}
@@ -236,7 +173,7 @@ proc size_setup_paths {margin} {
   }
 }
 
-# Slew and capacitance: the driver of each violator one step up.
+# driver of each slew or capacitance violator, one step up
 proc size_electrical {} {
   global out stage round
   for {set pass 1} {$pass <= 3} {incr pass} {
@@ -290,14 +227,11 @@ for {set round 1} {$round <= 2} {incr round} {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  # The own clock tree's nets with a kept non-default rule are routed
-  # afresh, as in the ECO stage: detailed routing that starts from a routed
-  # database does not keep their wires whole. In a trial of this stage
-  # without it, the extracted clock arrived up to 0.77 ns earlier at the
-  # estimator's registers (u_memory_a0.enable from 3.82 to 3.05 ns at slow),
-  # and setup and hold both missed. Their wires, and those of the nets at
-  # router violations, are taken off before the incremental route starts,
-  # which counts every wire in the database as used tracks.
+  # The kept clock rules' nets are routed afresh, since detailed routing
+  # from a routed database breaks their wires (a trial without it had the
+  # estimator's clock 0.77 ns early). These wires and those at router
+  # violations come off first, because the incremental route counts every
+  # wire in the database as used tracks.
   set marked {}
   foreach name $violated {
     dict set marked $name 1
@@ -399,8 +333,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 }
 
-# The fix is made in func; scan is timed on the same parasitics in a session
-# of its own, for the log (sign-off times both modes).
+# scan timing on the same parasitics, for the log
 set script [open $out/${stage}_scan.tcl w]
 puts $script "source $flow_dir/common.tcl"
 puts $script "source $flow_dir/extract.tcl"
