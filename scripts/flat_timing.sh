@@ -12,8 +12,8 @@ placed=
 no_parasitics=0
 selftest=0
 
-# limits are the script's own, changed only by the selftest below
-unset LIMITS
+# limits and constraints are the script's own, changed only by the selftest below
+unset LIMITS CONSTRAINTS
 
 while [ $# -gt 0 ]; do
   case $1 in
@@ -27,6 +27,10 @@ done
 
 rm -rf "$out"
 mkdir -p "$out"
+
+# sign-off's own timing of the routed top, whose port delay reference the sessions take
+signoff_timing=$top_dir/timing
+records=$signoff_timing
 
 # netlists of placed databases, for trials before routing
 if [ -n "$placed" ]; then
@@ -50,6 +54,7 @@ if [ -n "$placed" ]; then
   done
   top_dir=$out/placed/tic_top
   quad_dir=$out/placed/tic_quad
+  signoff_timing=
   echo "flat_timing: netlists written from build/*/$placed.odb"
 fi
 
@@ -58,6 +63,7 @@ session() {
   local folder=$1 mode=$2 corner=$3 skip=${4:-$no_parasitics}
   mkdir -p "$folder"
   MODE=$mode CORNER=$corner TOP_DIR=$top_dir QUAD_DIR=$quad_dir OUT=$folder NO_PARASITICS=$skip \
+    SIGNOFF_TIMING=$signoff_timing \
     timeout 30m sta -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$folder/sta.log" 2>&1
   local status=$?
   grep -E '^(PASS|FAIL|NOTE|flat_timing)' "$folder/sta.log"
@@ -72,7 +78,8 @@ session() {
   return $status
 }
 
-# The check must follow its limit, and stop without parasitics.
+# The check must follow its limit, stop without parasitics, fail on a scan
+# flop that is not held in shift and stop on port delays unlike sign-off's.
 if [ $selftest -eq 1 ]; then
   selftest_failed=0
   lenient=$(LIMITS="spread 1000" session "$out/selftest_lenient" func slow_1p08V_125C | grep -c '^PASS .* spread quad')
@@ -102,8 +109,49 @@ if [ $selftest -eq 1 ]; then
     echo "flat_timing: selftest FAIL, a missing SPEF did not stop the run"
     selftest_failed=1
   fi
+
+  mkdir -p "$out/free_scan_en"
+  cp constraints/tic_top.scan.sdc constraints/tic_quad.scan.sdc "$out/free_scan_en/"
+  sed -i '/^set_case_analysis 1 \[get_ports scan_en\]$/d' "$out/free_scan_en/tic_top.scan.sdc"
+  if grep -q 'get_ports scan_en' "$out/free_scan_en/tic_top.scan.sdc"; then
+    echo "flat_timing: selftest FAIL, the case on scan_en was not removed"
+    selftest_failed=1
+  fi
+  CONSTRAINTS=$out/free_scan_en signoff_timing=$records \
+    session "$out/selftest_free_scan_en" scan slow_1p08V_125C > "$out/selftest_free_scan_en.txt"
+  free=$?
+  grep -E 'scan flops|port delays' "$out/selftest_free_scan_en.txt"
+  if [ $free -eq 0 ] || ! grep -q '^FAIL .* scan flops with SCE not held at 1: [1-9]' "$out/selftest_free_scan_en.txt"; then
+    echo "flat_timing: selftest FAIL, a scan session without the case on scan_en did not fail on its scan flops"
+    selftest_failed=1
+  fi
+  if ! grep -q '^NOTE .* port delays count from sign-off' "$out/selftest_free_scan_en.txt"; then
+    echo "flat_timing: selftest FAIL, the port delays did not take sign-off's reference from $records"
+    selftest_failed=1
+  fi
+
+  record=$records/scan/slow_1p08V_125C/effective.sdc
+  mkdir -p "$out/changed_record/scan/slow_1p08V_125C"
+  if [ -f "$record" ]; then
+    sed '0,/^set_input_delay [0-9.]* \(.*-max -add_delay -reference_pin\)/s//set_input_delay 15.000000 \1/' "$record" \
+      > "$out/changed_record/scan/slow_1p08V_125C/effective.sdc"
+  fi
+  if ! grep -q '^set_input_delay 15.000000 .*-max -add_delay -reference_pin' "$out/changed_record/scan/slow_1p08V_125C/effective.sdc" 2>/dev/null; then
+    echo "flat_timing: selftest FAIL, no sign-off record at $record to change"
+    selftest_failed=1
+  else
+    signoff_timing=$out/changed_record session "$out/selftest_changed_record" scan slow_1p08V_125C > "$out/selftest_changed_record.txt"
+    changed=$?
+    grep 'port delays' "$out/selftest_changed_record.txt"
+    if [ $changed -eq 0 ] || ! grep -q '^FAIL .* referenced port delays differ' "$out/selftest_changed_record.txt"; then
+      echo "flat_timing: selftest FAIL, a sign-off record with a changed port delay did not stop the run"
+      selftest_failed=1
+    fi
+  fi
+
   if [ $selftest_failed -eq 0 ]; then
-    echo "flat_timing: selftest PASS, the spread and the capture window follow their limits and a missing SPEF fails"
+    echo "flat_timing: selftest PASS, the spread and the capture window follow their limits, a missing SPEF fails,"\
+      "a scan flop not held in shift fails and a port delay unlike sign-off's stops the run"
   fi
   exit $selftest_failed
 fi

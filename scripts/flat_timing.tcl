@@ -150,8 +150,9 @@ if {$parasitics} {
 }
 
 # constraints
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
 set clock_tree_built 1
-lassign [quietly {read_sdc constraints/tic_top.$mode.sdc}] status text
+lassign [quietly {read_sdc [need $constraints/tic_top.$mode.sdc]}] status text
 if {$status} {
   stop "read_sdc: $text"
 }
@@ -161,6 +162,63 @@ close $file
 set warnings [regexp -all -line {^Warning} $text]
 if {$warnings > 0} {
   puts "NOTE $run: $warnings warnings reading the top's constraints, in sdc.log"
+}
+
+# Port delays that count from a register's clock arrival, as
+# {line reference_pin line_with_the_pin_left_out}
+proc referenced_delays {sdc} {
+  set file [open $sdc]
+  set lines [split [read $file] \n]
+  close $file
+  set pattern {^set_(?:in|out)put_delay \S+ .*-reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{[^\}]+\}\]$}
+  set found {}
+  foreach line $lines {
+    if {![regexp {^set_(in|out)put_delay .*-reference_pin} $line]} {
+      continue
+    }
+    if {![regexp $pattern $line -> pin]} {
+      stop "unread port delay in $sdc: $line"
+    }
+    lappend found [list $line $pin [string map [list "{$pin}" {{}}] $line]]
+  }
+  return $found
+}
+
+# Sign-off times the top with each partition and memory as a block, so the
+# SDC's at_mean_arrival picks a register near the mean clock arrival of the
+# top's own registers. Flat, the same call also averages every partition
+# register and memory clock pin and picks another register. The referenced
+# port delays are therefore given again with the pin that sign-off used for
+# this mode and corner, so the port budgets count from the same reference.
+set signoff_timing [expr {[info exists ::env(SIGNOFF_TIMING)] ? $::env(SIGNOFF_TIMING) : ""}]
+if {$signoff_timing eq ""} {
+  puts "NOTE $run: no sign-off timing of this layout, port budgets count from the flat mean clock arrival"
+} else {
+  set record [need $signoff_timing/$mode/$corner/effective.sdc]
+  set signoff_delays [referenced_delays $record]
+  write_sdc -digits 6 -no_timestamp $out/flat_reference.sdc
+  set flat_delays [referenced_delays $out/flat_reference.sdc]
+  set signoff_lines [lsort [lmap delay $signoff_delays {lindex $delay 2}]]
+  set flat_lines [lsort [lmap delay $flat_delays {lindex $delay 2}]]
+  if {[llength $signoff_lines] == 0 || $signoff_lines ne $flat_lines} {
+    stop "the referenced port delays differ from those in $record\
+      ([llength $flat_lines] here, [llength $signoff_lines] there)"
+  }
+  foreach delay $signoff_delays {
+    lassign [quietly [list eval [lindex $delay 0]]] status text
+    if {$status || [string match *Warning* $text]} {
+      stop "[lindex $delay 0]: $text"
+    }
+  }
+  write_sdc -digits 6 -no_timestamp $out/signoff_reference.sdc
+  set moved [referenced_delays $out/signoff_reference.sdc]
+  if {[lsort [lmap delay $moved {lindex $delay 0}]] ne [lsort [lmap delay $signoff_delays {lindex $delay 0}]]} {
+    stop "the port delays did not take sign-off's reference, see signoff_reference.sdc"
+  }
+  set flat_pins [lsort -unique [lmap delay $flat_delays {lindex $delay 1}]]
+  set signoff_pins [lsort -unique [lmap delay $signoff_delays {lindex $delay 1}]]
+  puts "NOTE $run: [llength $signoff_delays] port delays count from sign-off's [join $signoff_pins {, }]\
+    instead of the flat mean's [join $flat_pins {, }]"
 }
 
 # The partition's own exceptions are evaluated in a scratch interpreter, with
@@ -266,7 +324,7 @@ proc apply_exception {quad command arguments} {
   eval [linsert $words 0 $command]
 }
 
-set exceptions [partition_exceptions [need constraints/tic_quad.$mode.sdc]]
+set exceptions [partition_exceptions [need $constraints/tic_quad.$mode.sdc]]
 foreach quad $quads {
   foreach exception $exceptions {
     lassign $exception command arguments
@@ -278,6 +336,45 @@ foreach quad $quads {
 }
 puts "NOTE $run: [llength $exceptions] exceptions of the partition applied to each of [llength $quads] instances"
 set_propagated_clock [all_clocks]
+
+# scan flops in shift
+# Shift holds scan_en at 1, so every scan flop loads SCD and never captures D.
+# The kit's D checks apply only with SCE at 0, a condition the timer ignores,
+# so they are disabled on every scan flop whose SCE it holds at 1. A scan flop
+# with SCE at any other value keeps its checks and fails the run.
+if {$mode eq "scan"} {
+  set held {}
+  set loose {}
+  foreach pin [get_pins -hierarchical */SCE] {
+    set flop [get_cells -of_objects $pin]
+    if {[llength [get_pins -quiet [get_full_name $flop]/D]] == 0} {
+      continue
+    }
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend held $flop
+    } else {
+      lappend loose [get_full_name $pin]
+    }
+  }
+  if {[llength $held] + [llength $loose] == 0} {
+    stop "no scan flop found"
+  }
+  set levels {}
+  foreach flop $held {
+    dict incr levels [expr {[regexp {^(u_quad\d)/} [get_full_name $flop] -> quad] ? $quad : "top"}]
+  }
+  if {[llength $held] > 0} {
+    set_disable_timing -from CLK -to D $held
+  }
+  puts "NOTE $run: D setup and hold set aside on [llength $held] scan flops with SCE at 1,\
+    [join [lmap {level count} $levels {list $level $count}] {, }]"
+  verdict "scan flops with SCE not held at 1" [llength $loose] 0 ""
+  if {[llength $loose] > 0} {
+    set file [open $out/sce_not_held.txt w]
+    puts $file [join $loose \n]
+    close $file
+  }
+}
 
 # slack
 set setup [worst_slack -max]

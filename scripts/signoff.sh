@@ -6,55 +6,80 @@ cd "$(dirname "$0")/.."
 out=build/signoff_summary
 rm -rf "$out"
 mkdir -p "$out"
-results=()
-status=0
+begin=$SECONDS
 
-record() {
-  local name=$1 outcome=$2
-  results+=("$(printf '%-28s %s' "$name" "$outcome")")
-}
-
+# Each step leaves its outcome in a file of its own, so that steps run in
+# the background are counted like the others.
 step() {
   local name=$1
   shift
-  echo "=== $name"
+  echo "=== $name ($(date -u +%H:%M:%S))"
   local start=$SECONDS
   if "$@" >"$out/$name.log" 2>&1; then
-    record "$name" "ok ($((SECONDS - start)) s)"
+    echo "ok ($((SECONDS - start)) s)" > "$out/$name.result"
   else
-    record "$name" "FAIL ($((SECONDS - start)) s), see $out/$name.log"
+    echo "FAIL ($((SECONDS - start)) s), see $out/$name.log" > "$out/$name.result"
     tail -n 30 "$out/$name.log"
-    status=1
   fi
 }
 
-# a whole run, whose last line is the verdict
-run_signoff() {
+# a whole sign-off run, recorded in runs/signoff.csv, whose last line is the verdict
+signoff_level() {
   local level=$1
-  echo "=== signoff $level"
-  signoff run "signoff/$level.toml" --out "build/signoff/$level" >"$out/signoff_$level.log" 2>&1
-  local verdict
-  verdict=$(tail -n 1 "$out/signoff_$level.log")
-  record "signoff $level" "$verdict"
-  case $verdict in
-    "SIGNOFF PASS"*) ;;
-    *) status=1 ;;
-  esac
+  signoff run "signoff/$level.toml" --record --out "build/signoff/$level" || true
+  tail -n 1 "$out/signoff_$level.log" | grep -q '^SIGNOFF PASS'
 }
 
 step flow_tic_quad make quad
-run_signoff tic_quad
+
+# The partition's sign-off and the simulations of the top's synthesized
+# netlist run beside the top's flow, which is most of the wall time.
+step signoff_tic_quad signoff_level tic_quad &
+quad_signoff=$!
+step synth_tic_top make synth LEVEL=tic_top
+NETLISTS=synth JOBS=2 OUT=build/own_checks/gate_sim_synth step gate_sim_synth bash scripts/gate_sim.sh &
+synth_sims=$!
 step flow_tic_top make top
-run_signoff tic_top
+NETLISTS=final JOBS=3 OUT=build/own_checks/gate_sim_final step gate_sim_final bash scripts/gate_sim.sh &
+final_sims=$!
+
+# The views are written from sign-off's own extraction, and the whole
+# sign-off run then holds the committed views equal to them. The top's lvs
+# reads the partition's sign-off report.
+wait $quad_signoff
+step parasitics_tic_top signoff run signoff/tic_top.toml --only parasitics --out build/signoff/tic_top_parasitics
+VIEWS_SIGNOFF=build/signoff/tic_top_parasitics step views_extracted make views
+step signoff_tic_top signoff_level tic_top &
+top_signoff=$!
 step floorplan_tic_quad make check-floorplan-quad CHECK_STAGE=9_final
 step floorplan_tic_top make check-floorplan LEVEL=tic_top CHECK_STAGE=9_final
 step xcheck make xcheck
 step scan_shift make scan-shift
-step flat_timing make flat-timing
-step gate_sim make gate-sim
-step views make views
-step model_check make model-check
 
+# the hand-off set and its manifest name the whole sign-off run, whose
+# parasitics the flat timing and the model check read too
+wait $top_signoff
+step views make views
+step flat_timing make flat-timing
+step model_check make model-check
+wait $synth_sims $final_sims
+
+steps="flow_tic_quad signoff_tic_quad synth_tic_top gate_sim_synth flow_tic_top parasitics_tic_top
+  views_extracted signoff_tic_top gate_sim_final floorplan_tic_quad floorplan_tic_top xcheck scan_shift
+  views flat_timing model_check"
 echo
-printf '%s\n' "${results[@]}" | tee "$out/summary.txt"
+for name in $steps; do
+  if [ -f "$out/$name.result" ]; then
+    outcome=$(cat "$out/$name.result")
+  else
+    outcome="FAIL, no result"
+  fi
+  case $name in
+    signoff_*) outcome="$outcome: $(tail -n 1 "$out/$name.log")" ;;
+  esac
+  printf '%-20s %s\n' "$name" "$outcome"
+done | tee "$out/summary.txt"
+status=0
+grep -qv '^\S*\s*ok' "$out/summary.txt" && status=1
+echo "wall time $((SECONDS - begin)) s" | tee -a "$out/summary.txt"
 exit $status
