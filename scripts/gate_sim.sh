@@ -37,7 +37,15 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 bench=$(jq -r '.bench.files | join(" ")' design.json) || fail "no testbench files in design.json"
 bench="rtl/tic_pkg.sv $bench"
-for file in $top_synth $top_final $quad_synth $quad_final $bench \
+netlist_files=
+for netlist in $netlists; do
+  case $netlist in
+    synth) netlist_files="$netlist_files $top_synth $quad_synth" ;;
+    final) netlist_files="$netlist_files $top_final $quad_final" ;;
+    *) fail "unknown netlist $netlist, synth or final expected" ;;
+  esac
+done
+for file in $netlist_files $bench \
   "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
   "$memories/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
   [ -f "$file" ] || fail "$file is missing"
