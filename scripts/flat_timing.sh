@@ -30,7 +30,6 @@ mkdir -p "$out"
 
 # sign-off's own timing of the routed top, whose port delay reference the sessions take
 signoff_timing=$top_dir/timing
-records=$signoff_timing
 
 # netlists of placed databases, for trials before routing
 if [ -n "$placed" ]; then
@@ -117,7 +116,17 @@ if [ $selftest -eq 1 ]; then
     echo "flat_timing: selftest FAIL, the case on scan_en was not removed"
     selftest_failed=1
   fi
-  CONSTRAINTS=$out/free_scan_en signoff_timing=$records \
+  # a record of the flat session's own referenced delays, as sign-off would leave it
+  session "$out/selftest_reference" scan slow_1p08V_125C > "$out/selftest_reference.txt"
+  reference=$out/record/scan/slow_1p08V_125C
+  mkdir -p "$reference"
+  if ! grep -q -- '-reference_pin' "$out/selftest_reference/flat_reference.sdc" 2>/dev/null; then
+    echo "flat_timing: selftest FAIL, the scan session wrote no referenced port delays"
+    selftest_failed=1
+  fi
+  cp "$out/selftest_reference/flat_reference.sdc" "$reference/effective.sdc" 2>/dev/null
+
+  CONSTRAINTS=$out/free_scan_en signoff_timing=$out/record \
     session "$out/selftest_free_scan_en" scan slow_1p08V_125C > "$out/selftest_free_scan_en.txt"
   free=$?
   grep -E 'scan flops|port delays' "$out/selftest_free_scan_en.txt"
@@ -126,25 +135,22 @@ if [ $selftest -eq 1 ]; then
     selftest_failed=1
   fi
   if ! grep -q '^NOTE .* port delays count from sign-off' "$out/selftest_free_scan_en.txt"; then
-    echo "flat_timing: selftest FAIL, the port delays did not take sign-off's reference from $records"
+    echo "flat_timing: selftest FAIL, the port delays did not take the reference from $out/record"
     selftest_failed=1
   fi
 
-  record=$records/scan/slow_1p08V_125C/effective.sdc
   mkdir -p "$out/changed_record/scan/slow_1p08V_125C"
-  if [ -f "$record" ]; then
-    sed '0,/^set_input_delay [0-9.]* \(.*-max -add_delay -reference_pin\)/s//set_input_delay 15.000000 \1/' "$record" \
-      > "$out/changed_record/scan/slow_1p08V_125C/effective.sdc"
-  fi
-  if ! grep -q '^set_input_delay 15.000000 .*-max -add_delay -reference_pin' "$out/changed_record/scan/slow_1p08V_125C/effective.sdc" 2>/dev/null; then
-    echo "flat_timing: selftest FAIL, no sign-off record at $record to change"
+  sed '0,/^set_input_delay [0-9.]* \(.*-max -add_delay -reference_pin\)/s//set_input_delay 15.000000 \1/' \
+    "$reference/effective.sdc" > "$out/changed_record/scan/slow_1p08V_125C/effective.sdc" 2>/dev/null
+  if ! grep -q '^set_input_delay 15.000000 .*-max -add_delay -reference_pin' "$out/changed_record/scan/slow_1p08V_125C/effective.sdc"; then
+    echo "flat_timing: selftest FAIL, no referenced input delay in $reference/effective.sdc to change"
     selftest_failed=1
   else
     signoff_timing=$out/changed_record session "$out/selftest_changed_record" scan slow_1p08V_125C > "$out/selftest_changed_record.txt"
     changed=$?
     grep 'port delays' "$out/selftest_changed_record.txt"
     if [ $changed -eq 0 ] || ! grep -q '^FAIL .* referenced port delays differ' "$out/selftest_changed_record.txt"; then
-      echo "flat_timing: selftest FAIL, a sign-off record with a changed port delay did not stop the run"
+      echo "flat_timing: selftest FAIL, a record with a changed port delay did not stop the run"
       selftest_failed=1
     fi
   fi

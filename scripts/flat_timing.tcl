@@ -191,12 +191,12 @@ proc referenced_delays {sdc} {
 # port delays are therefore given again with the pin that sign-off used for
 # this mode and corner, so the port budgets count from the same reference.
 set signoff_timing [expr {[info exists ::env(SIGNOFF_TIMING)] ? $::env(SIGNOFF_TIMING) : ""}]
+write_sdc -digits 6 -no_timestamp $out/flat_reference.sdc
 if {$signoff_timing eq ""} {
   puts "NOTE $run: no sign-off timing of this layout, port budgets count from the flat mean clock arrival"
 } else {
   set record [need $signoff_timing/$mode/$corner/effective.sdc]
   set signoff_delays [referenced_delays $record]
-  write_sdc -digits 6 -no_timestamp $out/flat_reference.sdc
   set flat_delays [referenced_delays $out/flat_reference.sdc]
   set signoff_lines [lsort [lmap delay $signoff_delays {lindex $delay 2}]]
   set flat_lines [lsort [lmap delay $flat_delays {lindex $delay 2}]]
