@@ -196,3 +196,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - 0 router violations; sign-off: routing, lvs and drc pass
      - 13,825
      - not measured
+   * - F9
+     - `tic_top`
+     - clock tree; global routing stopped by hand after about two hours in antenna repair under congestion (closure.rst, run F9)
+     - +0.006 (tree)
+     - 0.000
+     - +0.031
+     - 0 at the first route, congestion after repair
+     - not run
+     - 13,825
+     - not measured
