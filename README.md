@@ -12,15 +12,19 @@ the hardened partition `tic_quad`, placed four times.
 ![routed top level, run F8 (final database built by make)](runs/tic_top_final.png)
 
 The partition `tic_quad` is **signed off**: run F5 gives SIGNOFF PASS with
-every check passed, repeated in run F8 on its rebuilt stream
-(runs/signoff_tic_quad_f8.txt, recorded in runs/signoff.csv). The top
+every check passed, repeated in run F8 on its rebuilt stream and again on
+the RTL of commit 96dcf54, rebuilt by make from an empty build folder
+(runs/signoff_tic_quad_f10.txt, recorded in runs/signoff.csv). The top
 `tic_top` gives **SIGNOFF OPEN** in run F8 (runs/signoff_tic_top_f8.txt,
 recorded in runs/signoff.csv): 29 checks pass, among them routing, lvs,
 drc, slack in both modes and electrical, and the only open check is
 gate-level simulation, a `tool:` row of `signoff/pending` for which the
 project's own gate-level run stands in. So the top is not signed off in
-the command's sense. The RTL is frozen at commit dbd96e3, with the later
-changes listed in the plan (RTL freeze).
+the command's sense. Run F8 is of the RTL before commit 96dcf54, which
+launches the memories' write word on the falling edge. The top of the
+current RTL (run F10) has reached detailed routing and is not signed off
+yet. The RTL is frozen at commit dbd96e3, with the later changes listed in
+the plan (RTL freeze).
 
 ## Targets and results
 
@@ -69,32 +73,44 @@ above that name runs F1 to F5 were not measured again in run F8.
 Open:
 - The top's gate-level simulation is an open `tool:` row: the sign-off
   command's gate-level build never opens the estimator's two clock gates,
-  so four calibration tests hang (tried again with signoff 1.6d in run F8,
-  same four tests on both netlists). The project's own gate-level run,
+  so four calibration tests hang (tried again with signoff 1.6d on run F8's
+  netlists, same four tests on both). The project's own gate-level run,
   with the cells kept as instances, stands in for it and passes all four
   tests on both netlists of run F8 (runs/own_checks.rst).
 - Flat timing of run F8 passes the lane spread and insertion targets and
   fails `clk_core` skew across the block at slow (1.081 ns against 0.8 ns).
-  The memories' clock pins set it, since the clock budget leads them by
-  0.75 ns at slow for the hold of their write data; the other sinks span
-  0.495 ns. Meeting the target needs a smaller lead, with the rest of that
-  hold taken on the data side, and a rebuild of the top from its clock tree.
-- Flat timing also fails hold in `scan` at 272 endpoints (up to -1.568 ns).
-  268 of them are `D` pins of scan flops, which shift does not capture
-  since `scan_en` holds every `SCE` at 1, and 4 are removal checks of the
-  reset synchronizers, timed from a flat mean of the test clock that
-  sign-off does not use. The script does not set these aside yet.
+  The memories' clock pins set it. Their lead came out at 0.80 ns because
+  the tree stage delayed them at the data gate, where the gate's own
+  registers capped the delay. From run F9 the delay stands below the gate
+  and the lead is 0.35 ns at slow. Run F9 moved the hold of the write data
+  into 428 hold buffers beside the memory column, and its global routing
+  did not converge. Run F10 launches the write word on the falling edge
+  and needs 34 hold buffers after the tree, with the memories 0.40 ns ahead
+  of the register target at slow (runs/closure.rst, runs F9 and F10). Its
+  skew has not been measured flat yet.
+- Flat timing in `scan` of run F8 failed hold at 272 endpoints, 268 of them
+  `D` pins of scan flops that shift does not capture and 4 removal checks
+  timed from a flat mean of the test clock. The script now sets the `D`
+  checks aside where the mode holds `SCE` at 1, fails on any scan flop that
+  it does not hold, and takes the port delays' reference register from
+  sign-off's own timing. Its self-test passes on placed databases. It has
+  not run on a routed top since.
 - The model check fails at slow on the register port's inputs (up to
   +0.213 ns against a tolerance of 0.145 ns) and the top's scan inputs,
   and the `scan` model has no arcs for the partitions' chains
   (doc/integration.rst, Timing models).
-- The ECO stage and the fix stage share a few blocks of code (extraction in
-  a session of its own, a net's pin list), left apart so that the ECO
-  stage's input stays unchanged under run F8's databases.
-- No release is made. The release run, `make signoff` from a clean checkout,
-  rebuilds both levels and takes longer than one working session here.
+- The committed views of the top are run F8's, of the RTL before commit
+  96dcf54, so sign-off of the current RTL fails `rebuilt` until the views
+  of a routed run are committed (a row of `signoff/pending`).
+- No release is made. `make signoff` now runs the levels' sign-off, the
+  gate-level stand-in and the other own checks beside the top's flow. Its
+  first run from an empty build folder (commit 810a1d3) passed the
+  partition's flow and sign-off and was stopped in the top's global
+  routing (run F9).
 
-Resolved in run F8: the five Metal5 shorts of pair 3's address bus
+Resolved since run F8: the ECO stage and the fix stage share their
+extraction, pin lists, router-violation nets and grid origin
+(flow/extract.tcl). Resolved in run F8: the five Metal5 shorts of pair 3's address bus
 (routing, lvs), setup of -0.033 ns, and the slew and capacitance misses at
 the memory pins and one register output, by the fix stage after the ECO
 (plan, ECO flow). Resolved in run F7: the ECO's detours round the quads,
@@ -117,7 +133,7 @@ The test command is `make ci`. `.ci/run` installs what it can and calls it.
 | command | does |
 |---|---|
 | `make ci` | sign-off lock, design, testbench, coverage and mutants at both levels; both levels through placement with the early sign-off; the floorplan check, the scan shift simulation and the four-state reset check, each with its bad-input self-test, and the flat timing script's self-test |
-| `make signoff` | rebuilds `tic_quad` and then `tic_top` to GDS, runs `signoff run` on each level, the own checks, the hand-off views and the model check, and prints a summary |
+| `make signoff` | rebuilds `tic_quad` and then `tic_top` to GDS, runs `signoff run --record` on each level, the gate-level stand-in on both netlists, the other own checks, the hand-off views (first from sign-off's extraction, then from the whole run) and the model check, side by side where they can, and writes build/signoff_summary/summary.txt with the wall time |
 | `make quad`, `make top` | the flow to GDS (build/LEVEL/9_final.gds, .odb, .def, .v, .spef and the picture); for the partition also its LEF and one Liberty view per corner |
 | `make top-place` | both levels through placement, with the partition's views from its placement |
 | `make scan-shift`, `make flat-timing`, `make gate-sim` | the own checks on the built levels: a pattern through every scan chain, flat timing across the hierarchy with lane spread, clock insertion and skew, and the four calibration tests on the top's synthesized and routed netlists (the stand-in for sign-off's gate-level simulation) |
