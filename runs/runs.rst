@@ -206,3 +206,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - not run
      - 13,825
      - not measured
+   * - F10
+     - `tic_top`
+     - global routing; detailed routing started (closure.rst, run F10)
+     - -0.132 (global route)
+     - -0.266
+     - -0.073
+     - 2 at the first route
+     - not run
+     - not measured
+     - not measured
