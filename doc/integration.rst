@@ -18,9 +18,7 @@ gate-level simulation of the calibration stands in for it. No release has
 been made. Figures below are from run F8 unless a table names another run,
 and the open items are collected in the last section. The abstracts and
 timing models under views/ are those of run F8, the partition's unchanged
-since run F5. Later RTL (commit 96dcf54) launches the memories' write word on
-the falling edge inside the block. It changes no port, mode or budget, and
-its top has not been routed and signed off yet.
+since run F5.
 
 Views
 -----
@@ -1081,10 +1079,6 @@ make. A new run replaces the figures row by row.
        +0.295 ns optimistic at slow, and no arcs for the partitions' chains
        in the `scan` model (Timing models, above)
      - model check
-   * - views of the current RTL
-     - the views and figures here are of run F8. The top of commit 96dcf54
-       (run F10) has not been routed and signed off yet
-     - runs/closure.rst, runs F9 and F10
    * - release
      - none made for either level. A release is `make signoff` from a clean
        checkout, which rebuilds both levels

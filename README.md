@@ -12,19 +12,16 @@ the hardened partition `tic_quad`, placed four times.
 ![routed top level, run F8 (final database built by make)](runs/tic_top_final.png)
 
 The partition `tic_quad` is **signed off**: run F5 gives SIGNOFF PASS with
-every check passed, repeated in run F8 on its rebuilt stream and again on
-the RTL of commit 96dcf54, rebuilt by make from an empty build folder
+every check passed, repeated in run F8 on its rebuilt stream and again
+after a rebuild by make from an empty build folder
 (runs/signoff_tic_quad_f10.txt, recorded in runs/signoff.csv). The top
 `tic_top` gives **SIGNOFF OPEN** in run F8 (runs/signoff_tic_top_f8.txt,
 recorded in runs/signoff.csv): 29 checks pass, among them routing, lvs,
 drc, slack in both modes and electrical, and the only open check is
 gate-level simulation, a `tool:` row of `signoff/pending` for which the
 project's own gate-level run stands in. So the top is not signed off in
-the command's sense. Run F8 is of the RTL before commit 96dcf54, which
-launches the memories' write word on the falling edge. The top of the
-current RTL (run F10) has reached detailed routing and is not signed off
-yet. The RTL is frozen at commit dbd96e3, with the later changes listed in
-the plan (RTL freeze).
+the command's sense. The RTL is frozen at commit dbd96e3, with the later
+changes listed in the plan (RTL freeze).
 
 ## Targets and results
 
@@ -80,14 +77,15 @@ Open:
 - Flat timing of run F8 passes the lane spread and insertion targets and
   fails `clk_core` skew across the block at slow (1.081 ns against 0.8 ns).
   The memories' clock pins set it. Their lead came out at 0.80 ns because
-  the tree stage delayed them at the data gate, where the gate's own
-  registers capped the delay. From run F9 the delay stands below the gate
-  and the lead is 0.35 ns at slow. Run F9 moved the hold of the write data
+  the tree stage delays them at the data gate, where the gate's own
+  registers cap the delay. Two trials did not replace run F8
+  (runs/closure.rst, runs F9 and F10). Run F9 delayed the memories below
+  the gate with a lead of 0.35 ns, which moved the hold of the write data
   into 428 hold buffers beside the memory column, and its global routing
-  did not converge. Run F10 launches the write word on the falling edge
-  and needs 34 hold buffers after the tree, with the memories 0.40 ns ahead
-  of the register target at slow (runs/closure.rst, runs F9 and F10). Its
-  skew has not been measured flat yet.
+  did not converge. Run F10 launched the write word on the falling edge
+  and needed 34 hold buffers after the tree, but its 384 new flops raise
+  the top's starting utilization to 56.8%, over the 56% that the floorplan
+  check allows inside the frozen outline. The RTL and flow are run F8's.
 - Flat timing in `scan` of run F8 failed hold at 272 endpoints, 268 of them
   `D` pins of scan flops that shift does not capture and 4 removal checks
   timed from a flat mean of the test clock. The script now sets the `D`
@@ -99,9 +97,6 @@ Open:
   +0.213 ns against a tolerance of 0.145 ns) and the top's scan inputs,
   and the `scan` model has no arcs for the partitions' chains
   (doc/integration.rst, Timing models).
-- The committed views of the top are run F8's, of the RTL before commit
-  96dcf54, so sign-off of the current RTL fails `rebuilt` until the views
-  of a routed run are committed (a row of `signoff/pending`).
 - No release is made. `make signoff` now runs the levels' sign-off, the
   gate-level stand-in and the other own checks beside the top's flow. Its
   first run from an empty build folder (commit 810a1d3) passed the
