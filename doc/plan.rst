@@ -818,9 +818,14 @@ Behind the converter pins that sum stays under 3 ns, and 5% of it is
 meet the bound in this way. Since run F6 the `clk_reg` tree is delayed to
 the mean of `clk_core`, so the register port and the top's scan inputs sit
 behind about 3.4 ns of tree as well, and in run F8 their models are
-optimistic by up to 0.213 and 0.295 ns at slow. The check fails on them,
-and the difference stands as margin that the chip must hold until the
-models carry the derate. The scan models are written with the test clock split
+optimistic by up to 0.213 and 0.295 ns at slow. The check fails on them.
+The model writer sets the derates aside, so the views script now times
+every setup and hold value of the model again with the derates on and
+writes those in its place, after proving that the same
+values without derates equal the writer's own within 1 ps. The partition's
+`scan` views are written in the same way, so that the top's `scan` models
+carry the partitions' chains. Neither has been built on a routed top yet,
+and the committed views are still run F8's. The scan models are written with the test clock split
 into one clock for each pin, so that each arc is related to its own pin.
 
 ECO flow

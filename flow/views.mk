@@ -8,12 +8,13 @@ VIEWS_QUAD_SIGNOFF ?= build/signoff/tic_quad
 VIEWS_ENV = LEVEL=tic_top OUT_DIR=$(VIEWS_TOP) QUAD_DIR=$(QUAD) FLOW_DIR=flow VIEWS_DIR=$(VIEWS)
 FUNC_LIBS = $(foreach corner,$(CORNERS),$(VIEWS)/tic_top_$(corner).lib)
 SCAN_LIBS = $(foreach corner,$(CORNERS),$(VIEWS)/tic_top_scan_$(corner).lib)
+QUAD_SCAN_LIBS = $(foreach corner,$(CORNERS),$(VIEWS)/tic_quad_scan_$(corner).lib)
 SLEWS = $(foreach corner,$(CORNERS),$(VIEWS)/work/slews_$(corner).txt)
 VIEW_COPIES = $(VIEWS)/tic_top.gds $(VIEWS)/tic_top.v $(VIEWS)/tic_top.func.sdc $(VIEWS)/tic_top.scan.sdc \
   $(foreach corner,$(CORNERS),$(VIEWS)/tic_top_$(corner).spef) \
   $(VIEWS)/tic_quad.lef $(VIEWS)/tic_quad.v \
   $(foreach corner,$(CORNERS),$(VIEWS)/tic_quad_$(corner).lib $(VIEWS)/tic_quad_$(corner).spef)
-VIEW_FILES = $(VIEWS)/tic_top.lef $(FUNC_LIBS) $(SCAN_LIBS) $(VIEW_COPIES)
+VIEW_FILES = $(VIEWS)/tic_top.lef $(FUNC_LIBS) $(SCAN_LIBS) $(QUAD_SCAN_LIBS) $(VIEW_COPIES)
 
 # Inputs are hashed, never made from here, so that a stale flow stage is
 # never rebuilt by this target.
@@ -21,7 +22,7 @@ VIEW_INPUTS = $(VIEWS_TOP)/9_final.odb $(VIEWS_TOP)/9_final.gds $(VIEWS_TOP)/9_f
   $(QUAD)/9_final.odb $(QUAD)/9_final.v $(QUAD)/tic_quad.lef $(foreach corner,$(CORNERS),$(QUAD)/tic_quad_$(corner).lib) \
   $(VIEWS_SIGNOFF)/report.json $(VIEWS_QUAD_SIGNOFF)/report.json \
   $(foreach corner,$(CORNERS),$(VIEWS_SIGNOFF)/parasitics/$(corner).spef $(VIEWS_QUAD_SIGNOFF)/parasitics/$(corner).spef) \
-  constraints/tic_top.func.sdc constraints/tic_top.scan.sdc \
+  constraints/tic_top.func.sdc constraints/tic_top.scan.sdc constraints/tic_quad.scan.sdc \
   flow/views.mk flow/views_lef.tcl flow/views_lib.tcl flow/common.tcl flow/tic_top.tcl
 
 .PHONY: views model-check model-check-selftest
@@ -61,7 +62,16 @@ $(FUNC_LIBS): $(VIEWS)/tic_top_%.lib: $(VIEWS)/work/slews_%.txt
 	  $(OPENROAD) flow/views_lib.tcl > $(VIEWS)/work/lib_func_$*.log 2>&1 || { tail -20 $(VIEWS)/work/lib_func_$*.log; exit 1; }
 	@grep '^views' $(VIEWS)/work/lib_func_$*.log
 
-$(SCAN_LIBS): $(VIEWS)/tic_top_scan_%.lib: $(VIEWS)/work/slews_%.txt
+# The partition's scan views come from its routed database and sign-off
+# parasitics, for the top's scan models to read.
+$(QUAD_SCAN_LIBS): $(VIEWS)/tic_quad_scan_%.lib: $(VIEWS)/inputs.hash
+	@echo "views: partition timing model scan $*"
+	@LEVEL=tic_quad OUT_DIR=$(QUAD) FLOW_DIR=flow VIEWS_DIR=$(VIEWS) STEP=partition MODE=scan CORNER=$* \
+	  SPEF=$(VIEWS_QUAD_SIGNOFF)/parasitics/$*.spef \
+	  $(OPENROAD) flow/views_lib.tcl > $(VIEWS)/work/quad_scan_$*.log 2>&1 || { tail -20 $(VIEWS)/work/quad_scan_$*.log; exit 1; }
+	@grep '^views' $(VIEWS)/work/quad_scan_$*.log
+
+$(SCAN_LIBS): $(VIEWS)/tic_top_scan_%.lib: $(VIEWS)/work/slews_%.txt $(VIEWS)/tic_quad_scan_%.lib
 	@echo "views: timing model scan $*"
 	@$(VIEWS_ENV) STEP=model MODE=scan CORNER=$* SPEF=$(VIEWS_SIGNOFF)/parasitics/$*.spef \
 	  $(OPENROAD) flow/views_lib.tcl > $(VIEWS)/work/lib_scan_$*.log 2>&1 || { tail -20 $(VIEWS)/work/lib_scan_$*.log; exit 1; }

@@ -3,11 +3,25 @@ set_thread_count 3
 set stage_dir $out
 set views $::env(VIEWS_DIR)
 set step $::env(STEP)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 
 # the memory's run-time Liberty copy goes to the views' scratch folder
 set out $views/work
 file mkdir $out
-read_views
+
+# The top's scan model reads the partition's scan views, which this file
+# writes in the step below, so that the partitions' chains have arcs.
+if {$step eq "model" && $mode eq "scan"} {
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  read_liberty $platform/lib/sg13g2_stdcell_$corner_name.lib
+  read_lef $platform/lef/$sram.lef
+  read_liberty [memory_liberty $platform/lib/${sram}_$sram_corner_name.lib]
+  read_lef $::env(QUAD_DIR)/tic_quad.lef
+  read_liberty $views/tic_quad_scan_$corner_name.lib
+} else {
+  read_views
+}
 read_db $stage_dir/9_final.odb
 set ::clock_tree_built 1
 set slews $out/slews_$corner_name.txt
@@ -29,44 +43,265 @@ if {$step eq "slews"} {
   exit
 }
 
-# A driving cell on a clock port would be counted into every arc, so the
-# model is written from a copy of the constraints without one. Its slew at
-# each pin is kept as an input transition, because the check arcs of the
-# model do not follow the slew at the pin and the clock-to-output arcs follow
-# only the load.
-set mode $::env(MODE)
-set copy $out/tic_top.$mode.$corner_name.sdc
-set source [open constraints/tic_top.$mode.sdc]
-set target [open $copy w]
-set split 0
-while {[gets $source line] >= 0} {
-  if {[string match *set_driving_cell* $line]} {
-    continue
-  }
-
-  # The model relates every arc to all pins of the arc's clock with one
-  # value, the worst over all of them. The test clock is therefore split
-  # into one clock for each pin, so that each arc is related to the pin
-  # whose tree it passes.
-  if {[regexp {^create_clock -name (\S+) (.*)\[get_ports \{([^\}]+)\}\]\s*$} $line -> clock options ports] &&
-      [llength $ports] > 1} {
-    puts $target "create_clock -name $clock $options\[get_ports [lindex $ports 0]\]"
-    foreach port [lrange $ports 1 end] {
-      puts $target "create_clock -name ${clock}_$port $options\[get_ports $port\]"
+# A driving cell on a clock port would be counted into every arc, so a model
+# is written from a copy of the constraints without one. A model also relates
+# every arc to all pins of the arc's clock with one value, the worst over all
+# of them. A clock on several pins is therefore split into one clock for each
+# pin, so that each arc is related to the pin whose tree it passes.
+proc model_constraints {sdc copy} {
+  set source [open $sdc]
+  set target [open $copy w]
+  set split 0
+  while {[gets $source line] >= 0} {
+    if {[string match *set_driving_cell* $line]} {
+      continue
     }
-    incr split
-    continue
+    if {[regexp {^create_clock -name (\S+) (.*)\[get_ports \{([^\}]+)\}\]\s*$} $line -> clock options ports] &&
+        [llength $ports] > 1} {
+      puts $target "create_clock -name $clock $options\[get_ports [lindex $ports 0]\]"
+      foreach port [lrange $ports 1 end] {
+        puts $target "create_clock -name ${clock}_$port $options\[get_ports $port\]"
+      }
+      incr split
+      continue
+    }
+    puts $target $line
   }
-  puts $target $line
+  close $source
+  close $target
+  if {$::mode eq "scan" && $split != 1} {
+    error "views: $sdc holds $split clocks on several pins, one was expected"
+  }
+  read_constraints $copy
+  set_propagated_clock [all_clocks]
 }
-close $source
-close $target
-if {$mode eq "scan" && $split != 1} {
-  error "views: the scan constraints hold $split clocks on several pins, one was expected"
-}
-read_constraints $copy
-set_propagated_clock [all_clocks]
 
+# Shift holds scan_en at 1, so a scan flop loads SCD and never captures D.
+# The kit's D checks apply only with SCE at 0, a condition the timer ignores,
+# so they are set aside on every scan flop whose SCE is held at 1, as flat
+# timing does. A scan flop with SCE at any other value stops the session.
+proc shift_checks {} {
+  set held {}
+  set loose {}
+  foreach pin [get_pins -hierarchical */SCE] {
+    set flop [get_cells -of_objects $pin]
+    if {[llength [get_pins -quiet [get_full_name $flop]/D]] == 0} {
+      continue
+    }
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend held $flop
+    } else {
+      lappend loose [get_full_name $pin]
+    }
+  }
+  if {[llength $loose] > 0} {
+    error "views: SCE is not held at 1 in shift on [llength $loose] scan flops, first [lindex $loose 0]"
+  }
+  if {[llength $held] == 0} {
+    error "views: no scan flop found"
+  }
+  set_disable_timing -from CLK -to D $held
+  puts "views: D checks set aside on [llength $held] scan flops in shift"
+}
+
+# Every driver with a load must have parasitics. The tree builder's dummy
+# loads and a few cells drive no net, so the extractor leaves them out.
+proc read_parasitics {spef} {
+  utl::teeStringBegin
+  read_spef $spef
+  report_parasitic_annotation -report_unannotated
+  set text [utl::teeStringEnd]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    error "views: no parasitic annotation report for $spef"
+  }
+  if {[regexp -line {^\[(WARNING|ERROR) \w+-.*$} $text message]} {
+    error "views: $spef: $message"
+  }
+  if {$partial > 0} {
+    error "views: $spef leaves $partial drivers partially unannotated"
+  }
+  set listed 0
+  set loaded {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    incr listed
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set pin [get_pins -quiet $pattern]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $pattern]
+    }
+    if {$pin eq ""} {
+      error "views: unannotated driver $name is neither a pin nor a port"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      lappend loaded $name
+    }
+  }
+  if {$listed != $unannotated} {
+    error "views: $spef leaves $unannotated drivers unannotated, $listed listed"
+  }
+  if {[llength $loaded] > 0} {
+    error "views: $spef leaves [llength $loaded] drivers with loads unannotated, first [lindex $loaded 0]"
+  }
+  puts "views: $spef read, $unannotated drivers without parasitics and without loads"
+}
+
+# Worst setup and hold value of each input, transition, clock pin and edge,
+# as {pin rise|fall clock_pin setup_rising ..} in ns, the way the model writer
+# finds them: data delay from the pin less the capturing clock's latency, and
+# the check itself. The ends of one search are read before the next search
+# deletes them.
+proc record_ends {values_name name transition side ends} {
+  upvar $values_name values
+  set clocks {}
+  foreach end $ends {
+    set edge [$end target_clk_edge]
+    if {[$end is_unconstrained] || $edge eq "NULL" || $edge eq ""} {
+      continue
+    }
+    if {[$end is_path_delay]} {
+      lappend clocks bound
+    }
+    lappend clocks [get_name [$edge clock]]
+    set path [$end path]
+    set data [expr {[$path arrival] - [[$path start_path] arrival]}]
+    set clock [$end target_clk_delay]
+    set value [expr {(($side eq "max" ? $data - $clock : $clock - $data) + [$end margin]) * 1e9}]
+    set type [expr {$side eq "max" ? "setup" : "hold"}]_[expr {[$edge transition] eq "^" ? "rising" : "falling"}]
+    foreach source [[$edge clock] sources] {
+      set key [list $name $transition [get_full_name $source] $type]
+      if {![dict exists $values $key] || [dict get $values $key] < $value} {
+        dict set values $key $value
+      }
+    }
+  }
+  return [lsort -unique $clocks]
+}
+
+# A search keeps the worst end of each pin and path group. A partition pin
+# checked against both edges of its clock, or a pin under a bound
+# (set_max_delay), whose ends all share one group, would show one capturing
+# edge only. Every port is therefore timed again for each edge of the clocks
+# that it reaches, and of every clock when it is bound. The resets have no
+# input delay, so they start from the default arrival, as in the model writer.
+proc check_values {} {
+  sta::set_use_default_arrival_clock 1
+  set values {}
+  foreach port [all_inputs] {
+    if {[sta::is_clock_src [sta::get_port_pin $port]]} {
+      continue
+    }
+    set name [get_full_name $port]
+    foreach transition {rise fall} {
+      foreach side {max min} {
+        set options [list -${transition}_from $port -path_delay $side -group_path_count 100000000 -endpoint_path_count 1]
+        set clocks [record_ends values $name $transition $side [find_timing_paths {*}$options]]
+        if {"bound" in $clocks} {
+          set clocks [lmap clock [all_clocks] {get_name $clock}]
+        }
+        foreach clock $clocks {
+          foreach edge {rise fall} {
+            record_ends values $name $transition $side [find_timing_paths {*}$options -${edge}_to [get_clocks $clock]]
+          }
+        }
+      }
+    }
+  }
+  return $values
+}
+
+# The model writer sets the derates aside, so its setup and hold values carry
+# none, and a chip never derates a check value. Every value is therefore timed
+# again here with the derates and replaced. The same values timed without the
+# derates must equal the writer's own, or the model is left unwritten.
+proc derate_checks {view} {
+  set derated [check_values]
+  unset_timing_derate
+  set plain [check_values]
+
+  set file [open $view]
+  set lines [split [read $file] \n]
+  close $file
+  set written {}
+  set pin ""
+  set type ""
+  set largest {0.0 -}
+  set changed [lmap line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set related ""
+      set type ""
+    }
+    regexp {^\s*related_pin : "([^"]+)";} $line -> related
+    regexp {^\s*timing_type : (\w+);} $line -> type
+    regexp {^\s*(rise|fall)_constraint\(} $line -> transition
+    if {[regexp {^(setup|hold)_} $type] && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head value tail]} {
+      set key [list $pin $transition $related $type]
+      if {![dict exists $plain $key] || ![dict exists $derated $key] || abs([dict get $plain $key] - $value) > 0.001} {
+        error "views: $view gives $key as $value ns, timed again\
+          [expr {[dict exists $plain $key] ? [format %.5f [dict get $plain $key]] : "not found"}]"
+      }
+      set change [expr {[dict get $derated $key] - $value}]
+      if {$change > [lindex $largest 0]} {
+        set largest [list $change $key]
+      }
+      lappend written $key
+      set line [format %s%.5f%s $head [dict get $derated $key] $tail]
+    }
+    set line
+  }]
+  if {[llength $written] != [dict size $plain]} {
+    error "views: $view holds [llength $written] setup and hold values, timed again [dict size $plain]"
+  }
+  set file [open $view w]
+  puts -nonewline $file [join $changed \n]
+  close $file
+  puts [format "views: %d setup and hold values derated, largest change %+.3f ns at %s" \
+    [llength $written] {*}$largest]
+}
+
+# every clock pin must carry its tree delay, or the tree was missed
+proc tree_delays {view clocks} {
+  global mode corner_name
+  set file [open $view]
+  set text [read $file]
+  close $file
+  foreach clock $clocks {
+    set start [string first "pin(\"$clock\")" $text]
+    set pin [string range $text $start [expr {$start + 2000}]]
+    set found [regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $pin -> delay]
+    if {$start < 0 || !$found || $delay == 0} {
+      error "views: no clock tree delay on $clock in $view"
+    }
+    puts "views: $clock tree delay $delay ns, $mode at $corner_name"
+  }
+}
+
+# scan view of the partition
+# Only one corner is loaded, since with several the fast view takes the slow
+# delays. No input slews are set, as for the partition's functional views.
+if {$step eq "partition"} {
+  model_constraints constraints/tic_quad.scan.sdc $out/tic_quad.scan.$corner_name.sdc
+  shift_checks
+  read_parasitics $::env(SPEF)
+  set name tic_quad_scan_$corner_name
+  set view $views/$name.lib
+  write_timing_model -library_name $name -cell_name tic_quad $view
+  derate_checks $view
+  tree_delays $view {clk_core fwd_clk}
+  exit
+}
+
+# The model is written from the driver's slew at each pin as an input
+# transition, because its check arcs do not follow the slew at the pin and
+# its clock-to-output arcs follow only the load.
+model_constraints constraints/tic_top.$mode.sdc $out/tic_top.$mode.$corner_name.sdc
+if {$mode eq "scan"} {
+  shift_checks
+}
 set file [open $slews]
 set count 0
 while {[gets $file line] >= 0} {
@@ -82,7 +317,7 @@ close $file
 if {$count != [llength [all_inputs]]} {
   error "views: $slews holds $count input slews for [llength [all_inputs]] inputs"
 }
-read_spef $::env(SPEF)
+read_parasitics $::env(SPEF)
 
 # The functional model carries every clock pin's insertion and the port
 # timing of func. The scan model holds test_mode and scan_en at 1 with the
@@ -90,17 +325,5 @@ read_spef $::env(SPEF)
 set name [expr {$mode eq "func" ? "tic_top_$corner_name" : "tic_top_scan_$corner_name"}]
 set view $views/$name.lib
 write_timing_model -library_name $name -cell_name tic_top $view
-
-# every clock pin must carry its tree delay, or the tree was missed
-set file [open $view]
-set text [read $file]
-close $file
-foreach clock {clk_core clk_reg fwd_clk0 fwd_clk1 fwd_clk2 fwd_clk3} {
-  set start [string first "pin(\"$clock\")" $text]
-  set pin [string range $text $start [expr {$start + 2000}]]
-  set found [regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $pin -> delay]
-  if {$start < 0 || !$found || $delay == 0} {
-    error "views: no clock tree delay on $clock in $view"
-  }
-  puts "views: $clock tree delay $delay ns, $mode at $corner_name"
-}
+derate_checks $view
+tree_delays $view {clk_core clk_reg fwd_clk0 fwd_clk1 fwd_clk2 fwd_clk3}

@@ -7,8 +7,8 @@ out=${OUT:-build/own_checks/model_check}
 views=${VIEWS:-build/views}
 top_dir=${TOP_SIGNOFF:-build/signoff/tic_top}
 quad_dir=${QUAD_SIGNOFF:-build/signoff/tic_quad}
-modes="func scan"
-corners="slow_1p08V_125C fast_1p32V_m40C"
+modes=${CHECK_MODES:-func scan}
+corners=${CHECK_CORNERS:-slow_1p08V_125C fast_1p32V_m40C}
 selftest=0
 
 while [ $# -gt 0 ]; do

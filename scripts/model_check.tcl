@@ -5,10 +5,10 @@ set out $::env(OUT)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set run "$mode $corner"
 
-# The setup and hold values of a model carry no OCV derate on the clock and
-# data paths behind the pin, which flat timing derates by 5%. Behind the
-# converter and register pins these paths stay under 3 ns, so a port may
-# differ by 2% of the core period (0.145 ns) and no more.
+# A port may differ by 2% of the core period (0.145 ns). The top's models
+# carry the 5% derate in their setup and hold values, but the partition's
+# functional views do not, so a converter pin still misses 5% of the clock
+# and data paths inside the partition, which stay under 3 ns.
 set tolerance 0.145
 
 # port groups by port or bus name, and the ports compared in no group
@@ -21,6 +21,16 @@ dict set groups dsp {dsp_data dsp_valid}
 dict set groups reg {reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata}
 dict set groups scan {scan_in scan_out}
 set uncompared {clk_core clk_reg fwd_clk0 fwd_clk1 fwd_clk2 fwd_clk3 rst_core_n rst_adc_n rst_reg_n test_mode scan_en}
+
+# In shift the converter pins reach only D pins of scan flops, whose checks
+# flat timing and the scan models both set aside, so these groups have no
+# timed path in scan.
+set untimed {}
+if {$mode eq "scan"} {
+  foreach q {0 1 2 3} {
+    lappend untimed adc${q}_data adc${q}_frame
+  }
+}
 
 proc fail {message} {
   global run
@@ -344,13 +354,16 @@ dict for {group names} $members {
       lappend problems [format "%s differs by %+.3f ns" $what $difference]
     }
   }
-  if {$arcs == 0} {
+  if {$arcs == 0 && $group ni $untimed} {
     lappend problems "no timed path in flat timing or in the model"
   }
   lassign [dict get $worst max] setup setup_port
   lassign [dict get $worst min] hold hold_port
   set figures [format "setup %+.3f ns at %s, hold %+.3f ns at %s, %d arcs, tolerance %.3f ns" \
     $setup $setup_port $hold $hold_port $arcs $tolerance]
+  if {$arcs == 0 && $group in $untimed} {
+    set figures "no timed path in flat timing or in the model, as expected in shift"
+  }
   if {[llength $problems] == 0} {
     puts "PASS $run $group: $figures"
   } else {
