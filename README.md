@@ -93,10 +93,15 @@ Open:
   it does not hold, and takes the port delays' reference register from
   sign-off's own timing. Its self-test passes on placed databases. It has
   not run on a routed top since.
-- The model check fails at slow on the register port's inputs (up to
-  +0.213 ns against a tolerance of 0.145 ns) and the top's scan inputs,
-  and the `scan` model has no arcs for the partitions' chains
-  (doc/integration.rst, Timing models).
+- The model check of run F8's views fails at slow on the register port's
+  inputs (up to +0.213 ns against a tolerance of 0.145 ns) and the top's
+  scan inputs, and the `scan` model has no arcs for the partitions' chains
+  (doc/integration.rst, Timing models). The views script now writes the
+  derated setup and hold values and reads scan views of the partition. On
+  the partition's sign-off data and the top's tree database the register
+  port and scan groups then pass, but the views have not been built on a
+  routed top, so the committed views are still run F8's and sign-off's
+  `rebuilt` check is a row of `signoff/pending`.
 - No release is made. `make signoff` now runs the levels' sign-off, the
   gate-level stand-in and the other own checks beside the top's flow. Its
   first run from an empty build folder (commit 810a1d3) passed the
