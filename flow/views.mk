@@ -30,7 +30,8 @@ VIEW_INPUTS = $(VIEWS_TOP)/9_final.odb $(VIEWS_TOP)/9_final.gds $(VIEWS_TOP)/9_f
 views: $(VIEWS)/manifest.json
 
 # The views must come from the databases that the sign-off runs judged,
-# since the parasitics are theirs.
+# since the parasitics are theirs. The partition's views are held to its
+# own run, because a top run limited to extraction does not read them.
 $(VIEWS)/inputs.hash: FORCE
 	@mkdir -p $(VIEWS)/work
 	@sha256sum $(VIEW_INPUTS) > $@.new
@@ -41,8 +42,8 @@ $(VIEWS)/inputs.hash: FORCE
 	}; \
 	check $(VIEWS_SIGNOFF)/report.json $(VIEWS_TOP)/9_final.odb tic_top/9_final.odb; \
 	check $(VIEWS_QUAD_SIGNOFF)/report.json $(QUAD)/9_final.odb tic_quad/9_final.odb; \
-	check $(VIEWS_SIGNOFF)/report.json $(QUAD)/tic_quad.lef tic_quad/tic_quad.lef; \
-	$(foreach corner,$(CORNERS),check $(VIEWS_SIGNOFF)/report.json $(QUAD)/tic_quad_$(corner).lib tic_quad/tic_quad_$(corner).lib;)
+	check $(VIEWS_QUAD_SIGNOFF)/report.json $(QUAD)/tic_quad.lef tic_quad/tic_quad.lef; \
+	$(foreach corner,$(CORNERS),check $(VIEWS_QUAD_SIGNOFF)/report.json $(QUAD)/tic_quad_$(corner).lib tic_quad/tic_quad_$(corner).lib;)
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(VIEWS)/tic_top.lef: $(VIEWS)/inputs.hash
