@@ -208,11 +208,11 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - not measured
    * - F10
      - `tic_top`
-     - global routing; detailed routing started (closure.rst, run F10)
+     - detailed routing, 64 passes to 12 router violations, then stopped in its first antenna round; RTL not adopted (closure.rst, run F10)
      - -0.132 (global route)
      - -0.266
      - -0.073
      - 2 at the first route
-     - not run
+     - 12 router violations
      - not measured
      - not measured
