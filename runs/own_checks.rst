@@ -453,7 +453,12 @@ Both flat timing misses are traced in runs/closure.rst (run F8 of the
 top). The skew is set by the memories' designed clock lead. Of the scan
 hold misses, 268 are `D` pins of scan flops, whose `SCE` the mode holds at
 1 so that shift never captures `D`, and 4 are removal checks timed from the
-flat mean of the test clock. The script sets neither group aside.
+flat mean of the test clock. Run F8's flat run set neither group aside.
+From commit 810a1d3 the script sets the `D` checks aside on every scan flop
+whose `SCE` the mode holds at 1, fails on any scan flop that it does not
+hold, and times the referenced port delays from the register that sign-off's
+own timing record names. Its self-test passes on placed databases. It has
+not run on a routed top since.
 
 Gate-level simulation of the calibration
 ----------------------------------------
