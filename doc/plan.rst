@@ -320,9 +320,15 @@ forwarded clock feeds only the capture band of its own partition.
 Once the trees are built, every branch is delayed to the latest one by
 delay cells ahead of its tap. A partition's branch is counted to its flops,
 which is its pin plus the clock tree path in its timing view. The memories
-arrive early by a lead of 0.75 ns at slow and 0.35 ns at fast, because
-`A_DIN` needs up to 1.0 ns of hold against write data that comes straight
-from a flop. Delay cells scale about 2.2 times between the corners and long
+arrive early by a lead of 0.35 ns at slow and 0.16 ns at fast. Their
+address and control pins need up to 0.85 ns of hold at slow, but every
+memory clock pin counts in the block's skew, so the lead is what the 0.8 ns
+skew limit leaves beside the registers' own spread. Hold repair adds the
+rest on the data side. The write word needs no lead, since it passes a
+latch that is open only while the clock is low (RTL freeze, later changes).
+The memories' delay stands below the data gate, on the first buffer of
+their own tree, so that the gate's registers keep the register mean.
+Delay cells scale about 2.2 times between the corners and long
 wires about 1.6 times, so each branch takes the delay that splits its
 remaining error between the corners. `clk_reg` is delayed at its root to
 the mean of the top's `clk_core` registers. Its port budgets count from its
@@ -383,12 +389,12 @@ run in the main flow) measured the figures in the last column below.
      - +0.20 / -0.21 ns
    * - memory clock lead on the register mean
      - none
-     - 0.75 / 0.35 ns
-     - 0.85 / 0.27 ns
+     - 0.35 / 0.16 ns
+     - 0.85 / 0.27 ns, against a budget of 0.75 / 0.35 ns then
    * - hold buffers after the tree
      - none
      - 300
-     - 253, with no allowance set
+     - 253, with the larger lead then
 
 .. list-table:: Clock budgets
    :header-rows: 1
@@ -773,6 +779,17 @@ Later changes
      - sign-off of the top in run F4 gave setup -2.407 ns on 46 endpoints from
        `u_estimator.tag_select` to `u_estimator.travel_word`, because the
        multiplexer was a chain of gates along the 1,250 um memory column
+   * - `tic_capture_memory`
+     - the write word passes a latch that is open while the memory clock is
+       low and shut while it is high, and the latch drives `A_DIN`. The
+       memory writes the same word in the same cycle as before.
+     - the memories' `A_DIN` needs about 1.0 ns of hold at slow. Run F8 led
+       the memory clock by 0.80 ns for it and missed the block's skew limit
+       (1.081 ns), and run F9 led it by 0.35 ns and needed 428 hold buffers
+       in the memory column, after which global routing did not converge. A
+       falling-edge register in place of the latch (run F10) took the top's
+       starting utilization to 56.8%, over the 56% allowed; the latches
+       take it to 55.9% (run F12)
 
 Each pair `q` has a 48-bit register `pair_word[q]` that holds the word of
 whichever of `u_memory_a<q>` and `u_memory_b<q>` is being read, or 0, and a

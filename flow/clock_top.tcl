@@ -536,9 +536,14 @@ foreach gate $gates {
   set location [net_location $gated_net]
   if {[llength $memories]} {
     set centre [node_point $memories]
+    set first [llength $made_insts]
     set memory_net [clock_route ${name}_memory $gated_net $location $centre]
     balanced_tree ${name}_memory $memory_net $centre $memories
-    lappend memory_gates [list $gate [lmap entry $memories {lindex $entry 2}]]
+
+    # The memories' delay goes below the gate, since the gate's registers
+    # are balanced on their own taps.
+    set memory_root [[lindex $made_insts $first] findITerm A]
+    lappend memory_gates [list $memory_root [lmap entry $memories {lindex $entry 2}]]
   }
   if {[llength $gated_registers]} {
     set groups {}
@@ -683,8 +688,8 @@ foreach entry $gate_taps {
   lappend points [dict create pin [[[$tap getFirstOutput] getInst] findITerm A] kind register sinks [sinks_below $tap] gate $gate]
 }
 foreach entry $memory_gates {
-  lassign $entry gate memories
-  lappend points [dict create pin [$gate findITerm CLK] kind memory sinks $memories gate $gate]
+  lassign $entry root memories
+  lappend points [dict create pin $root kind memory sinks $memories]
 }
 lappend points [dict create pin [[[$register_tap getFirstOutput] getInst] findITerm A] kind clk_reg sinks [sinks_below $register_tap]]
 
@@ -777,23 +782,13 @@ proc gaps {point index results} {
       }
       set wanted [expr {$sum / $count}]
     }
-    set gap [expr {$wanted - [lindex $means $index]}]
-
-    # a gate's delay also reaches its registers, which must not pass the target
-    if {[dict get $point kind] eq "memory"} {
-      foreach other $::points mean $means {
-        if {[dict exists $other gate] && [dict get $other gate] eq [dict get $point gate] && [dict get $other kind] eq "register"} {
-          set gap [expr {min($gap, [dict get $::target $corner] - $mean)}]
-        }
-      }
-    }
-    lappend gaps $gap
+    lappend gaps [expr {$wanted - [lindex $means $index]}]
   }
   return $gaps
 }
 
 set added [dict create]
-foreach {stage size} {memory coarse memory fine register coarse register coarse register fine register fine
+foreach {stage size} {memory coarse memory fine memory fine register coarse register coarse register fine register fine
     clk_reg coarse clk_reg fine clk_reg fine} {
   set results [measure $corners]
   set cell [lindex $clock_delay_cells [expr {$size eq "coarse" ? 0 : 1}]]

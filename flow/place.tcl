@@ -17,41 +17,69 @@ foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
 # A memory has 158 tied inputs, and a tie cell for each crowded the gaps
 # between the memories' pin edges. Tied memory pins share a tie cell in
 # groups of eight, the kit's fanout limit, in the order of their position.
-set shared_ties 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne $sram} {
-    continue
+# So do the reset pins of the write-data latches in front of each memory,
+# which have no reset.
+proc tied_driver {iterm cell} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![$iterm isInputSignal] || [llength [$net getITerms]] != 2} {
+    return {}
   }
-  foreach cell {sg13g2_tiehi sg13g2_tielo} {
-    set tied {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isInputSignal] || [llength [$net getITerms]] != 2} {
-        continue
-      }
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $cell} {
-          lappend tied [list [[$iterm getBBox] xMin] $iterm [$driver getInst] $net]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $cell} {
+      return [list [$driver getInst] $net]
+    }
+  }
+  return {}
+}
+
+proc share_ties {tied} {
+  set removed 0
+  set index 0
+  foreach entry [lsort -integer -index 0 $tied] {
+    lassign $entry x iterm tie net
+    if {$index % 8 == 0} {
+      set shared $net
+    } else {
+      $iterm disconnect
+      $iterm connect $shared
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    incr index
+  }
+  return $removed
+}
+
+set shared_ties 0
+set latch_groups [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $sram} {
+    foreach cell {sg13g2_tiehi sg13g2_tielo} {
+      set tied {}
+      foreach iterm [$inst getITerms] {
+        set driver [tied_driver $iterm $cell]
+        if {[llength $driver]} {
+          lappend tied [list [[$iterm getBBox] xMin] $iterm {*}$driver]
         }
       }
+      incr shared_ties [share_ties $tied]
     }
-    set index 0
-    foreach entry [lsort -integer -index 0 $tied] {
-      lassign $entry x iterm tie net
-      if {$index % 8 == 0} {
-        set shared $net
-      } else {
-        $iterm disconnect
-        $iterm connect $shared
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $net
-        incr shared_ties
-      }
-      incr index
+  } elseif {$master eq "sg13g2_dllrq_1" && [string match *write_held* [$inst getName]]} {
+    set iterm [$inst findITerm RESET_B]
+    set driver [tied_driver $iterm sg13g2_tiehi]
+    if {[llength $driver]} {
+      set memory [regsub {\.[^.]*$} [$inst getName] {}]
+      dict lappend latch_groups $memory [list [[$iterm getBBox] xMin] $iterm {*}$driver]
     }
   }
 }
-puts "place: $shared_ties memory tie cells removed"
+set shared_latch_ties 0
+dict for {memory tied} $latch_groups {
+  incr shared_latch_ties [share_ties $tied]
+}
+puts "place: $shared_ties memory tie cells removed, $shared_latch_ties latch tie cells removed in [dict size $latch_groups] groups"
 buffer_ports -inputs -outputs
 if {[info exists level_dont_use]} {
   set_dont_use $level_dont_use

@@ -73,9 +73,13 @@ set clock_tap_sinks 32
 set clock_gate_pattern sg13g2_*lgcp*
 set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_buf_2}
 set clock_delay_guess {sg13g2_dlygate4sd3_1 {0.7 0.32} sg13g2_buf_2 {0.15 0.07}}
-# The memories' clock leads their write data, since A_DIN needs up to
-# 1.0 ns of hold at slow and 0.4 ns at fast behind one flop and a mux.
-set clock_memory_lead {slow 0.75 fast 0.35}
+# The memories' clock leads their address and controls, whose pins need up
+# to 0.85 ns of hold at slow. The lead keeps the memories within the
+# block's skew limit of 0.8 ns (0.75 ns at slow gave 1.081 ns in run F8),
+# and hold repair takes the rest on the data side. The write data passes a
+# latch that is open while the clock is low and needs no lead. The two
+# values keep the delay cells' ratio.
+set clock_memory_lead {slow 0.35 fast 0.16}
 
 # routed-database ECO, against the flow's own extraction
 set eco_setup_margin 0.05

@@ -9,6 +9,18 @@ module tic_capture_memory (
 );
 
   logic [47:0] macro_data;
+  logic [47:0] write_held;
+
+  // A_DIN needs about 1.0 ns of hold at the slow corner, more than the
+  // block's skew limit lets the macro's clock lead by. The word passes a
+  // latch that is open while the clock is low and shut while it is high, so
+  // the macro takes the same word at the same edge and A_DIN holds for half
+  // a cycle after it.
+  always_latch begin
+    if (!clk) begin
+      write_held = write_data;
+    end
+  end
 
   // bist port unused, every write is a full word
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
@@ -17,7 +29,7 @@ module tic_capture_memory (
     .A_WEN       (write),
     .A_REN       (read),
     .A_ADDR      (address),
-    .A_DIN       (write_data),
+    .A_DIN       (write_held),
     .A_DLY       (1'b1),
     .A_DOUT      (macro_data),
     .A_BM        ({48{1'b1}}),

@@ -92,6 +92,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold the shifted bit for half a cycle where a chain changes clock tree or edge"
 
+[[allow]]
+what = "latch"
+names = ["*write_held*"]
+reason = "each memory's write word passes a latch that is open while the clock is low, so that A_DIN holds for half a cycle after the macro's clock edge, which its 1.0 ns hold at the slow corner needs (design plan, clocking)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
