@@ -506,6 +506,7 @@ dict for {leaf groups} $leaf_groups {
 # Clock gates stand beside the trunk tap and take the earliest clock, since
 # their branches reach the whole estimator and the memory column.
 set gate_taps {}
+set latch_taps {}
 set memory_gates {}
 set index 0
 foreach gate $gates {
@@ -519,12 +520,15 @@ foreach gate $gates {
   $clock_pin connect $tap_net
   set memories {}
   set gated_registers {}
+  set latches {}
   foreach iterm [$gated_net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     if {[[[$iterm getInst] getMaster] isBlock]} {
       lappend memories [sink_entry $iterm]
+    } elseif {[info exists ::write_latches] && [regexp $::write_latches [[$iterm getInst] getName]]} {
+      lappend latches [sink_entry $iterm]
     } else {
       lappend gated_registers [sink_entry $iterm]
     }
@@ -554,7 +558,19 @@ foreach gate $gates {
       lappend gate_taps [list $tap $gate]
     }
   }
-  puts "clock_top: [$gate getName] beside the trunk tap, [llength $memories] memories, [llength $gated_registers] registers"
+  # The write-data latches shut on the memories' edge, before the registers
+  # that launch their data, so that their D needs no hold buffers (run F12:
+  # 384 on the register edge). Their taps carry the memories' lead.
+  if {[llength $latches]} {
+    set groups {}
+    foreach part [by_region $latches] {
+      lappend groups {*}[tap_groups $part]
+    }
+    foreach tap [feed_taps ${name}_latch $gated_net $location $groups] {
+      lappend latch_taps [list $tap $gate]
+    }
+  }
+  puts "clock_top: [$gate getName] beside the trunk tap, [llength $memories] memories, [llength $gated_registers] registers, [llength $latches] write latches"
   incr index
 }
 
@@ -687,6 +703,10 @@ foreach entry $gate_taps {
   lassign $entry tap gate
   lappend points [dict create pin [[[$tap getFirstOutput] getInst] findITerm A] kind register sinks [sinks_below $tap] gate $gate]
 }
+foreach entry $latch_taps {
+  lassign $entry tap gate
+  lappend points [dict create pin [[[$tap getFirstOutput] getInst] findITerm A] kind register sinks [sinks_below $tap] gate $gate lead 1]
+}
 foreach entry $memory_gates {
   lassign $entry root memories
   lappend points [dict create pin $root kind memory sinks $memories]
@@ -749,6 +769,10 @@ foreach corner $corners {
   set latest -1e9
   foreach point $points result [dict get $natural $corner] {
     set mean [lindex $result 0]
+    if {[dict exists $point lead]} {
+      set latest [expr {max($latest, $mean + [dict get $clock_memory_lead $corner])}]
+      continue
+    }
     switch [dict get $point kind] {
       memory { set latest [expr {max($latest, $mean + [dict get $clock_memory_lead $corner])}] }
       clk_reg {}
@@ -764,7 +788,7 @@ proc gaps {point index results} {
   foreach corner $::corners {
     set means [lmap result [dict get $results $corner] {lindex $result 0}]
     set wanted [dict get $::target $corner]
-    if {[dict get $point kind] eq "memory"} {
+    if {[dict get $point kind] eq "memory" || [dict exists $point lead]} {
       set wanted [expr {$wanted - [dict get $::clock_memory_lead $corner]}]
     }
 
@@ -774,7 +798,7 @@ proc gaps {point index results} {
       set sum 0.0
       set count 0
       foreach other $::points mean $means {
-        if {[dict get $other kind] eq "register"} {
+        if {[dict get $other kind] eq "register" && ![dict exists $other lead]} {
           set sinks [llength [dict get $other sinks]]
           set sum [expr {$sum + $mean * $sinks}]
           incr count $sinks

@@ -227,6 +227,42 @@ if {[info exists chain_registers]} {
   puts "global_place: $placed chain registers fixed west of the column"
 }
 
+# Write-data latches stand in the row next to their memory's halo, each
+# over its A_DIN pin (11.24 um apart, a latch is 7.68 um wide).
+if {[info exists write_latches]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {![regexp $write_latches [$inst getName] -> memory bit]} {
+      continue
+    }
+    set macro [$block findInst $memory.u_macro]
+    if {$macro eq "NULL"} {
+      error "global_place: no memory $memory.u_macro for [$inst getName]"
+    }
+    set pin [$macro findITerm "A_DIN\[$bit\]"]
+    set box [$pin getBBox]
+    set macro_box [$macro getBBox]
+    set x [expr {(([$box xMin] + [$box xMax]) / 2 - [[$inst getMaster] getWidth] / 2) / double($dbu)}]
+    if {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax]} {
+      set edge [expr {[$macro_box yMin] / double($dbu) - $sram_halo - 3.78}]
+      set y [expr {floor(($edge - $margin_y) / 3.78) * 3.78 + $margin_y}]
+    } else {
+      set edge [expr {[$macro_box yMax] / double($dbu) + $sram_halo}]
+      set y [expr {ceil(($edge - $margin_y) / 3.78) * 3.78 + $margin_y}]
+    }
+    $inst setLocation [site_x $x] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    lappend fixed_registers $inst
+    incr placed
+  }
+  if {$placed == 0} {
+    error "global_place: no latch matches $write_latches"
+  }
+  puts "global_place: $placed write latches fixed over their memory pins"
+}
+
 # timing-driven placement stays off, since it has failed with scan flops on this kit
 global_placement -density $place_density
 foreach inst $fixed_registers {

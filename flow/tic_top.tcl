@@ -38,6 +38,10 @@ set pinned_rows 6
 set pinned_inputs {adc*_data* adc*_frame}
 # estimator read chain: registers of pair N, bit B, in rows west of the column
 set chain_registers {^u_estimator\.chain_word\\?\[([0-3])\\?\]\\?\[(\d+)\\?\]}
+# Each memory's write-data latches stand in one row over its A_DIN pins, in
+# the gap that the pins face: placed freely, they drove A_DIN over long
+# wires (run F12: four pins up to 1.078 ns of slew at slow).
+set write_latches {^(u_estimator\.u_memory_[ab][0-3])\.write_held\\?\[(\d+)\\?\]$}
 set chain_rows 10
 set chain_pitch 20.16
 set scan_chains 4
