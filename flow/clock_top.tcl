@@ -560,7 +560,9 @@ foreach gate $gates {
   }
   # The write-data latches shut on the memories' edge, before the registers
   # that launch their data, so that their D needs no hold buffers (run F12:
-  # 384 on the register edge). Their taps carry the memories' lead.
+  # 384 on the register edge). Their taps carry a lead of their own, only
+  # what that hold needs: the memories' full lead set the tree's target
+  # 0.24 ns later (trial F13).
   if {[llength $latches]} {
     set groups {}
     foreach part [by_region $latches] {
@@ -705,7 +707,7 @@ foreach entry $gate_taps {
 }
 foreach entry $latch_taps {
   lassign $entry tap gate
-  lappend points [dict create pin [[[$tap getFirstOutput] getInst] findITerm A] kind register sinks [sinks_below $tap] gate $gate lead 1]
+  lappend points [dict create pin [[[$tap getFirstOutput] getInst] findITerm A] kind register sinks [sinks_below $tap] gate $gate lead $clock_latch_lead]
 }
 foreach entry $memory_gates {
   lassign $entry root memories
@@ -770,7 +772,7 @@ foreach corner $corners {
   foreach point $points result [dict get $natural $corner] {
     set mean [lindex $result 0]
     if {[dict exists $point lead]} {
-      set latest [expr {max($latest, $mean + [dict get $clock_memory_lead $corner])}]
+      set latest [expr {max($latest, $mean + [dict get $point lead $corner])}]
       continue
     }
     switch [dict get $point kind] {
@@ -788,8 +790,10 @@ proc gaps {point index results} {
   foreach corner $::corners {
     set means [lmap result [dict get $results $corner] {lindex $result 0}]
     set wanted [dict get $::target $corner]
-    if {[dict get $point kind] eq "memory" || [dict exists $point lead]} {
+    if {[dict get $point kind] eq "memory"} {
       set wanted [expr {$wanted - [dict get $::clock_memory_lead $corner]}]
+    } elseif {[dict exists $point lead]} {
+      set wanted [expr {$wanted - [dict get $point lead $corner]}]
     }
 
     # clk_reg goes to the mean of the top's clk_core registers, to which scan
@@ -847,6 +851,7 @@ set finals [measure $corners]
 set report [open $out/6_cts_clock.rpt w]
 puts $report "target [join [lmap corner $corners {format "%.3f ns at %s" [dict get $target $corner] $corner}] {, }]"
 puts $report "memory lead [join [lmap corner $corners {format "%.3f ns at %s" [dict get $clock_memory_lead $corner] $corner}] {, }]"
+puts $report "write latch lead [join [lmap corner $corners {format "%.3f ns at %s" [dict get $clock_latch_lead $corner] $corner}] {, }]"
 puts $report "partition insertion from the view [join [lmap corner $corners {format "%.3f ns at %s" [dict get $inner $corner] $corner}] {, }]"
 puts $report [format "\n%-9s %-40s %5s %15s %6s %23s %23s" kind point sinks "slow/fast before" delays \
   "slow mean/min/max" "fast mean/min/max"]

@@ -81,9 +81,14 @@ set clock_delay_guess {sg13g2_dlygate4sd3_1 {0.7 0.32} sg13g2_buf_2 {0.15 0.07}}
 # to 0.85 ns of hold at slow. The lead keeps the memories within the
 # block's skew limit of 0.8 ns (0.75 ns at slow gave 1.081 ns in run F8),
 # and hold repair takes the rest on the data side. The write data passes a
-# latch that is open while the clock is low and needs no lead. The two
-# values keep the delay cells' ratio.
+# latch that is open while the clock is low. The two values keep the delay
+# cells' ratio.
 set clock_memory_lead {slow 0.35 fast 0.16}
+# The write latches shut on their own taps a little ahead of the registers
+# that launch their data, enough for the hold of their D (run F12 missed it
+# by 0.05 ns at fast with no lead), and less than the memories' lead, whose
+# full value set the tree's target 0.24 ns later (trial F13).
+set clock_latch_lead {slow 0.15 fast 0.10}
 
 # routed-database ECO, against the flow's own extraction
 set eco_setup_margin 0.05

@@ -119,10 +119,11 @@ module tic_estimator_dft (
     imag_product <= product_valid ? (28'(imag_high) <<< 8) + 28'(imag_low) : 28'sd0;
   end
 
-  // Each sum is held as a lower and an upper half, and the carry out of the
-  // lower half reaches the upper half one cycle later to halve the carry chain.
-  localparam int LOWER = 18;
-  localparam int UPPER = 36 - LOWER;
+  // Each sum is held in three 12-bit parts, and the carry out of each part
+  // reaches the next part one cycle later, so that no carry chain is longer
+  // than 12 bits. Two 18-bit halves left a ripple carry of 36 gates that
+  // missed setup where placement spread the adder along the band.
+  localparam int PART = 12;
 
   // Each quarter of a sum has its own restart flag to keep the fanout off the
   // carry chain. The copies sit in separate kept blocks, because synthesis
@@ -146,43 +147,65 @@ module tic_estimator_dft (
   assign real_clear = {{9{real_restart[3]}}, {9{real_restart[2]}}, {9{real_restart[1]}}, {9{real_restart[0]}}};
   assign imag_clear = {{9{imag_restart[3]}}, {9{imag_restart[2]}}, {9{imag_restart[1]}}, {9{imag_restart[0]}}};
 
-  // accumulation
-  logic [LOWER-1:0]        real_lower;
-  logic [LOWER-1:0]        imag_lower;
-  logic                    real_carry;
-  logic                    imag_carry;
-  logic signed [UPPER-1:0] real_upper;
-  logic signed [UPPER-1:0] imag_upper;
+  // terms sign-extended to the width of the sums
+  logic [35:0] real_term;
+  logic [35:0] imag_term;
 
-  // The carry enters the upper adder below its lowest bit, against a one
-  // there, so that it rides the carry chain of a single adder.
-  logic [UPPER:0] real_upper_sum;
-  logic [UPPER:0] imag_upper_sum;
+  assign real_term = 36'($signed(real_product));
+  assign imag_term = 36'($signed(imag_product));
 
-  assign real_upper_sum = {real_upper & ~real_clear[35:LOWER], 1'b1}
-                        + {UPPER'($signed(real_product[27:LOWER])), real_carry && !real_restart[2]};
-  assign imag_upper_sum = {imag_upper & ~imag_clear[35:LOWER], 1'b1}
-                        + {UPPER'($signed(imag_product[27:LOWER])), imag_carry && !imag_restart[2]};
+  // accumulation: lower, middle and upper parts with their pending carries
+  logic [PART-1:0] real_lower;
+  logic [PART-1:0] imag_lower;
+  logic [PART-1:0] real_middle;
+  logic [PART-1:0] imag_middle;
+  logic [PART-1:0] real_upper;
+  logic [PART-1:0] imag_upper;
+  logic            real_lower_carry;
+  logic            imag_lower_carry;
+  logic            real_middle_carry;
+  logic            imag_middle_carry;
+
+  // A carry enters the next adder below its lowest bit, against a one there,
+  // so that it rides the carry chain of a single adder. A restart drops the
+  // carry that the previous bin left pending.
+  logic [PART+1:0] real_middle_sum;
+  logic [PART+1:0] imag_middle_sum;
+  logic [PART:0]   real_upper_sum;
+  logic [PART:0]   imag_upper_sum;
+
+  assign real_middle_sum = {1'b0, real_middle & ~real_clear[23:12], 1'b1}
+                         + {1'b0, real_term[23:12], real_lower_carry && !real_restart[1]};
+  assign imag_middle_sum = {1'b0, imag_middle & ~imag_clear[23:12], 1'b1}
+                         + {1'b0, imag_term[23:12], imag_lower_carry && !imag_restart[1]};
+  assign real_upper_sum = {real_upper & ~real_clear[35:24], 1'b1}
+                        + {real_term[35:24], real_middle_carry && !real_restart[2]};
+  assign imag_upper_sum = {imag_upper & ~imag_clear[35:24], 1'b1}
+                        + {imag_term[35:24], imag_middle_carry && !imag_restart[2]};
 
   always_ff @(posedge clk) begin
-    {real_carry, real_lower} <= {1'b0, real_lower & ~real_clear[LOWER-1:0]} + {1'b0, real_product[LOWER-1:0]};
-    {imag_carry, imag_lower} <= {1'b0, imag_lower & ~imag_clear[LOWER-1:0]} + {1'b0, imag_product[LOWER-1:0]};
-    real_upper <= real_upper_sum[UPPER:1];
-    imag_upper <= imag_upper_sum[UPPER:1];
+    {real_lower_carry, real_lower} <= {1'b0, real_lower & ~real_clear[11:0]} + {1'b0, real_term[11:0]};
+    {imag_lower_carry, imag_lower} <= {1'b0, imag_lower & ~imag_clear[11:0]} + {1'b0, imag_term[11:0]};
+    {real_middle_carry, real_middle} <= real_middle_sum[PART+1:1];
+    {imag_middle_carry, imag_middle} <= imag_middle_sum[PART+1:1];
+    real_upper <= real_upper_sum[PART:1];
+    imag_upper <= imag_upper_sum[PART:1];
   end
 
-  // The parts are copied one cycle after the last term, when the last carry
-  // is still pending and the next bin may already have restarted the sums.
-  // The carry is added to the copy a cycle later, so that the carry flops
-  // see only plain copies and stay beside their adders.
+  // The parts are copied one cycle after the last term, when the last carries
+  // are still pending and the next bin may already have restarted the sums.
+  // The lower carry is added to the middle part as it is copied, and the
+  // middle carries to the upper part a cycle later, so that the carry flops
+  // see only plain copies and stay beside their adders. The lower part lies
+  // below the shifted result and is not copied.
   logic                    bin_pending;
   logic                    copy_pending;
-  logic signed [UPPER-1:0] real_upper_copy;
-  logic signed [UPPER-1:0] imag_upper_copy;
+  logic [PART-1:0]         real_upper_copy;
+  logic [PART-1:0]         imag_upper_copy;
+  logic [PART:0]           real_middle_copy;
+  logic [PART:0]           imag_middle_copy;
   logic                    real_carry_copy;
   logic                    imag_carry_copy;
-  logic [LOWER-13:0]       real_lower_copy;
-  logic [LOWER-13:0]       imag_lower_copy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,17 +223,19 @@ module tic_estimator_dft (
     if (bin_pending) begin
       real_upper_copy <= real_upper;
       imag_upper_copy <= imag_upper;
-      real_carry_copy <= real_carry;
-      imag_carry_copy <= imag_carry;
-      real_lower_copy <= real_lower[LOWER-1:12];
-      imag_lower_copy <= imag_lower[LOWER-1:12];
+      real_middle_copy <= {1'b0, real_middle} + (PART + 1)'(real_lower_carry);
+      imag_middle_copy <= {1'b0, imag_middle} + (PART + 1)'(imag_lower_carry);
+      real_carry_copy <= real_middle_carry;
+      imag_carry_copy <= imag_middle_carry;
     end
   end
 
   always_ff @(posedge clk) begin
     if (copy_pending) begin
-      real_shifted <= {real_upper_copy + UPPER'(real_carry_copy), real_lower_copy};
-      imag_shifted <= {imag_upper_copy + UPPER'(imag_carry_copy), imag_lower_copy};
+      real_shifted <= {real_upper_copy + PART'(real_carry_copy) + PART'(real_middle_copy[PART]),
+                       real_middle_copy[PART-1:0]};
+      imag_shifted <= {imag_upper_copy + PART'(imag_carry_copy) + PART'(imag_middle_copy[PART]),
+                       imag_middle_copy[PART-1:0]};
     end
   end
 
