@@ -51,8 +51,13 @@ step parasitics_tic_top signoff run signoff/tic_top.toml --only parasitics --out
 VIEWS_SIGNOFF=build/signoff/tic_top_parasitics step views_extracted make views
 step signoff_tic_top signoff_level tic_top &
 top_signoff=$!
-step floorplan_tic_quad make check-floorplan-quad CHECK_STAGE=9_final
-step floorplan_tic_top make check-floorplan LEVEL=tic_top CHECK_STAGE=9_final
+# The floorplan checks read the stage that they judge: utilization at the
+# start of placement and the chains as stitched. At the final stage the
+# fill cells count as area and the repair buffers in the chains as forks,
+# so both levels fail there (run F12). The routed chains are shifted by
+# scan_shift.
+step floorplan_tic_quad make check-floorplan-quad
+step floorplan_tic_top make check-floorplan LEVEL=tic_top
 step xcheck make xcheck
 step scan_shift make scan-shift
 
