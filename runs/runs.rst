@@ -216,3 +216,23 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - 12 router violations
      - not measured
      - not measured
+   * - F11
+     - `tic_top`
+     - run F8's design rebuilt by `make signoff`; stopped in detailed routing to give its cores to run F12 (closure.rst, run F11)
+     - -0.204 (global route)
+     - -0.471
+     - -0.034
+     - 0
+     - not run
+     - 13,825
+     - not measured
+   * - F12
+     - `tic_top`
+     - write word through a latch; GDS by make, sign-off without drc: SIGNOFF FAIL on setup and four `A_DIN` slews; RTL not adopted (closure.rst, run F12)
+     - -0.442 (sign-off)
+     - -0.541
+     - +0.047 (flow)
+     - 0
+     - 0 in sign-off's routing check
+     - 14,175
+     - not measured

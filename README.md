@@ -78,35 +78,55 @@ Open:
   fails `clk_core` skew across the block at slow (1.081 ns against 0.8 ns).
   The memories' clock pins set it. Their lead came out at 0.80 ns because
   the tree stage delays them at the data gate, where the gate's own
-  registers cap the delay. Two trials did not replace run F8
-  (runs/closure.rst, runs F9 and F10). Run F9 delayed the memories below
+  registers cap the delay. Three trials did not replace run F8
+  (runs/closure.rst, runs F9, F10 and F12). Run F9 delayed the memories below
   the gate with a lead of 0.35 ns, which moved the hold of the write data
   into 428 hold buffers beside the memory column, and its global routing
   did not converge. Run F10 launched the write word on the falling edge
   and needed 34 hold buffers after the tree, but its 384 new flops raise
   the top's starting utilization to 56.8%, over the 56% that the floorplan
-  check allows inside the frozen outline. The RTL and flow are run F8's.
+  check allows inside the frozen outline. Run F12 passes the write word
+  through a latch open while the clock is low (55.9% at the start of
+  placement). Its tree stage spread the block's clock sinks over 0.543 ns
+  at slow, against 0.983 ns for run F8's design, and it routed to GDS
+  with 0 router violations, but its sign-off fails setup by 0.442 ns on
+  one estimator path that crosses the band, and the slew of four memory
+  data pins that its latches drive over long wires
+  (runs/signoff_tic_top_f12.txt). The RTL and flow on main are run F8's;
+  the trial is on branch `f12`.
 - Flat timing in `scan` of run F8 failed hold at 272 endpoints, 268 of them
   `D` pins of scan flops that shift does not capture and 4 removal checks
   timed from a flat mean of the test clock. The script now sets the `D`
   checks aside where the mode holds `SCE` at 1, fails on any scan flop that
   it does not hold, and takes the port delays' reference register from
-  sign-off's own timing. Its self-test passes on placed databases. It has
-  not run on a routed top since.
+  sign-off's own timing. Its self-test passes on placed databases.
 - The model check of run F8's views fails at slow on the register port's
   inputs (up to +0.213 ns against a tolerance of 0.145 ns) and the top's
   scan inputs, and the `scan` model has no arcs for the partitions' chains
   (doc/integration.rst, Timing models). The views script now writes the
   derated setup and hold values and reads scan views of the partition. On
   the partition's sign-off data and the top's tree database the register
-  port and scan groups then pass, but the views have not been built on a
-  routed top, so the committed views are still run F8's and sign-off's
-  `rebuilt` check is a row of `signoff/pending`.
+  port and scan groups then pass. Built on the routed top of run F12
+  (trial), the views came out equal at the whole sign-off run to those
+  built from its extraction-only run, and the model check passed every
+  `func` group at both corners (register port -0.003 ns), but failed the
+  `scan` group at the partitions' sixteen chain inputs: the model's setup
+  is up to 0.515 ns larger and its hold 0.468 ns smaller than flat timing
+  at slow (0.192 ns at fast) (runs/closure.rst, run F12). The committed
+  views are still run F8's and sign-off's `rebuilt` check is a row of
+  `signoff/pending`.
+- Flat timing in `scan` passes on run F12's routed top at both corners
+  (hold +0.201 / +0.047 ns), with the shift-mode `D` checks set aside on
+  the 16,596 scan flops whose `SCE` the mode holds; run F8's design has
+  not been timed flat again with the changed script.
 - No release is made. `make signoff` now runs the levels' sign-off, the
   gate-level stand-in and the other own checks beside the top's flow. Its
   first run from an empty build folder (commit 810a1d3) passed the
   partition's flow and sign-off and was stopped in the top's global
-  routing (run F9).
+  routing (run F9); its second (run F11, commit 035670c) passed the
+  partition's sign-off again and was stopped in the top's detailed
+  routing. Its floorplan checks now read the stages that they judge, since
+  at the final stage both levels fail them (run F12).
 
 Resolved since run F8: the ECO stage and the fix stage share their
 extraction, pin lists, router-violation nets and grid origin
