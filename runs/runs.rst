@@ -236,3 +236,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - 0 in sign-off's routing check
      - 14,175
      - not measured
+   * - F13
+     - `tic_top`
+     - trial: latches over their pins with their own clock taps; global routing, then stopped (closure.rst, trial F13)
+     - -0.501 (global route)
+     - -0.932
+     - -0.161
+     - 0
+     - not run
+     - 14,175
+     - not measured
