@@ -92,8 +92,10 @@ Open:
   with 0 router violations, but its sign-off fails setup by 0.442 ns on
   one estimator path that crosses the band, and the slew of four memory
   data pins that its latches drive over long wires
-  (runs/signoff_tic_top_f12.txt). The RTL and flow on main are run F8's;
-  the trial is on branch `f12`.
+  (runs/signoff_tic_top_f12.txt). Trial F13 fixed the latches over their
+  pins and reached global routing with the same setup path short, so the
+  estimator's placement in the band is what is left. The RTL and flow on
+  main are run F8's; the trials are on branches `f12` and `f13`.
 - Flat timing in `scan` of run F8 failed hold at 272 endpoints, 268 of them
   `D` pins of scan flops that shift does not capture and 4 removal checks
   timed from a flat mean of the test clock. The script now sets the `D`
