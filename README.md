@@ -89,7 +89,8 @@ Open:
   through a latch open while the clock is low (55.9% at the start of
   placement). Its tree stage spread the block's clock sinks over 0.543 ns
   at slow, against 0.983 ns for run F8's design, and it routed to GDS
-  with 0 router violations, but its sign-off fails setup by 0.442 ns on
+  with 0 router violations; flat timing measures 0.609 ns of skew across
+  the block at slow (0.319 ns at fast). But its sign-off fails setup by 0.442 ns on
   one estimator path that crosses the band, and the slew of four memory
   data pins that its latches drive over long wires
   (runs/signoff_tic_top_f12.txt). Trial F13 fixed the latches over their
@@ -112,9 +113,11 @@ Open:
   (trial), the views came out equal at the whole sign-off run to those
   built from its extraction-only run, and the model check passed every
   `func` group at both corners (register port -0.003 ns), but failed the
-  `scan` group at the partitions' sixteen chain inputs: the model's setup
-  is up to 0.515 ns larger and its hold 0.468 ns smaller than flat timing
-  at slow (0.192 ns at fast) (runs/closure.rst, run F12). The committed
+  `scan` group at the partitions' sixteen chain inputs, where the model's
+  setup and hold values differ from flat timing by up to +0.515 and
+  -0.468 ns at slow (0.192 ns at fast), as if the model's clock reached
+  the partitions' first scan flops that much later (runs/closure.rst,
+  run F12). The committed
   views are still run F8's and sign-off's `rebuilt` check is a row of
   `signoff/pending`.
 - Flat timing in `scan` passes on run F12's routed top at both corners
