@@ -94,8 +94,9 @@ Open:
   one estimator path that crosses the band, and the slew of four memory
   data pins that its latches drive over long wires
   (runs/signoff_tic_top_f12.txt). Trial F13 fixed the latches over their
-  pins and reached global routing with the same setup path short, so the
-  estimator's placement in the band is what is left. The RTL and flow on
+  pins and reached global routing with the same setup path short: the
+  ripple carry of the DFT accumulator's lower half (36 gates, 5.5 ns at
+  slow) and a long wire from its end to the carry flop. The RTL and flow on
   main are run F8's; the trials are on branches `f12` and `f13`.
 - Flat timing in `scan` of run F8 failed hold at 272 endpoints, 268 of them
   `D` pins of scan flops that shift does not capture and 4 removal checks
