@@ -92,10 +92,13 @@ $(VIEW_COPIES): $(VIEWS)/inputs.hash
 	cp $$source $@
 
 # Each file with its size and hash, the commit of the scripts and the
-# sign-off runs. VIEWS_RUN names the run where it has a name.
+# sign-off runs. VIEWS_RUN names the run where it has a name. Untracked files
+# are not counted as changes, since the flow reads only tracked ones and
+# OpenROAD's incremental global route can leave a congestion report under a
+# garbled name in the working folder (run F12's functional ECO).
 $(VIEWS)/manifest.json: $(VIEW_FILES)
 	@commit=$$(git rev-parse HEAD) || { echo "views: no git commit"; exit 1; }; \
-	changes=$$(git --no-optional-locks status --porcelain) || { echo "views: no git status"; exit 1; }; \
+	changes=$$(git --no-optional-locks status --porcelain --untracked-files=no) || { echo "views: no git status"; exit 1; }; \
 	files=$$(for file in $(sort $(VIEW_FILES)); do \
 	  jq -n --arg name $$(basename $$file) --argjson bytes $$(stat -c %s $$file) --arg sha256 $$(sha256sum $$file | cut -d ' ' -f 1) \
 	    '{name: $$name, bytes: $$bytes, sha256: $$sha256}'; \
