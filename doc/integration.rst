@@ -46,7 +46,7 @@ abstracts and timing models are kept under views/.
      - the routed database with the corner's parasitics
    * - timing model, `scan`
      - `tic_top_scan_<corner>.lib`
-     - the same, in `scan` mode
+     - the sign-off netlists and parasitics of both levels, in `scan` mode
    * - netlist
      - `tic_top.v`
      - the routed database

@@ -839,11 +839,15 @@ optimistic by up to 0.213 and 0.295 ns at slow. The check fails on them.
 The model writer sets the derates aside, so the views script now times
 every setup and hold value of the model again with the derates on and
 writes those in its place, after proving that the same
-values without derates equal the writer's own within 1 ps. The partition's
-`scan` views are written in the same way, so that the top's `scan` models
-carry the partitions' chains. Neither has been built on a routed top yet,
-and the committed views are still run F8's. The scan models are written with the test clock split
-into one clock for each pin, so that each arc is related to its own pin.
+values without derates equal the writer's own within 1 ps. The top's
+`scan` models are written by sta through the partitions' netlists and
+sign-off parasitics. A partition view holds one setup and hold value for
+each chain input, whatever the slew at the pin, and on the routed top of
+run F12 the top's wires bring 0.45 to 2.08 ns of slew at slow to those
+pins. Models read through views written without input slews were
+optimistic there by up to 0.515 ns. The committed views are still run
+F8's. The scan models are written with the test clock split into one clock
+for each pin, so that each arc is related to its own pin.
 
 ECO flow
 --------

@@ -21,6 +21,7 @@ VIEW_FILES = $(VIEWS)/tic_top.lef $(FUNC_LIBS) $(SCAN_LIBS) $(QUAD_SCAN_LIBS) $(
 VIEW_INPUTS = $(VIEWS_TOP)/9_final.odb $(VIEWS_TOP)/9_final.gds $(VIEWS_TOP)/9_final.v \
   $(QUAD)/9_final.odb $(QUAD)/9_final.v $(QUAD)/tic_quad.lef $(foreach corner,$(CORNERS),$(QUAD)/tic_quad_$(corner).lib) \
   $(VIEWS_SIGNOFF)/report.json $(VIEWS_QUAD_SIGNOFF)/report.json \
+  $(VIEWS_SIGNOFF)/layout/final.v $(VIEWS_QUAD_SIGNOFF)/layout/final.v \
   $(foreach corner,$(CORNERS),$(VIEWS_SIGNOFF)/parasitics/$(corner).spef $(VIEWS_QUAD_SIGNOFF)/parasitics/$(corner).spef) \
   constraints/tic_top.func.sdc constraints/tic_top.scan.sdc constraints/tic_quad.scan.sdc \
   flow/views.mk flow/views_lef.tcl flow/views_lib.tcl flow/common.tcl flow/tic_top.tcl
@@ -64,7 +65,7 @@ $(FUNC_LIBS): $(VIEWS)/tic_top_%.lib: $(VIEWS)/work/slews_%.txt
 	@grep '^views' $(VIEWS)/work/lib_func_$*.log
 
 # The partition's scan views come from its routed database and sign-off
-# parasitics, for the top's scan models to read.
+# parasitics.
 $(QUAD_SCAN_LIBS): $(VIEWS)/tic_quad_scan_%.lib: $(VIEWS)/inputs.hash
 	@echo "views: partition timing model scan $*"
 	@LEVEL=tic_quad OUT_DIR=$(QUAD) FLOW_DIR=flow VIEWS_DIR=$(VIEWS) STEP=partition MODE=scan CORNER=$* \
@@ -72,10 +73,14 @@ $(QUAD_SCAN_LIBS): $(VIEWS)/tic_quad_scan_%.lib: $(VIEWS)/inputs.hash
 	  $(OPENROAD) flow/views_lib.tcl > $(VIEWS)/work/quad_scan_$*.log 2>&1 || { tail -20 $(VIEWS)/work/quad_scan_$*.log; exit 1; }
 	@grep '^views' $(VIEWS)/work/quad_scan_$*.log
 
-$(SCAN_LIBS): $(VIEWS)/tic_top_scan_%.lib: $(VIEWS)/work/slews_%.txt $(VIEWS)/tic_quad_scan_%.lib
+# The scan models are timed by sta through the partitions' netlists and
+# parasitics, from the netlists that the sign-off runs wrote with them.
+$(SCAN_LIBS): $(VIEWS)/tic_top_scan_%.lib: $(VIEWS)/work/slews_%.txt
 	@echo "views: timing model scan $*"
 	@$(VIEWS_ENV) STEP=model MODE=scan CORNER=$* SPEF=$(VIEWS_SIGNOFF)/parasitics/$*.spef \
-	  $(OPENROAD) flow/views_lib.tcl > $(VIEWS)/work/lib_scan_$*.log 2>&1 || { tail -20 $(VIEWS)/work/lib_scan_$*.log; exit 1; }
+	  NETLIST=$(VIEWS_SIGNOFF)/layout/final.v QUAD_NETLIST=$(VIEWS_QUAD_SIGNOFF)/layout/final.v \
+	  QUAD_SPEF=$(VIEWS_QUAD_SIGNOFF)/parasitics/$*.spef \
+	  sta -no_splash -threads 3 -exit flow/views_lib.tcl > $(VIEWS)/work/lib_scan_$*.log 2>&1 || { tail -20 $(VIEWS)/work/lib_scan_$*.log; exit 1; }
 	@grep '^views' $(VIEWS)/work/lib_scan_$*.log
 
 # copies

@@ -1,28 +1,82 @@
+set step $::env(STEP)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+
+# The top's scan model is written by sta from the partitions' netlists and
+# parasitics. A partition view holds one check value for each chain input,
+# whatever the slew there, and the top's wires bring 0.45 to 2.08 ns of slew
+# to those pins (run F12 at slow). openroad reads a partition only as a block.
+set flat [expr {$step eq "model" && $mode eq "scan"}]
+if {$flat != ([info commands ord::get_db] eq "")} {
+  error "views: the top's scan model is written by sta, every other view by openroad"
+}
+
+# openroad's thread setting and logger tee for sta, with its warnings put in
+# the logger's form for the checks below
+if {$flat} {
+  proc set_thread_count {count} {
+    sta::set_thread_count $count
+  }
+  namespace eval utl {}
+  proc utl::teeStringBegin {} {
+    sta::redirect_string_begin
+  }
+  proc utl::teeStringEnd {} {
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    set lines [lmap line [split $text \n] {
+      if {[regexp {^(Warning|Error) (\d+): (.*)$} $line -> kind id message]} {
+        set line [format {[%s STA-%04d] %s} [string toupper $kind] $id $message]
+      }
+      set line
+    }]
+    return [join $lines \n]
+  }
+}
+
 source $::env(FLOW_DIR)/common.tcl
 set_thread_count 3
 set stage_dir $out
 set views $::env(VIEWS_DIR)
-set step $::env(STEP)
-set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 
 # the memory's run-time Liberty copy goes to the views' scratch folder
 set out $views/work
 file mkdir $out
 
-# The top's scan model reads the partition's scan views, which this file
-# writes in the step below, so that the partitions' chains have arcs.
-if {$step eq "model" && $mode eq "scan"} {
-  read_lef $platform/lef/sg13g2_tech.lef
-  read_lef $platform/lef/sg13g2_stdcell.lef
+# The partition's scan exceptions would have to be applied to each instance,
+# as flat timing does. It has none, and the flat model stops if one appears.
+if {$flat} {
+  set file [open constraints/tic_quad.scan.sdc]
+  set text [read $file]
+  close $file
+  if {[regexp -line {^\s*(set_(false_path|multicycle_path|max_delay|min_delay|disable_timing)\M.*)$} $text -> line]} {
+    error "views: constraints/tic_quad.scan.sdc holds an exception that the flat scan model leaves out: $line"
+  }
   read_liberty $platform/lib/sg13g2_stdcell_$corner_name.lib
-  read_lef $platform/lef/$sram.lef
   read_liberty [memory_liberty $platform/lib/${sram}_$sram_corner_name.lib]
-  read_lef $::env(QUAD_DIR)/tic_quad.lef
-  read_liberty $views/tic_quad_scan_$corner_name.lib
+  read_verilog $::env(QUAD_NETLIST)
+  read_verilog $::env(NETLIST)
+  utl::teeStringBegin
+  link_design tic_top
+  set text [utl::teeStringEnd]
+  if {[regexp -line {^\[(WARNING|ERROR) .*$} $text message]} {
+    error "views: link: $message"
+  }
+  set partitions [lsort [lmap cell [get_cells *] {
+    if {[get_property $cell ref_name] ne "tic_quad"} continue
+    get_full_name $cell
+  }]]
+  if {$partitions ne {u_quad0 u_quad1 u_quad2 u_quad3}} {
+    error "views: the top holds the partitions {$partitions}"
+  }
+  foreach partition $partitions {
+    if {[llength [get_cells -quiet $partition/*]] == 0} {
+      error "views: $partition has no netlist"
+    }
+  }
 } else {
   read_views
+  read_db $stage_dir/9_final.odb
 }
-read_db $stage_dir/9_final.odb
 set ::clock_tree_built 1
 set slews $out/slews_$corner_name.txt
 
@@ -105,10 +159,14 @@ proc shift_checks {} {
 }
 
 # Every driver with a load must have parasitics. The tree builder's dummy
-# loads and a few cells drive no net, so the extractor leaves them out.
-proc read_parasitics {spef} {
+# loads and a few cells drive no net, so the extractor leaves them out. A
+# partition's parasitics are read once for each instance.
+proc read_parasitics {spef {partition_spef ""} {partitions {}}} {
   utl::teeStringBegin
   read_spef $spef
+  foreach partition $partitions {
+    read_spef -path $partition $partition_spef
+  }
   report_parasitic_annotation -report_unannotated
   set text [utl::teeStringEnd]
   if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
@@ -147,7 +205,11 @@ proc read_parasitics {spef} {
   if {[llength $loaded] > 0} {
     error "views: $spef leaves [llength $loaded] drivers with loads unannotated, first [lindex $loaded 0]"
   }
-  puts "views: $spef read, $unannotated drivers without parasitics and without loads"
+  set read $spef
+  if {[llength $partitions] > 0} {
+    append read " and $partition_spef for [join $partitions {, }]"
+  }
+  puts "views: $read read, $unannotated drivers without parasitics and without loads"
 }
 
 # Worst setup and hold value of each input, transition, clock pin and edge,
@@ -317,7 +379,11 @@ close $file
 if {$count != [llength [all_inputs]]} {
   error "views: $slews holds $count input slews for [llength [all_inputs]] inputs"
 }
-read_parasitics $::env(SPEF)
+if {$flat} {
+  read_parasitics $::env(SPEF) $::env(QUAD_SPEF) $partitions
+} else {
+  read_parasitics $::env(SPEF)
+}
 
 # The functional model carries every clock pin's insertion and the port
 # timing of func. The scan model holds test_mode and scan_en at 1 with the
