@@ -324,8 +324,14 @@ arrive early by a lead of 0.35 ns at slow and 0.16 ns at fast. Their
 address and control pins need up to 0.85 ns of hold at slow, but every
 memory clock pin counts in the block's skew, so the lead is what the 0.8 ns
 skew limit leaves beside the registers' own spread. Hold repair adds the
-rest on the data side. The write word needs no lead, since it passes a
-latch that is open only while the clock is low (RTL freeze, later changes).
+rest on the data side. The write word passes a latch that is open only
+while the clock is low (RTL freeze, later changes), so it needs no lead at
+the memory. Each memory's latches stand in one row over its `A_DIN` pins
+and hang on taps of their own below the data gate. They lead the register
+mean by 0.15 ns at slow and 0.10 ns at fast, which is what the hold of
+their `D` needs (run F12 missed it by 0.05 ns at fast with no lead), since
+the memories' full lead on those taps set the tree's target 0.24 ns later
+(trial F13).
 The memories' delay stands below the data gate, on the first buffer of
 their own tree, so that the gate's registers keep the register mean.
 Delay cells scale about 2.2 times between the corners and long
@@ -790,6 +796,17 @@ Later changes
        falling-edge register in place of the latch (run F10) took the top's
        starting utilization to 56.8%, over the 56% allowed; the latches
        take it to 55.9% (run F12)
+   * - `tic_estimator_dft`
+     - each DFT sum is held in three 12-bit parts in place of two 18-bit
+       halves, and the carry out of each part reaches the next one a cycle
+       later. The pending carries are added when the sum is copied, in the
+       same two cycles as before, so `bin_ready` keeps its timing and the
+       results are unchanged.
+     - sign-off of run F12 missed setup by 0.442 ns on
+       `u_dft.real_clear[0]` to `u_dft.real_carry`: the lower half's ripple
+       carry of 36 gates took 5.5 ns at slow, and placement left the carry
+       flop about 425 um from the end of its adder (trial F13: -0.501 ns at
+       global routing)
 
 Each pair `q` has a 48-bit register `pair_word[q]` that holds the word of
 whichever of `u_memory_a<q>` and `u_memory_b<q>` is being read, or 0, and a
