@@ -1,8 +1,9 @@
 # The top's last violations, fixed on the scan ECO's routed database in func:
 # memory-bus repeaters that repair left in another pair's gap, slew and
 # capacitance on nets that detour round the memory column, and setup on the
-# transform's long carry chains. Sizing keeps every wire as routed, so the
-# extracted parasitics stay valid while the stage times its own changes.
+# transform's long carry chains, and by useful skew where sizing is not
+# enough. Sizing keeps every wire as routed, so the extracted parasitics stay
+# valid while the stage times its own changes.
 source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/extract.tcl
 set stage 8_eco_fix
@@ -173,6 +174,55 @@ proc size_setup_paths {margin} {
   }
 }
 
+# A register that sizing leaves short of setup, and that has room on the
+# paths it launches and on the hold paths into it, takes its clock later
+# through buffers ahead of its clock pin. The buffer's delay is a guess at
+# slow, about half of it at fast; the stage times the result again.
+set skew_buffer sg13g2_buf_2
+set skew_step 0.10
+proc skew_setup_ends {margin} {
+  global stage skew_buffer skew_step round
+  # path objects do not survive a netlist change, so the ends are read first
+  set short {}
+  foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+    lappend short [list [get_full_name [get_cells -of_objects [get_property $end endpoint]]] [get_property $end slack]]
+  }
+  set index 0
+  set done {}
+  foreach entry $short {
+    lassign $entry name slack
+    if {[dict exists $done $name]} {
+      continue
+    }
+    dict set done $name 1
+    set cell [get_cells [escaped $name]]
+    if {![regexp {^sg13g2_s?df} [get_property $cell ref_name]]} {
+      puts "$stage: skew: $name is no flop, left"
+      continue
+    }
+    set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+    set buffers [expr {int(ceil(($margin - $slack) / $skew_step))}]
+    set delay [expr {$buffers * $skew_step}]
+    set launched [find_timing_paths -from $clock_pin -path_delay max]
+    set out_slack [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] : 1e9}]
+    set held [find_timing_paths -to $cell -path_delay min]
+    set hold_slack [expr {[llength $held] ? [get_property [lindex $held 0] slack] : 1e9}]
+    if {$buffers > 3 || $out_slack < $delay + 0.3 || $hold_slack < $delay / 2 + 0.05} {
+      puts [format "%s: skew: %s left at %.3f ns, %d buffers wanted, %.3f ns launched, %.3f ns hold" \
+        $stage $name $slack $buffers $out_slack $hold_slack]
+      continue
+    }
+    for {set count 0} {$count < $buffers} {incr count} {
+      set net [get_nets -of_objects $clock_pin]
+      insert_buffer -buffer_cell $skew_buffer -net $net -load_pins $clock_pin \
+        -buffer_name clock_skew${round}_${index}_$count -net_name clock_skew${round}_${index}_${count}_net
+    }
+    puts [format "%s: skew: %s at %.3f ns, %d buffers ahead of its clock pin (%.3f ns launched, %.3f ns hold)" \
+      $stage $name $slack $buffers $out_slack $hold_slack]
+    incr index
+  }
+}
+
 # driver of each slew or capacitance violator, one step up
 proc size_electrical {} {
   global out stage round
@@ -180,6 +230,7 @@ proc size_electrical {} {
     set report $out/${stage}_round${round}_electrical$pass.rpt
     report_check_types -max_slew -max_capacitance -violators > $report
     set drivers {}
+    set loads {}
     set file [open $report]
     foreach line [split [read $file] \n] {
       if {![regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+ \(VIOLATED\)} $line -> name]} {
@@ -197,7 +248,11 @@ proc size_electrical {} {
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
       }
       foreach d $driver {
-        dict set drivers [get_full_name [get_cells -of_objects $d]] 1
+        set name [get_full_name [get_cells -of_objects $d]]
+        dict set drivers $name 1
+        if {[get_property $pin direction] eq "input"} {
+          dict lappend loads $name $pin
+        }
       }
     }
     close $file
@@ -205,11 +260,34 @@ proc size_electrical {} {
       return
     }
     foreach name [dict keys $drivers] {
-      if {![size_up [get_cells [escaped $name]] "electrical pass $pass"]} {
-        puts "$stage: $name has no larger drive"
+      if {[size_up [get_cells [escaped $name]] "electrical pass $pass"]} {
+        continue
+      }
+      puts "$stage: $name has no larger drive"
+      if {[dict exists $loads $name]} {
+        foreach pin [dict get $loads $name] {
+          buffer_memory_pin $pin "electrical pass $pass"
+        }
       }
     }
   }
+}
+
+# A memory pin that its driver cannot reach with a sharp edge gets a buffer
+# of its own beside it, which takes the pin off the long wire.
+proc buffer_memory_pin {pin why} {
+  global stage block sram dbu
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] ne $sram} {
+    return
+  }
+  set inst [$block findInst [get_full_name $cell]]
+  set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list $x $y] -buffer_name memory_pin_buffer
+  puts "$stage: $why: [get_full_name $pin] takes a buffer of its own"
 }
 
 set violated [violated_nets $out/${input}_drc.rpt]
@@ -253,6 +331,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set moved [move_memory_repeaters]
   puts "$stage: round $round: [llength $moved] memory-bus repeaters moved into their loads' gap"
   size_setup_paths $eco_setup_margin
+  skew_setup_ends $eco_setup_margin
   size_electrical
   repair_timing -hold -hold_margin 0.02
 
