@@ -16,9 +16,15 @@ simulation, a `tool:` row of the sign-off pending list, because the sign-off
 command's own gate-level build hangs in calibration. The project's own
 gate-level simulation of the calibration stands in for it. No release has
 been made. Figures below are from run F8 unless a table names another run,
-and the open items are collected in the last section. The abstracts and
-timing models under views/ are those of run F8, the partition's unchanged
-since run F5.
+and the open items are collected in the last section.
+
+Run F14 replaces run F8's top on the same partition (runs/closure.rst, run
+F14): the DFT accumulator holds its sums in three parts, the memories' write
+word passes a latch, and the fix stage adds useful skew and memory pin
+buffers. The top's timing models under views/ are run F14's, written from
+sign-off's extraction of its final database; the abstract is unchanged, and
+the partition's views are unchanged since run F5. The tables of this
+document that name run F8 have not yet been measured again on run F14.
 
 Views
 -----
@@ -1032,6 +1038,15 @@ therefore does not time those paths in `scan`. Flat timing does. Until these
 are closed the chip must add the figures above to the register port and the
 top's scan inputs, or time them flat, and must time the partitions' chains
 flat.
+
+The committed models are now run F14's, and on them the model check passes
+in all four sessions. The register port is within 0.003 ns, since the
+views script writes the derated setup and hold values, and the `scan`
+group, whose models are now timed through the partitions' netlists and
+parasitics, is within 0.057 ns at slow and 0.036 ns at fast, with arcs for
+all twenty chains. The largest difference of any group is 0.095 ns (the
+converter frames' hold at slow). The remarks above on run F8's register
+port and scan inputs no longer apply to the committed models.
 
 Known limits and open items
 ---------------------------

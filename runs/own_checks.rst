@@ -576,3 +576,12 @@ option existed). Every run passed. Each model built in 781 to 803 s.
 The same four tests fail in the sign-off command's `gatesim` on both
 netlists of run F8, so its `tool:` row stays, with this run as its
 stand-in.
+
+Run F14
+~~~~~~~
+
+On run F14's synthesized netlists (`NETLISTS=synth JOBS=2`, seed 1) the
+model built in 683 s and every test passed: `calibration` in 2,400 s,
+`cal_guards` in 2,558 s, `cal_reject` in 2,839 s and `commit_window` in
+4,070 s, beside the top's flow. The final netlists of run F14 have not
+been simulated.

@@ -246,3 +246,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - not run
      - 14,175
      - not measured
+   * - F14
+     - `tic_top`
+     - DFT sums in three parts, latches over their pins with a lead of their own; GDS by make, fix stage with useful skew and memory pin buffers (closure.rst, run F14)
+     - 0.000 (flow)
+     - 0.000
+     - +0.038 (flow)
+     - 0
+     - 0 in sign-off's routing check
+     - 14,216
+     - not measured
