@@ -248,11 +248,11 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - not measured
    * - F14
      - `tic_top`
-     - DFT sums in three parts, latches over their pins with a lead of their own; GDS by make, fix stage with useful skew and memory pin buffers (closure.rst, run F14)
-     - 0.000 (flow)
+     - DFT sums in three parts, latches over their pins with a lead of their own; fix stage with useful skew and memory pin buffers; SIGNOFF OPEN, only the gatesim tool row (closure.rst, run F14)
+     - 0.000 (sign-off)
      - 0.000
-     - +0.038 (flow)
+     - +0.038 (sign-off)
      - 0
-     - 0 in sign-off's routing check
+     - 0 (sign-off drc)
      - 14,216
      - not measured
