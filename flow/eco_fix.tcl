@@ -223,6 +223,85 @@ proc skew_setup_ends {margin} {
   }
 }
 
+# A delay cell of the top's own tree drives one short net, to the next cell
+# of its chain or to its tap. Where the global router could not cross a
+# crowded gcell it sent that net round a detour, which the tree stage's
+# balance, timed before routing, cannot see: in run F14 one buf_2 drove
+# 0.06 pF of wire round a 260 um loop to a tap 24 um away, and the 26
+# registers below that tap arrived 0.25 ns after the tap's siblings. A delay
+# cell whose output wire, extracted at slow, holds more than four times the
+# capacitance of a straight wire across its pins (and over 0.02 pF) is taken
+# out of its chain: the cell ahead of it drives its load directly, over a
+# new wire that is routed with the stage's other changes. The point then
+# arrives one step (about 0.11 ns at slow) earlier than the tree stage set
+# it, in place of the detour's delay late.
+set detour_factor 4.0
+set detour_floor 0.02
+set straight_wire_cap 0.2e-3
+proc bypass_detoured_delays {} {
+  global block dbu stage detour_factor detour_floor straight_wire_cap
+  set scene [sta::find_scene slow]
+  set bypassed 0
+  foreach inst [$block getInsts] {
+    if {![string match clock_delay* [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst getFirstOutput]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+      error "$stage: delay cell [$inst getName] is not connected"
+    }
+    set net [$output getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "$stage: no timing net for [$net getName]"
+    }
+    set wire [expr {[$sta_net wire_capacitance $scene max] * 1e12}]
+    set limit [expr {max($detour_floor, $detour_factor * $straight_wire_cap * $span)}]
+    if {$wire <= $limit} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $output} {
+        lappend loads $iterm
+      }
+    }
+    set feed [$input getNet]
+    puts [format "%s: detour: %s (%s) drives %.4f pF of wire over pins %.1f um apart (limit %.4f pF), taken out of its chain; %s drives %s" \
+      $stage [$inst getName] [[$inst getMaster] getName] $wire $span $limit [$feed getName] \
+      [join [lmap iterm $loads {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] {, }]]
+    $inst setDoNotTouch 0
+    set held {}
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      if {[$load isDoNotTouch]} {
+        $load setDoNotTouch 0
+        lappend held $load
+      }
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    $input disconnect
+    $output disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    foreach load $held {
+      $load setDoNotTouch 1
+    }
+    incr bypassed
+  }
+  puts "$stage: detour: $bypassed delay cells taken out of their chains"
+}
+
 # driver of each slew or capacitance violator, one step up
 proc size_electrical {} {
   global out stage round
@@ -328,6 +407,9 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   global_route -start_incremental -grid_origin $origin
 
+  if {$round == 1} {
+    bypass_detoured_delays
+  }
   set moved [move_memory_repeaters]
   puts "$stage: round $round: [llength $moved] memory-bus repeaters moved into their loads' gap"
   size_setup_paths $eco_setup_margin
