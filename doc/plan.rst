@@ -919,6 +919,22 @@ valid while the stage times its own changes. Hold is repaired at a 0.02 ns
 margin. The changed nets and the own tree's ruled nets are routed again, and
 the stage takes a second round on its own extraction if a miss remains; it
 then times `scan` on the same parasitics for its log.
+
+Three rules of the fix stage came later. A register that sizing leaves
+short of setup takes its clock later through one to three `buf_2` ahead of
+its clock pin (useful skew, at 0.10 ns a buffer at slow), but only where the
+paths it launches keep the delay plus 0.3 ns and its hold paths half the
+delay plus 0.05 ns (run F14, the divider's subtractor). A memory pin over
+its slew limit whose driver has no larger drive gets a `buf_4` of its own
+beside the pin (run F14, `A_ADDR[6]`). And in the first round, before any
+repair, a delay cell of the top's own tree whose output wire holds more than
+four times the capacitance of a straight wire across its pins, and over
+0.02 pF, is taken out of its chain, so that the cell ahead drives its load
+over a new wire. The tree stage balances its delay chains on placement
+parasitics, and the global router can still send a chain's short net round
+a detour: in run F14 one `buf_2` drove 0.060 pF round a 260 um loop to a tap
+14 um away, and the tap's 26 registers arrived 0.25 ns after their siblings.
+Without the cell the tap arrives about one step early instead (run F15).
 Fill, the stream and the views then follow from `8_eco` (`8_eco_fix` at the
 top), and sign-off is repeated in full. The stream carries no timestamps, so
 a rerun of the final stage on the same database writes the same bytes, and
