@@ -325,6 +325,47 @@ proc derate_checks {view} {
     [llength $written] {*}$largest]
 }
 
+# The model writer lists a pin's timing groups in the order that sta's
+# threads found them: two builds of run F15's scan model from the same
+# parasitics differed only in that order. Each run of consecutive timing
+# groups is sorted by its text, so that a rebuilt model equals the committed
+# one byte for byte.
+proc sort_timing_groups {view} {
+  set file [open $view]
+  set lines [split [read $file] \n]
+  close $file
+  set result {}
+  set groups {}
+  set group {}
+  set depth 0
+  foreach line $lines {
+    if {$depth == 0 && [regexp {^\s*timing\(\) \{$} $line]} {
+      set depth 1
+      set group [list $line]
+      continue
+    }
+    if {$depth > 0} {
+      lappend group $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth == 0} {
+        lappend groups [join $group \n]
+      }
+      continue
+    }
+    if {[llength $groups]} {
+      lappend result {*}[lsort $groups]
+      set groups {}
+    }
+    lappend result $line
+  }
+  if {$depth != 0 || [llength $groups]} {
+    error "views: $view ends inside a timing group"
+  }
+  set file [open $view w]
+  puts -nonewline $file [join $result \n]
+  close $file
+}
+
 # every clock pin must carry its tree delay, or the tree was missed
 proc tree_delays {view clocks} {
   global mode corner_name
@@ -354,6 +395,7 @@ if {$step eq "partition"} {
   write_timing_model -library_name $name -cell_name tic_quad $view
   derate_checks $view
   tree_delays $view {clk_core fwd_clk}
+  sort_timing_groups $view
   exit
 }
 
@@ -393,3 +435,4 @@ set view $views/$name.lib
 write_timing_model -library_name $name -cell_name tic_top $view
 derate_checks $view
 tree_delays $view {clk_core clk_reg fwd_clk0 fwd_clk1 fwd_clk2 fwd_clk3}
+sort_timing_groups $view
