@@ -16,12 +16,23 @@ OPENROAD = openroad -no_splash -exit
 export LEVEL FLOW_HOME
 export OUT_DIR = $(BUILD)
 export FLOW_DIR = flow
-export QUAD_DIR = $(QUAD)
 export SDC
 
+# The top is placed and routed against the partition's committed views,
+# which the partition's sign-off holds equal to those rebuilt from its
+# routed database ([[rebuilt]]), so that the top's stages need not wait for
+# the partition's flow. Only the top's final stage, which merges the
+# partition's layout, reads the partition's build (QUAD_BUILD). Placement-
+# only runs (ci) give QUAD_VIEW_DIR=$(QUAD) and use the views of the
+# partition's placed database.
 QUAD_VIEWS = $(QUAD)/tic_quad.lef $(foreach corner,$(CORNERS),$(QUAD)/tic_quad_$(corner).lib)
+QUAD_VIEW_DIR ?= views
+export QUAD_BUILD = $(QUAD)
 ifeq ($(LEVEL),tic_top)
-VIEWS = $(QUAD_VIEWS)
+export QUAD_DIR = $(QUAD_VIEW_DIR)
+VIEWS = $(QUAD_VIEW_DIR)/tic_quad.lef $(foreach corner,$(CORNERS),$(QUAD_VIEW_DIR)/tic_quad_$(corner).lib)
+else
+export QUAD_DIR = $(QUAD)
 endif
 
 # A stage reruns when the hash of what it reads changes, never for a date alone.
@@ -63,12 +74,17 @@ export ABSTRACT_STAGE
 quad:
 	$(MAKE) final abstract LEVEL=tic_quad
 
-top: quad
+# the top's stages up to the fix stage side by side with the partition's
+# flow, then the top's final stage on both
+top:
+	$(MAKE) quad & quad=$$!; \
+	$(MAKE) eco_fix LEVEL=tic_top; top=$$?; \
+	wait $$quad && [ $$top -eq 0 ]
 	$(MAKE) final LEVEL=tic_top
 
 top-place:
 	$(MAKE) place abstract LEVEL=tic_quad ABSTRACT_STAGE=5_place
-	$(MAKE) place LEVEL=tic_top ABSTRACT_STAGE=5_place
+	$(MAKE) place LEVEL=tic_top ABSTRACT_STAGE=5_place QUAD_VIEW_DIR=$(QUAD)
 
 signoff:
 	bash scripts/signoff.sh
@@ -167,7 +183,7 @@ $(BUILD)/8_eco_fix.odb: $(BUILD)/8_eco_fix.hash
 
 FINAL_INPUT = $(if $(filter tic_top,$(LEVEL)),8_eco_fix,8_eco)
 
-$(BUILD)/9_final.hash: $(BUILD)/$(FINAL_INPUT).odb flow/final.tcl flow/extract.tcl flow/gds.py $(SETTINGS) $(SDC) FORCE
+$(BUILD)/9_final.hash: $(BUILD)/$(FINAL_INPUT).odb flow/final.tcl flow/extract.tcl flow/gds.py $(SETTINGS) $(SDC) $(if $(filter tic_top,$(LEVEL)),$(QUAD)/9_final.gds) FORCE
 	$(call hash,$(SDC))
 
 $(BUILD)/9_final.gds: $(BUILD)/9_final.hash
@@ -190,7 +206,7 @@ $(QUAD)/tic_quad_%.lib: $(QUAD)/abstract.hash
 	@CORNER=$* $(OPENROAD) flow/lib.tcl > $(QUAD)/lib_$*.log 2>&1 || { tail -20 $(QUAD)/lib_$*.log; exit 1; }
 endif
 
-ifeq ($(LEVEL),tic_top)
+ifeq ($(LEVEL)$(QUAD_VIEW_DIR),tic_top$(QUAD))
 $(QUAD_VIEWS): quad-views
 .PHONY: quad-views
 quad-views:

@@ -29,7 +29,9 @@ report_stage_timing 9_final
 set views [list $platform/gds/sg13g2_stdcell.gds]
 set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
 if {$level eq "tic_top"} {
-  lappend views $platform/gds/$sram.gds $::env(QUAD_DIR)/9_final.gds
+  # the partition's layout from its build, its abstract from the views that
+  # the top was built against
+  lappend views $platform/gds/$sram.gds $::env(QUAD_BUILD)/9_final.gds
   lappend lefs $platform/lef/$sram.lef $::env(QUAD_DIR)/tic_quad.lef
 }
 exec $::env(PYTHON_EXE) $flow_dir/gds.py $level $out/9_final.def $out/9_final.gds \

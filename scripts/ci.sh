@@ -46,7 +46,7 @@ step early_tic_quad verdict "$out/early_tic_quad.txt" signoff run signoff/tic_qu
 step flow_tic_top make top-place
 step early_tic_top verdict "$out/early_tic_top.txt" signoff run signoff/tic_top.toml --early build/tic_top/4_global_place.odb --out "$out/early_tic_top"
 step floorplan_tic_quad make check-floorplan-quad
-step floorplan_tic_top make check-floorplan LEVEL=tic_top
+step floorplan_tic_top make check-floorplan LEVEL=tic_top QUAD_VIEW_DIR=build/tic_quad
 step floorplan_check_fails_on_bad_input make check-floorplan-selftest
 step scan_shift make scan-shift
 step scan_shift_fails_on_broken_chain make scan-shift-selftest

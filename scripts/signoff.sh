@@ -30,32 +30,34 @@ signoff_level() {
   tail -n 1 "$out/signoff_$level.log" | grep -q '^SIGNOFF PASS'
 }
 
-step flow_tic_quad make quad
-
-# The partition's sign-off and the simulations of the top's synthesized
-# netlist run beside the top's flow, which is most of the wall time.
-step signoff_tic_quad signoff_level tic_quad &
-quad_signoff=$!
+# The top's stages up to the fix stage read the partition's committed views,
+# so they run beside the partition's flow, which is most of an hour. The
+# partition's sign-off and the simulations of the synthesized netlists follow
+# the partition's flow, still beside the top's, which is most of the wall
+# time.
+step synth_tic_quad make synth LEVEL=tic_quad
 step synth_tic_top make synth LEVEL=tic_top
-NETLISTS=synth JOBS=2 OUT=build/own_checks/gate_sim_synth step gate_sim_synth bash scripts/gate_sim.sh &
-synth_sims=$!
-step flow_tic_top make top
+(
+  step flow_tic_quad make quad
+  NETLISTS=synth JOBS=2 OUT=build/own_checks/gate_sim_synth step gate_sim_synth bash scripts/gate_sim.sh &
+  step signoff_tic_quad signoff_level tic_quad
+  wait
+) &
+quad=$!
+step route_tic_top make eco_fix LEVEL=tic_top
+wait $quad
+step flow_tic_top make final LEVEL=tic_top
 NETLISTS=final JOBS=3 OUT=build/own_checks/gate_sim_final step gate_sim_final bash scripts/gate_sim.sh &
 final_sims=$!
 
 # The views are written from sign-off's own extraction, and the whole
 # sign-off run then holds the committed views equal to them. The top's lvs
-# reads the partition's sign-off report.
-wait $quad_signoff
+# reads the partition's sign-off report. The views' sessions, one for each
+# mode and corner, run three at a time.
 step parasitics_tic_top signoff run signoff/tic_top.toml --only parasitics --out build/signoff/tic_top_parasitics
-VIEWS_SIGNOFF=build/signoff/tic_top_parasitics step views_extracted make views
+VIEWS_SIGNOFF=build/signoff/tic_top_parasitics step views_extracted make -j3 views
 step signoff_tic_top signoff_level tic_top &
 top_signoff=$!
-# The floorplan checks read the stage that they judge: utilization at the
-# start of placement and the chains as stitched. At the final stage the
-# fill cells count as area and the repair buffers in the chains as forks,
-# so both levels fail there (run F12). The routed chains are shifted by
-# scan_shift.
 step floorplan_tic_quad make check-floorplan-quad
 step floorplan_tic_top make check-floorplan LEVEL=tic_top
 step xcheck make xcheck
@@ -64,12 +66,13 @@ step scan_shift make scan-shift
 # the hand-off set and its manifest name the whole sign-off run, whose
 # parasitics the flat timing and the model check read too
 wait $top_signoff
-step views make views
-step flat_timing make flat-timing
+step views make -j3 views
+step flat_timing make flat-timing &
+flat=$!
 step model_check make model-check
-wait $synth_sims $final_sims
+wait $flat $final_sims
 
-steps="flow_tic_quad signoff_tic_quad synth_tic_top gate_sim_synth flow_tic_top parasitics_tic_top
+steps="synth_tic_quad flow_tic_quad signoff_tic_quad synth_tic_top gate_sim_synth route_tic_top flow_tic_top parasitics_tic_top
   views_extracted signoff_tic_top gate_sim_final floorplan_tic_quad floorplan_tic_top xcheck scan_shift
   views flat_timing model_check"
 echo
