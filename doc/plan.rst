@@ -836,6 +836,15 @@ kit's cell abstract, at the pin's layer. A pin with neither stops the
 stage. The metal inside the partition between the pin and the gate is not
 counted.
 
+The top is placed and routed against the partition's abstract and timing
+views as committed under views/, not against those that the partition's
+build writes. The partition's sign-off holds the two equal (`rebuilt`), so
+the top reads the same bytes either way, and its stages up to the fix stage
+need not wait for the partition's flow. Only the top's final stage reads
+the partition's build, for its layout. `make signoff` therefore runs the
+two flows side by side. A change to the partition means new committed
+views first, and then the top is built again on them.
+
 Timing models
 -------------
 

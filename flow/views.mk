@@ -100,10 +100,12 @@ $(VIEW_COPIES): $(VIEWS)/inputs.hash
 # sign-off runs. VIEWS_RUN names the run where it has a name. Untracked files
 # are not counted as changes, since the flow reads only tracked ones and
 # OpenROAD's incremental global route can leave a congestion report under a
-# garbled name in the working folder (run F12's functional ECO).
+# garbled name in the working folder (run F12's functional ECO). Nor are the
+# records under runs/, which sign-off's --record writes before the views are
+# built in make signoff.
 $(VIEWS)/manifest.json: $(VIEW_FILES)
 	@commit=$$(git rev-parse HEAD) || { echo "views: no git commit"; exit 1; }; \
-	changes=$$(git --no-optional-locks status --porcelain --untracked-files=no) || { echo "views: no git status"; exit 1; }; \
+	changes=$$(git --no-optional-locks status --porcelain --untracked-files=no -- . ':!runs') || { echo "views: no git status"; exit 1; }; \
 	files=$$(for file in $(sort $(VIEW_FILES)); do \
 	  jq -n --arg name $$(basename $$file) --argjson bytes $$(stat -c %s $$file) --arg sha256 $$(sha256sum $$file | cut -d ' ' -f 1) \
 	    '{name: $$name, bytes: $$bytes, sha256: $$sha256}'; \

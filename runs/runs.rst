@@ -256,3 +256,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - 0 (sign-off drc)
      - 14,216
      - not measured
+   * - F15
+     - `tic_top`
+     - run F14's scan ECO database through the fix stage with the rule for detoured clock delay cells; SIGNOFF OPEN, only the gatesim tool row; flat timing passes every target (closure.rst, run F15)
+     - 0.000 (sign-off)
+     - 0.000
+     - +0.043 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 14,216
+     - not measured
