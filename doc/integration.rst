@@ -9,22 +9,22 @@ the merged GDS. The ports, registers and behaviour are stated in the
 interface specification, and this document gives what the chip's layout and
 timing need on top of it.
 
-The partition is signed off in run F5, and again in run F8 on the stream
-that run F8 wrote from the same database. The top's sign-off of run F8 gives
-SIGNOFF OPEN with 29 checks passed. Its one open check is gate-level
-simulation, a `tool:` row of the sign-off pending list, because the sign-off
-command's own gate-level build hangs in calibration. The project's own
-gate-level simulation of the calibration stands in for it. No release has
-been made. Figures below are from run F8 unless a table names another run,
-and the open items are collected in the last section.
+The partition is signed off in run F5, again in run F8 on the stream that
+run F8 wrote from the same database, and again on the RTL of run F14 with
+run F8's databases (SIGNOFF PASS, 29 checks). The top of run F15 is run
+F14's database with one more rule in the fix stage, which takes a clock
+delay cell whose routed wire made a detour out of its chain (Closure runs,
+run F15 of the top). Its sign-off (signoff 1.6d) gives SIGNOFF OPEN with
+30 checks passed. The one open check is gate-level simulation, a `tool:`
+row of the sign-off pending list, for which the project's own gate-level
+simulation of the calibration stands in. No release has been made yet.
 
-Run F14 replaces run F8's top on the same partition (runs/closure.rst, run
-F14): the DFT accumulator holds its sums in three parts, the memories' write
-word passes a latch, and the fix stage adds useful skew and memory pin
-buffers. The top's timing models under views/ are run F14's, written from
-sign-off's extraction of its final database; the abstract is unchanged, and
-the partition's views are unchanged since run F5. The tables of this
-document that name run F8 have not yet been measured again on run F14.
+The top's timing models under views/ are run F15's, written from sign-off's
+extraction of its final database. The abstract under views/ is run F8's,
+and it equals the one built from run F15. The partition's views are
+unchanged since run F5. Figures below are from run F15 unless a table or
+sentence names another run, and the open items are collected in the last
+section.
 
 Views
 -----
@@ -76,9 +76,10 @@ The parasitics of the slow corner carry the maximum capacitance (1.12 times
 nominal) and those of the fast corner the minimum (0.88 times), as their
 headers state. The memories have no view at -40 C, and the fast models use
 their -55 C view. The run name in the manifest is taken from `VIEWS_RUN` when
-it is given (`make views VIEWS_RUN=F8`). The manifest of run F8's views
-names run F8 for both sign-off runs and commit 33cafc9 with a clean tree,
-and its database checksum equals the one in the top's sign-off report.
+it is given (`make views VIEWS_RUN=F15`). The database checksum in the
+manifest of run F15's views equals the one in the top's sign-off report of
+run F15, and the sign-off run's `rebuilt` check holds the committed abstract
+and timing models equal to the built ones.
 
 Outline and orientation
 -----------------------
@@ -137,7 +138,9 @@ Each quad's 30 pins run west to east as `adc<q>_data[0]` to `[13]`,
 `fwd_clk<q>`, `adc<q>_frame` and `adc<q>_data[14]` to `[27]`, 9.6 um apart.
 The 209 output pins run `dsp_data[0]` to `[207]` and then `dsp_valid`, about
 3.9 um apart. South pins are Metal2 shapes of 0.20 x 1.00 um and west pins
-Metal3 shapes of 1.00 x 0.20 um, each touching the outline.
+Metal3 shapes of 1.00 x 0.20 um, each touching the outline. In the abstract
+of run F15 all 421 signal pins and the 92 supply stripes are at the places
+given in the tables below.
 
 .. pin table begin
 
@@ -599,20 +602,20 @@ has a stripe of `VDD` 6.2 um east of it. TopMetal2 is left to the chip. The
 drop figures below count from these pins, so the chip's TopMetal2 grid must
 cross every stripe of both nets and join it with TopVia2 at every crossing.
 
-The block draws 231.6 mW at the typical corner on the sign-off's workload,
-196.3 mW of it in the four partitions. Each partition draws 49.1 mW, which
-is about 5.0 mA on each of the eight stripes of a net over it, or 4.2 uA per
-um of stripe. A 2.2 um TopMetal1 stripe has 9.5 mohm per um (0.021 ohm per
-square), so the drop along a stripe midway between two TopMetal2 straps `P`
-um apart is 4.2 uA/um x 9.5 mohm/um x P^2 / 8. That is 0.2 mV (0.02% of
-1.2 V) for straps 200 um apart and 9.4 mV (0.78%) for a stripe fed only at
-its two ends.
+In run F15 the block draws 232.0 mW at the typical corner on the sign-off's
+workload, 196.3 mW of it in the four partitions. Each partition draws
+49.1 mW, which is about 5.0 mA on each of the eight stripes of a net over
+it, or 4.2 uA per um of stripe. A 2.2 um TopMetal1 stripe has 9.5 mohm per
+um (0.021 ohm per square), so the drop along a stripe midway between two
+TopMetal2 straps `P` um apart is 4.2 uA/um x 9.5 mohm/um x P^2 / 8. That
+is 0.2 mV (0.02% of 1.2 V) for straps 200 um apart and 9.4 mV (0.78%) for a
+stripe fed only at its two ends.
 
 The static drop limit is 3% per rail from the block's pins to any cell,
 shared as 1.5% at the top and 1.5% in a partition, because the drops of the
 two levels add. The chip's own drop to the block's pins comes on top of it.
 
-.. list-table:: Static drop, run F8
+.. list-table:: Static drop, run F15
    :header-rows: 1
 
    * - level
@@ -621,12 +624,12 @@ two levels add. The chip's own drop to the block's pins comes on top of it.
      - source
    * - `tic_top`, partitions as abstracts
      - 1.5%
-     - 0.212% (2.5 mV), `VDD`
+     - 0.207% (2.5 mV), `VDD`
      - sign-off of the top
    * - `tic_quad`
      - 1.5%
      - 0.083% (1.0 mV), `VSS`
-     - sign-off of the partition
+     - sign-off of the partition on run F14's RTL
 
 The block holds no decoupling cells, because the kit's decap cells break
 rule M1.b, and its rows are filled with `sg13g2_fill_1` and `sg13g2_fill_2`
@@ -681,7 +684,7 @@ top's own registers, so the `clk_core` figure leaves out the trees inside the
 partitions and `fwd_clk<q>` reaches only the partition pin. The partition's
 own model gives its inner trees, and flat timing gives the whole path.
 
-.. list-table:: Insertion delay in ns, views and flat timing of run F8
+.. list-table:: Insertion delay in ns, views and flat timing of run F15
    :header-rows: 1
 
    * - path
@@ -689,13 +692,13 @@ own model gives its inner trees, and flat timing gives the whole path.
      - typical
      - fast
    * - `clk_core` pin to the top's registers
-     - 2.439 to 3.469
-     - 1.638 to 2.332
-     - 1.165 to 1.663
+     - 2.741 to 3.492
+     - 1.832 to 2.366
+     - 1.296 to 1.711
    * - `clk_reg` pin to the register port
-     - 3.434 to 3.441
-     - 2.163 to 2.168
-     - 1.481 to 1.485
+     - 3.340 to 3.354
+     - 2.105 to 2.115
+     - 1.441 to 1.449
    * - `fwd_clk<q>` pin to the partition pin
      - under 0.001
      - under 0.001
@@ -705,13 +708,13 @@ own model gives its inner trees, and flat timing gives the whole path.
      - 0.714 to 0.818
      - 0.519 to 0.598
    * - partition `fwd_clk` pin to its registers
-     - 0.704 to 0.842
-     - 0.455 to 0.544
-     - 0.328 to 0.391
+     - 0.907 to 0.941
+     - 0.592 to 0.613
+     - 0.415 to 0.432
    * - `clk_core` pin to any register, flat timing
-     - 3.853
+     - 3.879
      - not run
-     - 1.810
+     - 1.861
    * - `fwd_clk<q>` pin to the capture flops, flat timing
      - 1.108 to 1.109
      - not run
@@ -831,7 +834,7 @@ Every input is driven by an `sg13g2_buf_4` and every output loaded with
 10 fF. The mean arrivals that the budgets count from are those that the
 top's sign-off measures.
 
-.. list-table:: Mean clock arrival at the block's registers in ns, sign-off of run F8
+.. list-table:: Mean clock arrival at the block's registers in ns, sign-off of run F15
    :header-rows: 1
 
    * - clock
@@ -839,17 +842,17 @@ top's sign-off measures.
      - typical
      - fast
    * - `clk_core`
-     - 3.499
-     - 2.287
-     - 1.599
+     - 3.313
+     - 2.163
+     - 1.510
    * - `clk_reg`
-     - 3.476
-     - 2.187
-     - 1.495
+     - 3.384
+     - 2.130
+     - 1.456
    * - `test_clk`
-     - 3.499
-     - 2.285
-     - 1.597
+     - 3.314
+     - 2.163
+     - 1.509
 
 Register port
 -------------
@@ -893,7 +896,7 @@ path. The memories are not scanned. Bits 0 to 15 of `scan_in` and `scan_out`
 go straight to the partitions, bits `4q` to `4q+3` to quad `q`, and bits 16
 to 19 carry the top's own chains.
 
-.. list-table:: Scan chains, run F8
+.. list-table:: Scan chains, run F15
    :header-rows: 1
 
    * - chains
@@ -908,19 +911,19 @@ to 19 carry the top's own chains.
      - 778, 779, 779, 778
    * - `scan_in[16]` to `[19]`
      - `tic_top`
-     - 1034, 1034, 1034, 1034
+     - 1035, 1035, 1035, 1035
      - 0, 0, 0, 1
-     - 1034, 1034, 1034, 1034
+     - 1035, 1035, 1035, 1035
 
 A chain that passes from one clock tree to another, or from falling-edge to
 rising-edge flops, gets a lockup latch (`sg13g2_dllrq_1`, open while the
 launching clock is low), and no chain ends on the first stage of a
 synchronizer. Within each clock the flops are stitched in bands of 15.12 um,
-alternating west and east. A full load takes 1,034 cycles. The project's
-scan shift simulation passed a pattern through all 20 chains of the routed
-top in 1,290 cycles, and through the partition's four chains alone in 1,035
-cycles. It runs without the layout's delays, so it shows the stitching and
-not the timing of the shift.
+alternating west and east. A full load takes 1,035 cycles. On the final
+databases of run F15 the project's scan shift simulation passed a pattern
+through all 20 chains of the top in 1,291 cycles, and through the
+partition's four chains alone in 1,035 cycles. It runs without the layout's
+delays, so it shows the stitching and not the timing of the shift.
 
 Keep-outs and layers
 --------------------
@@ -956,7 +959,7 @@ south on Metal2 and from the west on Metal3.
    * - utilization at the start of placement
      - 51.8% (run F1), placement density 0.56
    * - cells and macros over the core
-     - 84.7% (sign-off of the top, run F8)
+     - 85.0% (sign-off of the top, run F15)
 
 Timing models
 -------------
@@ -971,11 +974,12 @@ with the first and `scan` with the second. Both are written for the slew of
 the block's driver at each pin but without its delay, one corner in each
 session, from the sign-off parasitics.
 
-A model has three limits that the chip must know. Its setup and hold values
-carry no OCV derate on the paths behind the pin, while its clock-to-output
-values are derated by the chip like any cell. Its clock-to-output arcs hold
-the latest arrival only, so hold at an output is timed with that value. Its
-supply pins appear as plain inputs with no arcs.
+The setup and hold values of a model are timed with the block's 5% derates
+on the paths behind the pin, because the chip's analysis does not derate a
+check value. The clock-to-output values are derated by the chip like those
+of any cell. A model has two limits that the chip must know. Its
+clock-to-output arcs hold the latest arrival only, so hold at an output is
+timed with that value. Its supply pins appear as plain inputs with no arcs.
 
 `make model-check` compares each model with flat timing of the routed
 hierarchy at the slow and fast corners of both modes, port group by port
@@ -985,7 +989,7 @@ that the plan of the block derives.
 removed, one with an arc shifted, and a missing model. A positive figure
 below means that the model is optimistic.
 
-.. list-table:: Largest difference of the models from flat timing in ns, views of run F8
+.. list-table:: Largest difference of the models from flat timing in ns, views of run F15
    :header-rows: 1
 
    * - group
@@ -994,107 +998,87 @@ below means that the model is optimistic.
      - `scan` slow
      - `scan` fast
    * - `adc<q>_data`, every quad
-     - +0.091 hold
-     - +0.028 hold
-     - +0.091 hold
-     - +0.028 hold
+     - +0.086 hold
+     - +0.026 hold
+     - no path in shift
+     - no path in shift
    * - `adc<q>_frame`, every quad
-     - +0.100 hold
-     - +0.030 hold
-     - +0.100 hold
-     - +0.030 hold
+     - +0.095 hold
+     - +0.028 hold
+     - no path in shift
+     - no path in shift
    * - `dsp_data`, `dsp_valid`
-     - -0.054 setup
+     - -0.053 setup
      - -0.027 setup
-     - -0.054 setup
+     - -0.053 setup
      - -0.027 setup
    * - register port
-     - **+0.213** setup
-     - +0.091 setup
-     - **+0.213** setup
-     - +0.091 setup
+     - -0.003 setup and hold
+     - -0.002 hold
+     - -0.003 setup, +0.003 hold
+     - -0.001 setup, +0.001 hold
    * - `scan_in`, `scan_out`
-     - +0.059 setup
-     - -0.027 setup
-     - **+0.295** setup, **no arcs** for `scan_in[0]` to `[15]`
-     - +0.144 setup, **no arcs** for `scan_in[0]` to `[15]`
+     - +0.057 setup
+     - +0.036 setup
+     - -0.053 setup and hold
+     - -0.027 setup and hold
 
-The model check of run F8 fails in three of its four sessions. The converter
-pins and the output bus are within the tolerance at both corners. Two groups
-exceed it at the slow corner. Every input of the register port (`reg_req`,
-`reg_write`, `reg_addr`, `reg_wdata`) is optimistic by 0.203 to 0.213 ns in
-setup and hold alike, in both modes, while `reg_ack` and `reg_rdata` are
-within it. In `scan` the inputs of the top's own chains (`scan_in[16]` to
-`[19]`) are optimistic by up to 0.295 ns in setup and 0.192 ns in hold. Both
-groups are captured behind the top's own tree, which brings `clk_reg` as well
-as `clk_core` to about 3.5 ns at slow, and the misses match the 5% derate of
-that path, which a setup or hold value does not carry. At the fast corner
-the same groups stay within the tolerance (0.091 and 0.144 ns).
-
-The `scan` model has no arcs for the partitions' chains at either corner,
-because the partitions' models are written in `func` with `scan_in` held at
-0. The top's sign-off, which times the partitions by the same models,
-therefore does not time those paths in `scan`. Flat timing does. Until these
-are closed the chip must add the figures above to the register port and the
-top's scan inputs, or time them flat, and must time the partitions' chains
-flat.
-
-The committed models are now run F14's, and on them the model check passes
-in all four sessions. The register port is within 0.003 ns, since the
-views script writes the derated setup and hold values, and the `scan`
-group, whose models are now timed through the partitions' netlists and
-parasitics, is within 0.057 ns at slow and 0.036 ns at fast, with arcs for
-all twenty chains. The largest difference of any group is 0.095 ns (the
-converter frames' hold at slow). The remarks above on run F8's register
-port and scan inputs no longer apply to the committed models.
+The model check of run F15 passes in all four sessions. The largest
+difference of any group is +0.095 ns, the hold of the converter frames at
+slow. The register port is within 0.003 ns in both modes, and the `scan`
+models carry arcs for all 20 chains, with the scan group within 0.057 ns
+at slow and 0.036 ns at fast. In `scan` neither flat timing nor the model
+times a path from the converter pins, as expected in shift. Run F8's models
+failed the check at the register port inputs and the top's scan inputs (up
+to 0.213 and 0.295 ns optimistic at slow), whose setup and hold values
+lacked the 5% derate of the paths behind them, and their `scan` models had
+no arcs for the partitions' chains.
 
 Known limits and open items
 ---------------------------
 
-Every item below is open in run F8. Gate-level simulation is the only
-sign-off check among them. The clock skew, the flat `scan` hold and the model
-differences come from the project's own checks, which sign-off does not
-make. A new run replaces the figures row by row.
+The items below apply to run F15. Gate-level simulation is the only
+sign-off check among them, and the release is the only other open item. The
+remaining rows are limits of the checks, which the chip must allow for.
+The two flat timing items of run F8 are closed in run F15, whose `clk_core`
+skew across the block is 0.789 ns at slow against the limit of 0.8 ns and
+0.436 ns at fast, and whose flat timing in `scan` has no hold miss (worst
+hold slack +0.238 ns at slow and +0.043 ns at fast).
 
-.. list-table:: Open items, run F8
+.. list-table:: Open items, run F15
    :header-rows: 1
 
    * - item
      - figure
      - source
    * - top gate-level simulation
-     - the sign-off command's own gate-level build hangs `calibration`,
-       `cal_guards`, `cal_reject` and `commit_window` on both netlists. The
-       project's own gate-level run stands in for it, and passes all four
-       tests on the synthesized and routed netlists of run F8
+     - the sign-off command's own gate-level build fails `calibration`,
+       `cal_guards` and `cal_reject` on the calibration status after 26,000
+       cycles, and `commit_window` on its 600 us watchdog, on both netlists
+       of run F15 at every seed. The project's own gate-level simulation
+       stands in for it with the same four tests, and passes all four on
+       the final netlists of run F15 and the synthesized netlists of run
+       F14. The other eight tests pass in the command's own build on both
+       netlists
      - sign-off gatesim, a `tool:` row of the pending list, and Own checks
        (Gate-level simulation of the calibration)
-   * - `clk_core` skew across the block
-     - 1.081 ns against 0.8 ns at slow, 0.522 ns at fast. The memories'
-       clock pins are the earliest sinks, because the clock budget leads
-       them by 0.75 ns at slow for the hold of `A_DIN`; the other 12,662
-       sinks span 0.495 ns at slow and 0.263 ns at fast
-     - flat timing
-   * - hold across a partition's clock domains, `scan`
-     - 272 endpoints up to -1.568 ns at slow and 273 up to -0.865 ns at
-       fast, from flops behind a partition's `fwd_clk` pin to flops behind
-       its `clk_core` pin, at synchronizer first stages and buffer words
-       (worst `u_quad2/frame_toggle` to
-       `u_quad2/u_align.u_frame_sync.stage1`). All but four are `D` pins
-       of scan flops, which shift does not capture, since `scan_en` holds
-       every `SCE` at 1. They matter only to a capture cycle that pulses
-       every clock pin from one test clock, which the block does not
-       define. The top's sign-off times the partitions by their models and
-       does not see these paths. Flat timing
-       also reports removal at the top's reset synchronizers in `scan` (up
-       to -0.326 ns at slow), which the top's sign-off passes
-     - flat timing
-   * - timing models against flat timing
-     - register port inputs up to +0.213 ns and the top's scan inputs up to
-       +0.295 ns optimistic at slow, and no arcs for the partitions' chains
-       in the `scan` model (Timing models, above)
-     - model check
    * - release
      - none made for either level. A release is `make signoff` from a clean
        checkout, which rebuilds both levels
      - sign-off reports of both levels
+   * - timing of a scan capture cycle
+     - not timed, since the block defines shift only. Flat timing of run
+       F15 sets aside the `D` checks of the 16,600 scan flops whose `SCE`
+       the mode holds at 1, and the top's sign-off does not search `scan`
+       for clock crossings
+     - flat timing, sign-off crossings
+   * - typical corner in flat timing and the model check
+     - not run. Flat timing and the model check of run F15 cover only the
+       slow and fast corners, so the typical models are not compared with
+       flat timing
+     - flat timing, model check
+   * - power
+     - 232.0 mW at typical in run F15, from a workload simulated without
+       cell delays, so glitch power is left out. Each partition counts with
+       the 49.1 mW of its own sign-off
+     - sign-off power

@@ -460,6 +460,41 @@ hold, and times the referenced port delays from the register that sign-off's
 own timing record names. Its self-test passes on placed databases. It has
 not run on a routed top since.
 
+Run F15
+-------
+
+In run F15 (runs/closure.rst) the scripts ran on the final databases of
+both levels and on the whole sign-off run of the top (the partition's is
+that of run F14's RTL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - scan shift, `make scan-shift`
+     - `9_final` of the partition and the top
+     - pass: 4 chains of the partition (1,035 cycles), all 20 chains of
+       the top (1,291 cycles)
+   * - flat timing, `make flat-timing`
+     - the sign-off parasitics of both levels, run F15
+     - pass in all four sessions: all 16 lanes within 0.293 ns at slow and
+       0.112 ns at fast, `fwd_clk` insertion 1.109 ns, `clk_core` insertion
+       3.879 ns from the pin and at most 1.310 ns in a partition with
+       0.162 ns of skew, skew across the block 0.789 ns at slow and
+       0.436 ns at fast, func setup 0.000 ns and hold +0.043 ns, and no
+       miss in `scan`
+   * - model check, `make model-check`
+     - run F15's views against flat timing on its sign-off parasitics
+     - pass in all four sessions: largest difference +0.095 ns (converter
+       frame hold at slow), the register port within 0.003 ns, the scan
+       ports within 0.057 ns, against a tolerance of 0.145 ns
+   * - gate-level stand-in, `scripts/gate_sim.sh`
+     - the final netlists of both levels, run F15
+     - pass: all four tests at seed 1 (Gate-level simulation of the
+       calibration, run F15)
+
 Gate-level simulation of the calibration
 ----------------------------------------
 
@@ -585,3 +620,13 @@ model built in 683 s and every test passed: `calibration` in 2,400 s,
 `cal_guards` in 2,558 s, `cal_reject` in 2,839 s and `commit_window` in
 4,070 s, beside the top's flow. The final netlists of run F14 have not
 been simulated.
+
+Run F15
+~~~~~~~
+
+On run F15's final netlists (`NETLISTS=final JOBS=3`, seed 1) the model
+built in 820 s and every test passed: `calibration` in 3,460 s,
+`cal_guards` in 3,588 s, `cal_reject` in 3,355 s and `commit_window` in
+5,257 s, beside other jobs. Run F15 shares run F14's synthesized
+netlists, on which the tests passed (run F14, above). The sign-off command's `gatesim` failed the
+same four tests on both netlists of run F15, so its `tool:` row stays.

@@ -9,14 +9,14 @@ in sample order. An estimator captures a calibration tone into eight SRAMs
 and computes every sub-ADC's offset, gain and skew. Each quad is handled by
 the hardened partition `tic_quad`, placed four times.
 
-![routed top level, run F14 (final database)](runs/tic_top_f14_final.png)
+![routed top level, run F15 (final database)](runs/tic_top_f15_final.png)
 
 The partition `tic_quad` is **signed off**: run F5 gives SIGNOFF PASS with
 every check passed, repeated in run F8 on its rebuilt stream and again
 after a rebuild by make from an empty build folder
 (runs/signoff_tic_quad_f10.txt, recorded in runs/signoff.csv), and once
 more on the RTL of run F14 (recorded). The top `tic_top` gives
-**SIGNOFF OPEN** in run F14 (runs/signoff_tic_top_f14.txt, recorded in
+**SIGNOFF OPEN** in run F15 (runs/signoff_tic_top_f15.txt, recorded in
 runs/signoff.csv): 30 checks pass, among them routing, lvs, drc,
 slack in both modes, electrical and `rebuilt` on the committed views, and
 the only open check is gate-level simulation, a `tool:` row of `signoff/pending` for which the project's own gate-level run stands in. So the top is not signed off in the command's sense. The RTL is frozen at commit dbd96e3, with the later
@@ -37,15 +37,15 @@ changes listed in the plan (RTL freeze).
 | partition setup and hold, routed, slow and fast corners, both modes | no violation | setup +0.106 ns, hold +0.075 ns | sign-off slack, run F5 (flow of commit 9475969) |
 | partition, every sign-off check | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off, run F5 |
 | partition static IR drop | 1.5% | 0.083% (1.0 mV), worst rail | sign-off ir, run F5 |
-| top static IR drop | 1.5% | 0.21% (2.5 mV), worst rail | sign-off ir, run F14 |
-| power at the workload, typical corner | none | partition 49.1 mW (run F5), top with partitions 232.1 mW (run F14) | sign-off power |
-| top routed | no overflow, no violation | global overflow 0; 0 router violations after the fix stage; sign-off routing, antenna, drc and lvs pass | run F14, runs/closure.rst |
-| top setup and hold, func | no violation | setup 0.000 ns, hold +0.038 ns; recovery and removal pass at every corner | sign-off slack, run F14 |
-| top timing in scan | no violation | setup, hold and removal pass at every corner; port register skew within the command's window | sign-off slack and clocks, run F14 |
-| top, every sign-off check | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, gate-level simulation open as a `tool:` row | sign-off, run F14 |
-| per-lane arrival spread at the capture flops, both corners | 350 ps | all 16 lanes within, at most 0.293 ns at slow and 0.112 ns at fast | flat timing, run F14 |
-| `fwd_clk` insertion, `clk_core` insertion in a partition and from the pin | 2.7, 2.7, 4.6 ns | 1.109, 1.310, 4.112 ns at slow | flat timing, run F14 |
-| `clk_core` skew in a partition and across the block | 0.5, 0.8 ns | 0.162 ns; **1.004 ns at slow** (0.485 ns at fast) | flat timing, run F14 |
+| top static IR drop | 1.5% | 0.21% (2.5 mV), worst rail | sign-off ir, run F15 |
+| power at the workload, typical corner | none | partition 49.1 mW (run F5), top with partitions 232.0 mW (run F15) | sign-off power |
+| top routed | no overflow, no violation | global overflow 0; 0 router violations after the fix stage; sign-off routing, antenna, drc and lvs pass | run F15, runs/closure.rst |
+| top setup and hold, func | no violation | setup 0.000 ns, hold +0.043 ns; recovery and removal pass at every corner | sign-off slack, run F15 |
+| top timing in scan | no violation | setup +0.742 ns, hold +0.043 ns, removal passes at every corner; port register skew within the command's window | sign-off slack and clocks, run F15 |
+| top, every sign-off check | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, gate-level simulation open as a `tool:` row | sign-off, run F15 |
+| per-lane arrival spread at the capture flops, both corners | 350 ps | all 16 lanes within, at most 0.293 ns at slow and 0.112 ns at fast | flat timing, run F15 |
+| `fwd_clk` insertion, `clk_core` insertion in a partition and from the pin | 2.7, 2.7, 4.6 ns | 1.109, 1.310, 3.879 ns at slow | flat timing, run F15 |
+| `clk_core` skew in a partition and across the block | 0.5, 0.8 ns | 0.162 ns; 0.789 ns at slow and 0.436 ns at fast | flat timing, run F15 |
 | partition cells (36,000 in the locked limits) | at most the limit | 26,918 without buffers, 30,834 with | synthesis, run F1 |
 | top's own cells (26,000 in the locked limits) | at most the limit | 14,216 without buffers, 14,649 with | synthesis, run F14 |
 
@@ -60,38 +60,38 @@ the RTL of run F14, runs/closure.rst), and the hand-off views of both
 levels. The abstracts and timing models are committed under views/ and
 held equal to the built ones by each level's sign-off.
 
-The top of run F14 (runs/closure.rst, run F14 of the top) was built by make
-from the committed scripts up to its scan ECO. Its fix stage ran again
-with the rules of commit 40b5a6b, outside make on the same inputs, and the
-final stage ran under make on that database. The top was then signed off
-as a whole run on its final database (runs/signoff_tic_top_f14.txt).
-Figures in the table above that name runs F1 to F8 were not measured again
-in run F14. Run F14 changed the DFT accumulator of the estimator (plan, RTL
-freeze, later changes), so the partition was signed off again on its RTL.
+The top of run F15 (runs/closure.rst, run F15 of the top) is run F14's
+database, built by make from the committed scripts up to its scan ECO,
+taken through the fix stage again under make with one more rule, and then
+through the final stage. Run F14's fix stage itself had run once outside
+make on the same inputs (runs/closure.rst, run F14). The top was signed off
+as a whole run on run F15's final database (runs/signoff_tic_top_f15.txt),
+and flat timing of that run passes every target at both corners. Figures
+in the table above that name runs F1 to F8 were not measured again in runs
+F14 and F15. Run F14 changed the DFT accumulator of the estimator (plan,
+RTL freeze, later changes), so the partition was signed off again on its
+RTL.
 
 Open:
 - The top's gate-level simulation is an open `tool:` row: the sign-off
   command's gate-level build never opens the estimator's two clock gates,
-  so four calibration tests hang (tried again with signoff 1.6d on both netlists of run F14, the same four tests on both). The project's own
-  gate-level run, with the cells kept as instances, stands in for it. It
-  passes all four tests on the synthesized netlists of run F14 and on both
-  netlists of run F8 (runs/own_checks.rst); it has not been run on run
-  F14's final netlist.
-- Flat timing of run F14 passes the lane spread and insertion targets,
-  setup and hold in both modes, and skew inside the partitions, and fails
-  `clk_core` skew across the block at slow: 1.004 ns against 0.8 ns
-  (0.485 ns at fast). The earliest sinks are the memories' clock pins
-  (3.108 ns). The latest are the 26 registers of one tap of the top's tree
-  (`clock_core3_fan0_tap9`: exchange wrap registers and raw and output
-  retiming), at 4.112 ns. The tree stage measured that tap at 3.277 ns on
-  placement parasitics, and after routing the last delay cell ahead of it
-  drives a long wire (0.08 pF). Without those 26 sinks the spread is
-  0.755 ns. Run F12, with the same tree script, measured 0.609 ns.
+  so four calibration tests hang (tried again with signoff 1.6d on both
+  netlists of runs F14 and F15, the same four tests on both). The project's
+  own gate-level run, with the cells kept as instances, stands in for it.
+  It passes all four tests on the final netlists of run F15 and on the
+  synthesized netlists of run F14 (runs/own_checks.rst). The other eight
+  tests pass in the command's own gate-level build on both netlists.
+- `clk_core` skew across the block passes at 0.789 ns at slow against
+  0.8 ns, with 11 ps to spare. The registers and partition flops alone
+  spread 0.670 ns there, over the plan's budget of 0.6 ns.
 - No release is made. `make signoff` has not yet run from an empty build
   folder at a commit whose top passes. Its last run from an empty build
   folder (run F11, commit 035670c) passed the partition's sign-off and was
   stopped in the top's detailed routing.
 
+Resolved in run F15: `clk_core` skew across the block at slow (1.004 ns in
+run F14), by taking a clock delay cell whose net the global router had
+sent round a detour out of its chain in the fix stage.
 Resolved in run F14: setup on the DFT accumulator's carry (runs F12 and
 F13), by three 12-bit parts in place of two 18-bit halves; the slew at four
 memory data pins, by the write latches standing over their pins; the 384
@@ -123,8 +123,8 @@ The test command is `make ci`. `.ci/run` installs what it can and calls it.
 | command | does |
 |---|---|
 | `make ci` | sign-off lock, design, testbench, coverage and mutants at both levels; both levels through placement with the early sign-off; the floorplan check, the scan shift simulation and the four-state reset check, each with its bad-input self-test, and the flat timing script's self-test |
-| `make signoff` | rebuilds `tic_quad` and then `tic_top` to GDS, runs `signoff run --record` on each level, the gate-level stand-in on both netlists, the other own checks, the hand-off views (first from sign-off's extraction, then from the whole run) and the model check, side by side where they can, and writes build/signoff_summary/summary.txt with the wall time |
-| `make quad`, `make top` | the flow to GDS (build/LEVEL/9_final.gds, .odb, .def, .v, .spef and the picture); for the partition also its LEF and one Liberty view per corner |
+| `make signoff` | rebuilds `tic_quad` and `tic_top` to GDS side by side (the top's stages up to the fix stage against the partition's committed views, its final stage after the partition's), runs `signoff run --record` on each level, the gate-level stand-in on both netlists, the other own checks, the hand-off views (first from sign-off's extraction, then from the whole run) and the model check, side by side where they can, and writes build/signoff_summary/summary.txt with the wall time |
+| `make quad`, `make top` | the flow to GDS (build/LEVEL/9_final.gds, .odb, .def, .v, .spef and the picture); for the partition also its LEF and one Liberty view per corner. The top is placed and routed against the partition's views under views/, which the partition's sign-off holds equal to the rebuilt ones |
 | `make top-place` | both levels through placement, with the partition's views from its placement |
 | `make scan-shift`, `make flat-timing`, `make gate-sim` | the own checks on the built levels: a pattern through every scan chain, flat timing across the hierarchy with lane spread, clock insertion and skew, and the four calibration tests on the top's synthesized and routed netlists (the stand-in for sign-off's gate-level simulation) |
 | `make cases` | regenerates tests/cases from the reference model |
