@@ -91,7 +91,9 @@ Open:
 
 Resolved in run F15: `clk_core` skew across the block at slow (1.004 ns in
 run F14), by taking a clock delay cell whose net the global router had
-sent round a detour out of its chain in the fix stage.
+sent round a detour out of its chain in the fix stage. The model check
+passes all four sessions on run F15's views as well (largest difference
+0.095 ns), and flat timing passes in `scan` at both corners.
 Resolved in run F14: setup on the DFT accumulator's carry (runs F12 and
 F13), by three 12-bit parts in place of two 18-bit halves; the slew at four
 memory data pins, by the write latches standing over their pins; the 384
