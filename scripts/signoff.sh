@@ -47,7 +47,9 @@ quad=$!
 step route_tic_top make eco_fix LEVEL=tic_top
 wait $quad
 step flow_tic_top make final LEVEL=tic_top
-NETLISTS=final JOBS=3 OUT=build/own_checks/gate_sim_final step gate_sim_final bash scripts/gate_sim.sh &
+# all four tests at once, since commit_window alone takes most of 90 minutes
+# on the final netlists (run F15) and would otherwise start last
+NETLISTS=final JOBS=4 OUT=build/own_checks/gate_sim_final step gate_sim_final bash scripts/gate_sim.sh &
 final_sims=$!
 
 # The views are written from sign-off's own extraction, and the whole
