@@ -85,7 +85,9 @@ Open:
   0.8 ns, with 11 ps to spare. The registers and partition flops alone
   spread 0.670 ns there, over the plan's budget of 0.6 ns.
 - No release is made. `make signoff` has not yet run from an empty build
-  folder at a commit whose top passes. Its last run from an empty build
+  folder at a commit whose top passes. The top's flow alone was run again
+  from a clean checkout (commit d216c3d) against the partition's committed
+  views, and its final netlist and GDS equal run F15's byte for byte. Its last run from an empty build
   folder (run F11, commit 035670c) passed the partition's sign-off and was
   stopped in the top's detailed routing.
 
