@@ -1059,7 +1059,9 @@ hold slack +0.238 ns at slow and +0.043 ns at fast).
        stands in for it with the same four tests, and passes all four on
        the final netlists of run F15 and the synthesized netlists of run
        F14. The other eight tests pass in the command's own build on both
-       netlists
+       netlists. The stand-in fails `resets` on the final netlist, where no
+       reset asserted in traffic clears its registers. The command's own
+       build passes that test, and the cause is not yet confirmed
      - sign-off gatesim, a `tool:` row of the pending list, and Own checks
        (Gate-level simulation of the calibration)
    * - release

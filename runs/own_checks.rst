@@ -492,8 +492,9 @@ that of run F14's RTL).
        ports within 0.057 ns, against a tolerance of 0.145 ns
    * - gate-level stand-in, `scripts/gate_sim.sh`
      - the final netlists of both levels, run F15
-     - pass: all four tests at seed 1 (Gate-level simulation of the
-       calibration, run F15)
+     - pass on the four calibration tests at seed 1. Of the other eight
+       tests `resets` fails and `frame` timed out (Gate-level simulation
+       of the calibration, run F15)
 
 Gate-level simulation of the calibration
 ----------------------------------------
@@ -628,5 +629,49 @@ On run F15's final netlists (`NETLISTS=final JOBS=3`, seed 1) the model
 built in 820 s and every test passed: `calibration` in 3,460 s,
 `cal_guards` in 3,588 s, `cal_reject` in 3,355 s and `commit_window` in
 5,257 s, beside other jobs. Run F15 shares run F14's synthesized
-netlists, on which the tests passed (run F14, above). The sign-off command's `gatesim` failed the
+netlists, on which the tests passed (run F14, above).
+
+The other eight tests of the testbench then ran on the same final netlists
+(`TESTS=... JOBS=2`, seed 1, output in build/own_checks/gate_sim_final_rest),
+beside the rebuild of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - final netlists, run F15
+   * - `phases`
+     - pass, 266 s
+   * - `workload`
+     - pass, 690 s
+   * - `slip`
+     - pass, 797 s
+   * - `resets`
+     - **fail**, 14,165 errors (3,246 s)
+   * - `frame`
+     - **fail**, timed out at the 90 minute limit
+   * - `registers`
+     - not finished, stopped after 2,358 s
+   * - `core_reset_frame`
+     - not finished, stopped after 1,425 s
+   * - `clock_stop`
+     - not run
+
+`resets` fails on every reset asserted in traffic. After `rst_core_n` falls,
+`dsp_valid` stays high and the coefficients keep their values
+(`dsp_valid high at once after rst_core_n`, `GAIN after rst_core_n ...
+reads 00007d70, expected 00008000`). After `rst_adc_n`, `FRAME_ERRORS`
+keeps its count. While `rst_reg_n` is low, `reg_ack` rises with no
+request. The power-up reset works, since every other test starts from it.
+The sign-off command's own gate-level build passes `resets` and `frame` on
+both netlists of run F15, and sign-off's equivalence check passes. The
+likely cause is therefore the stand-in's reset workaround, which drives
+each flop's delayed reset pin through a bound buffer. That cause has not
+been confirmed, so the failure stays listed as a miss of the stand-in on
+run F15's final netlist. `frame` runs longer than the limit at this speed
+(about 23 ns of simulated time per second), and its outcome is unknown.
+`registers` and `core_reset_frame` were stopped unfinished, and
+`clock_stop` did not start, because the working time ran out. None of the
+eight has run on the synthesized netlists.
+ The sign-off command's `gatesim` failed the
 same four tests on both netlists of run F15, so its `tool:` row stays.

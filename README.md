@@ -81,6 +81,12 @@ Open:
   It passes all four tests on the final netlists of run F15 and on the
   synthesized netlists of run F14 (runs/own_checks.rst). The other eight
   tests pass in the command's own gate-level build on both netlists.
+- The stand-in fails the testbench's `resets` test on run F15's final
+  netlist: no reset asserted in traffic clears its registers there, while
+  the power-up reset works. The command's own gate-level build passes the
+  same test on the same netlist, so the stand-in's reset workaround is the
+  likely cause, which has not been confirmed. Its `frame` run timed out at
+  90 minutes (runs/own_checks.rst, run F15).
 - `clk_core` skew across the block passes at 0.789 ns at slow against
   0.8 ns, with 11 ps to spare. The registers and partition flops alone
   spread 0.670 ns there, over the plan's budget of 0.6 ns.
