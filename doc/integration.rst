@@ -1060,8 +1060,10 @@ hold slack +0.238 ns at slow and +0.043 ns at fast).
        the final netlists of run F15 and the synthesized netlists of run
        F14. The other eight tests pass in the command's own build on both
        netlists. The stand-in fails `resets` on the final netlist, where no
-       reset asserted in traffic clears its registers. The command's own
-       build passes that test, and the cause is not yet confirmed
+       reset clears its registers: Verilator's model of the kit's flop
+       primitive holds its state with the reset input asserted in the full
+       netlist, while nine of the same cells alone clear within 1 ns. The
+       command's own build passes that test
      - sign-off gatesim, a `tool:` row of the pending list, and Own checks
        (Gate-level simulation of the calibration)
    * - release

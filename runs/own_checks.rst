@@ -493,8 +493,11 @@ that of run F14's RTL).
    * - gate-level stand-in, `scripts/gate_sim.sh`
      - the final netlists of both levels, run F15
      - pass on the four calibration tests at seed 1. Of the other eight
-       tests `resets` fails and `frame` timed out (Gate-level simulation
-       of the calibration, run F15)
+       tests `resets` fails and `frame` timed out. In the full netlist
+       Verilator's model of the kit's flop primitive does not act on an
+       asserted reset, so no stand-in run shows a reset (Gate-level
+       simulation of the calibration, run F15, and the cause of the
+       `resets` failure)
 
 Gate-level simulation of the calibration
 ----------------------------------------
@@ -662,16 +665,57 @@ beside the rebuild of the top.
 (`dsp_valid high at once after rst_core_n`, `GAIN after rst_core_n ...
 reads 00007d70, expected 00008000`). After `rst_adc_n`, `FRAME_ERRORS`
 keeps its count. While `rst_reg_n` is low, `reg_ack` rises with no
-request. The power-up reset works, since every other test starts from it.
-The sign-off command's own gate-level build passes `resets` and `frame` on
-both netlists of run F15, and sign-off's equivalence check passes. The
-likely cause is therefore the stand-in's reset workaround, which drives
-each flop's delayed reset pin through a bound buffer. That cause has not
-been confirmed, so the failure stays listed as a miss of the stand-in on
-run F15's final netlist. `frame` runs longer than the limit at this speed
-(about 23 ns of simulated time per second), and its outcome is unknown.
-`registers` and `core_reset_frame` were stopped unfinished, and
-`clock_stop` did not start, because the working time ran out. None of the
-eight has run on the synthesized netlists.
- The sign-off command's `gatesim` failed the
-same four tests on both netlists of run F15, so its `tool:` row stays.
+request. The sign-off command's own gate-level build passes `resets` and
+`frame` on both netlists of run F15, and sign-off's equivalence check
+passes. `frame` runs longer than the limit at this speed (about 23 ns of
+simulated time per second), and its outcome is unknown. `registers` and
+`core_reset_frame` were stopped unfinished, and `clock_stop` did not
+start, because the working time ran out. None of the eight has run on the
+synthesized netlists. The sign-off command's `gatesim` failed the same
+four calibration tests on both netlists of run F15, so its `tool:` row
+stays.
+
+Cause of the `resets` failure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+`PROBE=1` adds two diagnostics to the stand-in, which judge nothing:
+scripts/gate_sim_cells.sv rebuilds the core reset path from nine of the
+kit's cells (hold buffer, both synchronizer stages, the test-mode bypass
+gates, a reset branch and a register behind it), and
+scripts/gate_sim_probe.sv is bound into the bench and prints that path's
+pins and states in the top's netlist at each edge of `rst_core_n`. It was
+run once on run F15's final netlists (`PROBE=1 NETLISTS=final
+TESTS=resets RUN_LIMIT=15m`, seed 1; the model built in 1,007 s and the
+run was stopped at its 15 minute limit, after the first reset in traffic):
+
+.. code-block:: text
+
+   CELLS 12300 released rst_n=1 stage1=1 stage2=1 branch=1 register=1
+   CELLS 12630 1 ns after assert rst_n=0 stage1=0 stage2=0 branch=0 register=0
+   PROBE 656026 edge rst_core_n=0 test_mode=0 | stage1 RESET_B=0 r=1 state=1 Q=1 | stage2 Q=1 | ...
+   PROBE 666526 +10.5 rst_core_n=0 test_mode=0 | stage1 RESET_B=0 r=1 state=1 Q=1 | stage2 Q=1 | ...
+   PROBE 23513177 edge rst_core_n=0 test_mode=0 | stage1 RESET_B=0 r=1 state=1 Q=1 | stage2 Q=1 | ...
+                    ... | dsp_valid RESET_B=1 r=0 state=1 Q=1 | port dsp_valid=1
+   PROBE 23523677 +10.5 rst_core_n=0 test_mode=0 | stage1 RESET_B=0 r=1 state=1 Q=1 | stage2 Q=1 | ...
+
+(times in ps). In the nine cells the reset clears every flop within 1 ns.
+In the full netlist the first synchronizer stage sees its reset: its
+`RESET_B` pin is low and the reset input `r` of the kit's primitive
+`ihp_dff_r` is 1, for which the primitive's table gives 0 whatever the
+clock does. Yet the primitive's state stays 1 for more than 10 ns, over
+several clock edges, so the reset never reaches the second stage, the
+reset branches or `dsp_valid`. The bound buffer of the stand-in is not the
+cause: two builds made by hand for this diagnosis, outside the script,
+gave the same states, one in which a run-time copy of the cell models
+reads `RESET_B` directly in place of the delayed pin with no buffer bound,
+and one of those on a single thread. In the C++ that Verilator 5.046
+writes for the nine cells, the primitive's reset is a process started by
+the reset's edge, and the clock's process leaves the state alone while the
+reset is high. In the full netlist that edge is not acted on, for a reason
+inside Verilator that has not been found; no workaround has been tried.
+The failure is a weakness of the stand-in, not a finding on the netlist,
+and stays listed: the stand-in does not show that a reset clears the
+registers. Every stand-in run, the four calibration tests included, starts
+instead from Verilator's initial state, every flop at 0, which is the
+reset state of every flop with a reset pin; the probe shows the first
+stage holding 1 through the reset at the start of `resets` too.

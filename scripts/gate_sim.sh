@@ -89,6 +89,25 @@ if [ $selftest -eq 1 ]; then
   echo "gate_sim: selftest, GATE of u_estimator.u_gate_data.u_cell tied low"
 fi
 
+# PROBE=1 adds two diagnostics that judge nothing: the reset path rebuilt
+# from nine cells, built and run alone first, and a probe bound into the
+# bench that prints the reset path's pins and states (scripts/gate_sim_probe.sv)
+probe=${PROBE:-0}
+probe_files=
+if [ "$probe" = 1 ]; then
+  for file in scripts/gate_sim_cells.sv scripts/gate_sim_probe.sv; do
+    [ -f "$file" ] || fail "$file is missing"
+  done
+  timeout 10m verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+    --top-module gate_sim_cells -Mdir "$out/cells" -o simulation scripts/gate_sim_cells.sv \
+    "$out/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$out/delayed_pins.sv" > "$out/cells_build.log" 2>&1 ||
+    fail "the nine-cell diagnostic did not build (see $out/cells_build.log)"
+  "$out/cells/simulation" > "$out/cells.log" 2>&1 || fail "the nine-cell diagnostic stopped (see $out/cells.log)"
+  grep -q '^CELLS .*60 ns after release' "$out/cells.log" || fail "the nine-cell diagnostic printed no states"
+  grep '^CELLS' "$out/cells.log"
+  probe_files=scripts/gate_sim_probe.sv
+fi
+
 # builds
 for netlist in $netlists; do
   case $netlist in
@@ -101,7 +120,7 @@ for netlist in $netlists; do
     --top-module tic_tb -Mdir "$out/$netlist" -o simulation \
     $bench $sources "$out/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
     "$memories/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$out/delayed_pins.sv" > "$out/${netlist}_build.log" 2>&1
+    "$out/delayed_pins.sv" $probe_files > "$out/${netlist}_build.log" 2>&1
   status=$?
   if [ $status -ne 0 ] || [ ! -x "$out/$netlist/simulation" ]; then
     grep -E '%Error' "$out/${netlist}_build.log" | head -20

@@ -82,11 +82,16 @@ Open:
   synthesized netlists of run F14 (runs/own_checks.rst). The other eight
   tests pass in the command's own gate-level build on both netlists.
 - The stand-in fails the testbench's `resets` test on run F15's final
-  netlist: no reset asserted in traffic clears its registers there, while
-  the power-up reset works. The command's own gate-level build passes the
-  same test on the same netlist, so the stand-in's reset workaround is the
-  likely cause, which has not been confirmed. Its `frame` run timed out at
-  90 minutes (runs/own_checks.rst, run F15).
+  netlist: no reset clears its registers there. A probe (`PROBE=1`) shows
+  the first stage of the core reset synchronizer with its reset pin low and
+  the kit's flop primitive told to clear, holding 1 over several clock
+  edges, while the same cells alone clear within 1 ns. So Verilator's model
+  of the primitive misses the reset in the full netlist, the stand-in shows
+  no reset at all (every stand-in run starts from Verilator's all-zero
+  state, which equals the reset state), and the cause inside Verilator is
+  not found. The command's own gate-level build passes `resets` on the same
+  netlist. The stand-in's `frame` run timed out at 90 minutes
+  (runs/own_checks.rst, run F15, and the cause of the `resets` failure).
 - `clk_core` skew across the block passes at 0.789 ns at slow against
   0.8 ns, with 11 ps to spare. The registers and partition flops alone
   spread 0.670 ns there, over the plan's budget of 0.6 ns.
@@ -136,7 +141,7 @@ The test command is `make ci`. `.ci/run` installs what it can and calls it.
 | `make signoff` | rebuilds `tic_quad` and `tic_top` to GDS side by side (the top's stages up to the fix stage against the partition's committed views, its final stage after the partition's), runs `signoff run --record` on each level, the gate-level stand-in on both netlists, the other own checks, the hand-off views (first from sign-off's extraction, then from the whole run) and the model check, side by side where they can, and writes build/signoff_summary/summary.txt with the wall time |
 | `make quad`, `make top` | the flow to GDS (build/LEVEL/9_final.gds, .odb, .def, .v, .spef and the picture); for the partition also its LEF and one Liberty view per corner. The top is placed and routed against the partition's views under views/, which the partition's sign-off holds equal to the rebuilt ones |
 | `make top-place` | both levels through placement, with the partition's views from its placement |
-| `make scan-shift`, `make flat-timing`, `make gate-sim` | the own checks on the built levels: a pattern through every scan chain, flat timing across the hierarchy with lane spread, clock insertion and skew, and the four calibration tests on the top's synthesized and routed netlists (the stand-in for sign-off's gate-level simulation) |
+| `make scan-shift`, `make flat-timing`, `make gate-sim` | the own checks on the built levels: a pattern through every scan chain, flat timing across the hierarchy with lane spread, clock insertion and skew, and the four calibration tests on the top's synthesized and routed netlists (the stand-in for sign-off's gate-level simulation; `PROBE=1` adds the diagnostics of its reset path, which judge nothing) |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make xcheck` | four-state Icarus simulation of the synthesized levels: every control output known after reset |
 | `make pictures` | scales the routed pictures into runs/ |
