@@ -17,7 +17,12 @@ delay cell whose routed wire made a detour out of its chain (Closure runs,
 run F15 of the top). Its sign-off (signoff 1.6d) gives SIGNOFF OPEN with
 30 checks passed. The one open check is gate-level simulation, a `tool:`
 row of the sign-off pending list, for which the project's own gate-level
-simulation of the calibration stands in. No release has been made yet.
+simulation of the calibration stands in. Release 1.0 is commit 9c8fa2b
+(tag `v1.0`): run R1, one `make signoff` from a clean checkout of that
+commit with an empty build folder, rebuilt both levels byte for byte equal
+to run F15's databases and gave the same verdicts, SIGNOFF PASS for the
+partition and SIGNOFF OPEN for the top with the same open check (Release
+1.0).
 
 The top's timing models under views/ are run F15's, written from sign-off's
 extraction of its final database. The abstract under views/ is run F8's,
@@ -1038,7 +1043,7 @@ Known limits and open items
 ---------------------------
 
 The items below apply to run F15. Gate-level simulation is the only
-sign-off check among them, and the release is the only other open item. The
+sign-off check among them, and release 1.0 carries them as open items. The
 remaining rows are limits of the checks, which the chip must allow for.
 The two flat timing items of run F8 are closed in run F15, whose `clk_core`
 skew across the block is 0.789 ns at slow against the limit of 0.8 ns and
@@ -1067,9 +1072,10 @@ hold slack +0.238 ns at slow and +0.043 ns at fast).
      - sign-off gatesim, a `tool:` row of the pending list, and Own checks
        (Gate-level simulation of the calibration)
    * - release
-     - none made for either level. A release is `make signoff` from a clean
-       checkout, which rebuilds both levels
-     - sign-off reports of both levels
+     - release 1.0 is commit 9c8fa2b (tag `v1.0`), made by run R1 with
+       the open items of this table; the top is not signed off in the
+       command's sense while gate-level simulation is open
+     - Release 1.0, and the sign-off excerpts of run R1
    * - timing of a scan capture cycle
      - not timed, since the block defines shift only. Flat timing of run
        F15 sets aside the `D` checks of the 16,600 scan flops whose `SCE`

@@ -720,4 +720,8 @@ and stays listed: the stand-in does not show that a reset clears the
 registers. Every stand-in run, the four calibration tests included, starts
 instead from Verilator's initial state, every flop at 0, which is the
 reset state of every flop with a reset pin; the probe shows the first
-stage holding 1 through the reset at the start of `resets` too.
+stage holding 1 through the reset at the start of `resets` too. Outside
+the stand-in, the four-state check (`make xcheck`, Icarus with the same
+cell models, synthesized netlists) finds `dsp_valid`, `reg_ack` and
+`reg_rdata` known after the reset, and it passed in run R1; it asserts the
+reset only once, from the unknown state.

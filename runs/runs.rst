@@ -266,3 +266,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - 0 (sign-off drc)
      - 14,216
      - not measured
+   * - R1
+     - both
+     - release 1.0: `make signoff` from a clean checkout of commit 9c8fa2b with an empty build folder; both levels byte for byte equal to run F15's databases; partition SIGNOFF PASS, top SIGNOFF OPEN with only the gatesim tool row (release.rst)
+     - 0.000 (sign-off, top)
+     - 0.000
+     - +0.043 (sign-off, top)
+     - 0
+     - 0 (sign-off drc)
+     - 14,216
+     - not measured
