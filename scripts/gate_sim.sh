@@ -14,7 +14,9 @@ quad_synth=${3:-build/tic_quad/1_synth.v}
 quad_final=${4:-build/tic_quad/9_final.v}
 out=${OUT:-build/own_checks/gate_sim}
 seed=${SEED:-1}
-run_limit=${RUN_LIMIT:-90m}
+# commit_window took 5,257 s on run F15's final netlists and ran past 90
+# minutes beside other jobs in run R1
+run_limit=${RUN_LIMIT:-150m}
 if [ $selftest -eq 1 ]; then
   netlists=synth
   tests=${TESTS:-calibration}

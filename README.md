@@ -11,6 +11,17 @@ the hardened partition `tic_quad`, placed four times.
 
 ![routed top level, run F15 (final database)](runs/tic_top_f15_final.png)
 
+**Release 1.0 is commit 9c8fa2b (tag `v1.0`), with open items.** It rests
+on run R1, one `make signoff` from a clean checkout of that commit with an
+empty build folder (runs/release.rst): the partition gives SIGNOFF PASS
+(runs/signoff_tic_quad_r1.txt) and the top SIGNOFF OPEN with 29 checks
+passed and gate-level simulation open (runs/signoff_tic_top_r1.txt). Both
+levels came out byte for byte equal to run F15's databases, so the figures
+below that name run F15 hold for release 1.0. In run R1 the gate-level
+stand-in passed the four calibration tests on the synthesized netlists and
+three on the final ones, where `commit_window` timed out at the 90 minute
+limit (it passed in 5,257 s in run F15), so that run counts as failed.
+
 The partition `tic_quad` is **signed off**: run F5 gives SIGNOFF PASS with
 every check passed, repeated in run F8 on its rebuilt stream and again
 after a rebuild by make from an empty build folder
@@ -76,7 +87,7 @@ Open:
 - The top's gate-level simulation is an open `tool:` row: the sign-off
   command's gate-level build never opens the estimator's two clock gates,
   so four calibration tests hang (tried again with signoff 1.6d on both
-  netlists of runs F14 and F15, the same four tests on both). The project's
+  netlists of runs F14, F15 and R1, the same four tests on both). The project's
   own gate-level run, with the cells kept as instances, stands in for it.
   It passes all four tests on the final netlists of run F15 and on the
   synthesized netlists of run F14 (runs/own_checks.rst). The other eight
@@ -95,13 +106,10 @@ Open:
 - `clk_core` skew across the block passes at 0.789 ns at slow against
   0.8 ns, with 11 ps to spare. The registers and partition flops alone
   spread 0.670 ns there, over the plan's budget of 0.6 ns.
-- No release is made. `make signoff` has not yet run from an empty build
-  folder at a commit whose top passes. The top's flow alone was run again
-  from a clean checkout (commit d216c3d) against the partition's committed
-  views, and its final netlist and GDS equal run F15's byte for byte. Its last run from an empty build
-  folder (run F11, commit 035670c) passed the partition's sign-off and was
-  stopped in the top's detailed routing.
 
+Resolved in run R1: the release. `make signoff` ran once from a clean
+checkout of commit 9c8fa2b with an empty build folder, in 20,399 s (5.7 hours)
+(runs/release.rst).
 Resolved in run F15: `clk_core` skew across the block at slow (1.004 ns in
 run F14), by taking a clock delay cell whose net the global router had
 sent round a detour out of its chain in the fix stage. The model check
