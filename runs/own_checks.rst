@@ -675,6 +675,19 @@ synthesized netlists. The sign-off command's `gatesim` failed the same
 four calibration tests on both netlists of run F15, so its `tool:` row
 stays.
 
+Run R1 (release 1.0)
+~~~~~~~~~~~~~~~~~~~~
+
+`make signoff` of the release ran the four calibration tests on both
+netlists of run R1, which equal run F15's, at seed 1 beside its other
+steps. Synthesized netlists (`JOBS=2`, model built in 1,081 s):
+`calibration` 2,724 s, `cal_guards` 2,852 s, `cal_reject` 2,717 s and
+`commit_window` 4,344 s, all pass. Final netlists (`JOBS=4`):
+`calibration` 4,012 s, `cal_guards` 4,443 s and `cal_reject` 3,906 s pass;
+`commit_window` **failed**, timed out at the 90 minute limit, where run
+F15 had passed it in 5,257 s. The limit is now 150 minutes; the test has
+not been run again.
+
 Cause of the `resets` failure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
