@@ -725,9 +725,10 @@ and one of those on a single thread. In the C++ that Verilator 5.046
 writes for the nine cells, the primitive's reset is a process started by
 the reset's edge, and the clock's process leaves the state alone while the
 reset is high. In the full netlist that edge is not acted on, for a reason
-inside Verilator that has not been found. A third build by hand, with
-Verilator's `--x-initial-edge`, gave the same states too, so no workaround
-is known.
+inside Verilator that has not been found. Two more builds by hand, one with
+Verilator's `--x-initial-edge` and one with `-fno-dfg` (which lets the
+command's own build open the clock gates), gave the same states too, so no
+workaround is known.
 The failure is a weakness of the stand-in, not a finding on the netlist,
 and stays listed: the stand-in does not show that a reset clears the
 registers. Every stand-in run, the four calibration tests included, starts
