@@ -50,7 +50,7 @@ define run
 	echo "$(LEVEL): $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtime.txt
 endef
 
-.PHONY: eco eco_fix cases pictures xcheck xcheck-selftest synth floorplan pdn global_place place cts global_route route final abstract quad top top-place signoff scan-shift scan-shift-selftest flat-timing flat-timing-selftest gate-sim gate-sim-selftest ci ci-flow top-synth check-floorplan check-floorplan-quad check-floorplan-selftest clean FORCE
+.PHONY: eco eco_fix cases pictures xcheck xcheck-selftest synth floorplan pdn global_place place cts global_route route final abstract quad top top-place signoff scan-shift scan-shift-selftest flat-timing flat-timing-selftest gate-sim gate-sim-selftest gate-sim-kit-resets ci ci-flow top-synth check-floorplan check-floorplan-quad check-floorplan-selftest clean FORCE
 FORCE:
 
 synth: $(BUILD)/1_synth.v
@@ -277,13 +277,18 @@ flat-timing:
 flat-timing-selftest:
 	bash scripts/flat_timing.sh --selftest --placed 5_place --no-parasitics
 
-# calibration tests on the top's gate-level netlists, and their failure with the data clock gate shut
-# three simulations side by side, four threads each
+# the testbench's twelve runs on the top's gate-level netlists from three random
+# starts, and the calibration's failure with the data clock gate shut; four
+# simulations side by side, one thread each
 gate-sim:
-	JOBS=$${JOBS:-3} bash scripts/gate_sim.sh
+	JOBS=$${JOBS:-4} bash scripts/gate_sim.sh
 
 gate-sim-selftest:
 	bash scripts/gate_sim.sh --selftest
+
+# the listed miss of the kit's primitive models: resets on the synthesized netlists
+gate-sim-kit-resets:
+	MODELS=kit NETLISTS=synth TESTS=resets OUT=build/own_checks/gate_sim_kit bash scripts/gate_sim.sh
 
 # four-state simulation of the synthesized levels, and its failure without a reset
 xcheck:

@@ -17,7 +17,7 @@ delay cell whose routed wire made a detour out of its chain (Closure runs,
 run F15 of the top). Its sign-off (signoff 1.6d) gives SIGNOFF OPEN with
 30 checks passed. The one open check is gate-level simulation, a `tool:`
 row of the sign-off pending list, for which the project's own gate-level
-simulation of the calibration stands in. Release 1.0 is commit 9c8fa2b
+simulation stands in. Release 1.0 is commit 9c8fa2b
 (tag `v1.0`): run R1, one `make signoff` from a clean checkout of that
 commit with an empty build folder, rebuilt both levels byte for byte equal
 to run F15's databases and gave the same verdicts, SIGNOFF PASS for the
@@ -1060,17 +1060,22 @@ hold slack +0.238 ns at slow and +0.043 ns at fast).
      - the sign-off command's own gate-level build fails `calibration`,
        `cal_guards` and `cal_reject` on the calibration status after 26,000
        cycles, and `commit_window` on its 600 us watchdog, on both netlists
-       of run F15 at every seed. The project's own gate-level simulation
-       stands in for it with the same four tests, and passes all four on
-       the final netlists of run F15 and the synthesized netlists of run
-       F14. The other eight tests pass in the command's own build on both
-       netlists. The stand-in fails `resets` on the final netlist, where no
-       reset clears its registers: Verilator's model of the kit's flop
-       primitive holds its state with the reset input asserted in the full
-       netlist, while nine of the same cells alone clear within 1 ns. The
-       command's own build passes that test
+       of runs F15 and R1 at every seed; it passes the other eight tests on
+       both netlists. The project's own gate-level simulation stands in for
+       it, with cell models written from the kit's Liberty and the clock
+       gates kept as instances: all twelve tests on both netlists from three
+       random starts. On run R1's netlists 70 of 72 runs pass, the four
+       calibration tests and `resets` among them. The two that fail are
+       `registers` at the bench's `+seed=3` on both netlists, which fails
+       on the RTL too: its random commits take effect at 31 of the 32 slot
+       offsets of a frame, where the test asks for all 32. A second
+       weakness of the testbench, seen on the RTL from two of eight random
+       starts, is that `resets` judges the register port before it asserts
+       the resets. With the kit's own Verilog cell models, which every
+       stand-in run up to run R1 used, Verilator misses the reset in the
+       full netlist and `resets` fails
      - sign-off gatesim, a `tool:` row of the pending list, and Own checks
-       (Gate-level simulation of the calibration)
+       (Gate-level simulation)
    * - release
      - release 1.0 is commit 9c8fa2b (tag `v1.0`), made by run R1 with
        the open items of this table; the top is not signed off in the

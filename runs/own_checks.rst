@@ -499,8 +499,8 @@ that of run F14's RTL).
        simulation of the calibration, run F15, and the cause of the
        `resets` failure)
 
-Gate-level simulation of the calibration
-----------------------------------------
+Gate-level simulation
+---------------------
 
 The sign-off command's `gatesim` check fails the top on the tests
 `calibration`, `cal_guards`, `cal_reject` and `commit_window` at every seed,
@@ -512,32 +512,51 @@ edge of `clk_core`, so the estimator's two clock gates never open. The same
 netlists pass every test when the cells stay instances of a cell model, or
 when the build is made with `-fno-dfg`. The sign-off command cannot be
 changed here, so its `gatesim` row stays open as a `tool:` pending row, and
-`scripts/gate_sim.sh` stands in for it.
+`scripts/gate_sim.sh` stands in for it. The command's own build passes the
+other eight tests on both netlists.
 
 The script builds the testbench (`tb/tic_tb_model.sv`, `tb/tic_tb.sv` and
-`rtl/tic_pkg.sv`) in Verilator with `--binary --timing` and four threads,
-once on the synthesized netlists and once on the routed ones. The top and
-the partition are each read from their own netlist, every cell is an
-instance of the kit's Verilog model (`sg13g2_stdcell.v` with
-`sg13g2_udp.v`), and the eight memories use the kit's
-`RM_IHPSG13_1P_256x48_c2_bm_bist` model. Each test then runs from the
-project root with `+test=NAME +seed=1 +period_ns=7.2727`. A run passes
-only when it exits normally and its last testbench verdict is `BENCH PASS`
-with no `BENCH FAIL` line. A crash, a timeout (90 minutes, `RUN_LIMIT`) or a
-log without a verdict is a failure.
+`rtl/tic_pkg.sv`) in Verilator with `--binary --timing`, once on the
+synthesized netlists and once on the routed ones, side by side. The top
+and the partition are each read from their own netlist, and every cell
+stays an instance of a cell model. The eight memories use the kit's
+`RM_IHPSG13_1P_256x48_c2_bm_bist` model. Two sets of cell models can be
+chosen with `MODELS`:
 
-The kit's models need two run-time changes in Verilator, both made in the
-output folder and never in the kit:
+* `liberty` (the default): Yosys
+  writes a model of every cell whose function the kit's typical Liberty
+  gives (`read_liberty -ignore_miss_func`, then `write_verilog`, into the
+  output folder). Flops and latches are processes, so a register takes D
+  at its clock's edge and acts on its reset pin at the reset's own edge.
+  The two clock gate cells have no function in Liberty (their latch is a
+  statetable), so the script writes their model itself: a latch open while
+  `CLK` is low, whose output gates `CLK`. The script fails if a cell that a
+  netlist names has no model. The model is built on one thread with
+  `--x-initial unique --x-assign unique`, and each run gets
+  `+verilator+rand+reset+2 +verilator+seed+N` beside the bench's own
+  `+seed=N`, so every register, memory word and uninitialised bench
+  variable starts from random values; no run starts from an all-zero
+  state.
+* `kit`: the kit's Verilog models (`sg13g2_stdcell.v` with
+  `sg13g2_udp.v`), built on four threads, as in every run up to run R1.
+  They need two run-time changes, both made in the output folder and
+  never in the kit. A copy of the models gives Q a delay of 100 ps, since
+  Verilator evaluates the kit's sequential primitives at once and a chain
+  of flops would otherwise pass a bit through every stage on one edge. A
+  generated `bind` drives each delayed pin that only `$recrem` names
+  (`delayed_RESET_B` of the 12 reset flops and latches) from its own
+  input, since Verilator leaves those undriven. With these models a run
+  takes about a thousand times longer, and Verilator misses the reset in
+  the full netlist (the cause of the `resets` failure, below), so every
+  run starts from its all-zero state. `PROBE=1` works only here.
 
-* Verilator evaluates the kit's sequential primitives at once, so a chain of
-  flops passes a bit through every stage on one edge. The clock gate and the
-  flops compile, but the script simulates a copy of the cell models in which
-  Q has a delay of 100 ps, as the scan shift simulation does. This delay
-  also makes the latch of `sg13g2_slgcp_1` close before its enable changes.
-* Verilator drives the delayed pins that `$setuphold` names but not those
-  that only `$recrem` names, so every flop with a reset stays in reset. A
-  generated `bind` drives each such pin (`delayed_RESET_B` of the 12 reset
-  flops and latches) from its own input.
+Each test then runs from the project root with `+test=NAME +seed=N
++period_ns=7.2727`, by default all twelve that design.json names, at seeds
+1, 2 and 3 (one seed with the kit's models). A run passes only when it
+exits normally and its last testbench verdict is `BENCH PASS` with no
+`BENCH FAIL` line. A crash, a timeout (`RUN_LIMIT`, 30 minutes with the
+Liberty models and 150 with the kit's) or a log without a verdict is a
+failure.
 
 .. list-table::
    :header-rows: 1
@@ -545,31 +564,120 @@ output folder and never in the kit:
    * - command
      - runs
    * - `make gate-sim`
-     - the four tests on `build/tic_top/1_synth.v` with
+     - the twelve tests at seeds 1 to 3 on `build/tic_top/1_synth.v` with
        `build/tic_quad/1_synth.v`, and on `build/tic_top/9_final.v` with
-       `build/tic_quad/9_final.v`
+       `build/tic_quad/9_final.v`, four runs side by side
    * - `bash scripts/gate_sim.sh TOP_SYNTH TOP_FINAL QUAD_SYNTH QUAD_FINAL`
      - the same on other netlists
-   * - `NETLISTS=final TESTS=cal_guards SEED=2`
-     - a subset, or another seed
+   * - `NETLISTS=final TESTS=cal_guards SEEDS="2 5"`
+     - a subset, or other seeds
    * - `JOBS=N`
-     - N runs side by side, each on four threads (1 by default, 3 from
-       `make gate-sim`); each run's verdict is written to a file of its own
-       and read when all have ended, and a run that leaves none fails.
-       The side-by-side scheduling was tried only with a stand-in
-       simulation outside the repository (eight runs at `JOBS=3`, one of
-       them failing its bench and one timed out, each reported as a
-       failure). The self-test passes on the new code: `calibration` on the
-       synthesized top with the data clock gate tied low fails its bench
-       with 5 errors (1,948 s)
+     - N runs side by side (4 by default); each run's verdict is written
+       to a file of its own and read when all have ended, and a run that
+       leaves none fails
    * - `make gate-sim-selftest`
      - `calibration` on a copy of the synthesized top in which the `GATE`
        pin of `u_estimator.u_gate_data.u_cell` is tied low, and passes only
-       when the testbench reports a failure
+       when the testbench reports a failure on every seed
+   * - `make gate-sim-kit-resets`
+     - `resets` on the synthesized netlists with the kit's models, the
+       listed miss of those models (below)
 
-The default output folder is `build/own_checks/gate_sim`. It holds the model
-copy, the generated `bind` file, a build log and a model for each netlist
-pair, and one log for each run.
+The default output folder is `build/own_checks/gate_sim`
+(`build/own_checks/gate_sim_selftest` for the self-test). It holds the cell
+models, a build log and a model for each netlist pair, and one log and one
+verdict file for each run. CI runs the twelve tests at seed 1 on the
+synthesized netlists and the self-test; `make signoff` runs all three
+seeds on both netlists.
+
+Liberty models on run R1's netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The script with the Liberty models ran once on run R1's netlists (which
+equal run F15's), `JOBS=6`, with the default tests and seeds, output in a
+scratch folder outside the repository. Both models built side by side, in
+566 s (synthesized) and 495 s (final); the 72 runs then took about
+11 minutes. 70 of 72 runs pass; the sum line is `gate_sim: FAIL 70 of 72
+runs pass (liberty models, seeds 1 2 3)`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - synthesized netlists, seeds 1 / 2 / 3
+     - final netlists, seeds 1 / 2 / 3
+   * - `workload`
+     - pass 1 / 1 / 1 s
+     - pass 12 / 14 / 11 s
+   * - `phases`
+     - pass 0 / 0 / 0 s
+     - pass 7 / 5 / 5 s
+   * - `slip`
+     - pass 1 / 2 / 2 s
+     - pass 13 / 13 / 13 s
+   * - `frame`
+     - pass 17 / 15 / 19 s
+     - pass 210 / 203 / 204 s
+   * - `resets`
+     - pass 4 / 5 / 6 s
+     - pass 53 / 55 / 46 s
+   * - `registers`
+     - pass 13 / 11 s, **fail** at seed 3 (17 s)
+     - pass 209 / 131 s, **fail** at seed 3 (248 s)
+   * - `calibration`
+     - pass 3 / 6 / 4 s
+     - pass 69 / 69 / 58 s
+   * - `cal_guards`
+     - pass 6 / 4 / 5 s
+     - pass 70 / 61 / 60 s
+   * - `clock_stop`
+     - pass 2 / 2 / 2 s
+     - pass 28 / 33 / 27 s
+   * - `core_reset_frame`
+     - pass 2 / 2 / 2 s
+     - pass 29 / 35 / 26 s
+   * - `commit_window`
+     - pass 6 / 5 / 5 s
+     - pass 86 / 95 / 83 s
+   * - `cal_reject`
+     - pass 5 / 6 / 4 s
+     - pass 57 / 56 / 64 s
+
+Both misses are the same testbench failure, `commits reached only 31 slot
+offsets` (`commits first took effect at 31 of the 32 slots of a frame`),
+with no wrong output word. The `registers` test times pairs of commits at
+random, from the bench's `$urandom`, until they have taken effect at all 32
+slot offsets of a frame or 96 pairs have been made; with `+seed=3` the 96
+pairs reach 31. The RTL fails the same way at `+seed=3`: a Verilator build
+of the RTL with the same cell and memory models and options, made by hand
+for this diagnosis, fails `registers` at `+seed=3` both from random starts
+(Verilator seeds 3 and 7) and from the all-zero state, and passes it at
+seeds 1, 2 and 4 to 8. The miss is a weakness of the testbench's coverage
+loop, which reaches every offset only for some seeds, and not a finding on
+the netlists; it stays listed, and the seeds stay 1 to 3.
+
+The same RTL build ran all twelve tests at seeds 1 to 8 from random starts
+(96 runs). Besides `registers` at seed 3, `resets` fails at seeds 2 and 7,
+with `reg_ack fell while reg_req was high` at 666 ns and 688 ns. The test
+starts judging the register port up to 40 ns before it asserts the
+resets, while `reg_req` still carries the random values of its start and
+the register port holds its random initial state, so the bench judges an
+output before the reset has acted. This is a second weakness of the
+testbench, seen only from a random start, and it stays listed. The
+netlists passed `resets` at seeds 1 to 3.
+
+The four calibration tests, which the command's build fails, pass on both
+netlists at all three seeds, and with these models `resets` passes on both
+netlists, so the stand-in now shows the resets clearing the registers. The
+self-test passed on run R1's synthesized netlist: `calibration` with the
+data clock gate tied low fails its bench at all three seeds (5 errors at
+seeds 1 and 3, the watchdog at 400 us at seed 2), `gate_sim: selftest
+PASS`. The sign-off command's `gatesim`, run again on run R1's netlists
+(`--only gatesim`, signoff 1.6d), still fails the four calibration tests on
+both netlists and passes the other eight, so its `tool:` row stays.
+
+The runs below, from the trial to run R1, used the kit's models, with the
+four calibration tests at seed 1 unless a run says otherwise.
 
 Trial on the synthesized and routed netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -729,12 +837,16 @@ inside Verilator that has not been found. Two more builds by hand, one with
 Verilator's `--x-initial-edge` and one with `-fno-dfg` (which lets the
 command's own build open the clock gates), gave the same states too, so no
 workaround is known.
-The failure is a weakness of the stand-in, not a finding on the netlist,
-and stays listed: the stand-in does not show that a reset clears the
-registers. Every stand-in run, the four calibration tests included, starts
-instead from Verilator's initial state, every flop at 0, which is the
-reset state of every flop with a reset pin; the probe shows the first
-stage holding 1 through the reset at the start of `resets` too. Outside
+The failure is a weakness of the stand-in with the kit's models, not a
+finding on the netlist, and stays listed (`make gate-sim-kit-resets`): with
+those models the stand-in does not show that a reset clears the registers.
+Every run with them, the four calibration tests included, starts instead
+from Verilator's initial state, every flop at 0, which is the reset state
+of every flop with a reset pin; the probe shows the first stage holding 1
+through the reset at the start of `resets` too. The stand-in's default
+models, written from the kit's Liberty, do not use the kit's primitives:
+with them `resets` passes on both netlists from random starts (Liberty
+models on run R1's netlists, above). Outside
 the stand-in, the four-state check (`make xcheck`, Icarus with the same
 cell models, synthesized netlists) finds `dsp_valid`, `reg_ack` and
 `reg_rdata` known after the reset, and it passed in run R1; it asserts the

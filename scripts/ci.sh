@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# continuous integration: function, early constraints and the partition through global placement
+# continuous integration: function, early constraints, the partition through global placement,
+# and the own checks that read the placed databases or the synthesized netlists
 set -u
 cd "$(dirname "$0")/.."
 
@@ -53,6 +54,8 @@ step scan_shift_fails_on_broken_chain make scan-shift-selftest
 step flat_timing_fails_on_bad_input make flat-timing-selftest
 step xcheck make xcheck
 step xcheck_fails_without_reset make xcheck-selftest
+step gate_sim_synth env NETLISTS=synth SEEDS=1 make gate-sim
+step gate_sim_fails_with_gate_shut make gate-sim-selftest
 
 echo
 for name in "${failures[@]}"; do

@@ -39,7 +39,7 @@ step synth_tic_quad make synth LEVEL=tic_quad
 step synth_tic_top make synth LEVEL=tic_top
 (
   step flow_tic_quad make quad
-  NETLISTS=synth JOBS=2 OUT=build/own_checks/gate_sim_synth step gate_sim_synth bash scripts/gate_sim.sh &
+  NETLISTS=synth JOBS=4 OUT=build/own_checks/gate_sim_synth step gate_sim_synth bash scripts/gate_sim.sh &
   step signoff_tic_quad signoff_level tic_quad
   wait
 ) &
@@ -47,8 +47,7 @@ quad=$!
 step route_tic_top make eco_fix LEVEL=tic_top
 wait $quad
 step flow_tic_top make final LEVEL=tic_top
-# all four tests at once, since commit_window alone takes most of 90 minutes
-# on the final netlists (run F15) and would otherwise start last
+# the testbench's twelve runs from three random starts, four side by side
 NETLISTS=final JOBS=4 OUT=build/own_checks/gate_sim_final step gate_sim_final bash scripts/gate_sim.sh &
 final_sims=$!
 

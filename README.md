@@ -21,6 +21,9 @@ below that name run F15 hold for release 1.0. In run R1 the gate-level
 stand-in passed the four calibration tests on the synthesized netlists and
 three on the final ones, where `commit_window` timed out at the 90 minute
 limit (it passed in 5,257 s in run F15), so that run counts as failed.
+After the release the stand-in moved to cell models written from the kit's
+Liberty; on run R1's netlists it then ran all twelve tests from three
+random starts on both netlists, and 70 of 72 runs passed (Open, below).
 
 The partition `tic_quad` is **signed off**: run F5 gives SIGNOFF PASS with
 every check passed, repeated in run F8 on its rebuilt stream and again
@@ -87,22 +90,33 @@ Open:
 - The top's gate-level simulation is an open `tool:` row: the sign-off
   command's gate-level build never opens the estimator's two clock gates,
   so four calibration tests hang (tried again with signoff 1.6d on both
-  netlists of runs F14, F15 and R1, the same four tests on both). The project's
-  own gate-level run, with the cells kept as instances, stands in for it.
-  It passes all four tests on the final netlists of run F15 and on the
-  synthesized netlists of run F14 (runs/own_checks.rst). The other eight
-  tests pass in the command's own gate-level build on both netlists.
-- The stand-in fails the testbench's `resets` test on run F15's final
-  netlist: no reset clears its registers there. A probe (`PROBE=1`) shows
-  the first stage of the core reset synchronizer with its reset pin low and
-  the kit's flop primitive told to clear, holding 1 over several clock
-  edges, while the same cells alone clear within 1 ns. So Verilator's model
-  of the primitive misses the reset in the full netlist, the stand-in shows
-  no reset at all (every stand-in run starts from Verilator's all-zero
-  state, which equals the reset state), and the cause inside Verilator is
-  not found. The command's own gate-level build passes `resets` on the same
-  netlist. The stand-in's `frame` run timed out at 90 minutes
-  (runs/own_checks.rst, run F15, and the cause of the `resets` failure).
+  netlists of runs F14, F15 and R1, and again on run R1's netlists after
+  the release, the same four tests on both). The command's own gate-level
+  build passes the other eight tests on both netlists. The project's own
+  gate-level run stands in for it: scripts/gate_sim.sh, with cell models
+  written from the kit's Liberty and the clock gates kept as instances,
+  runs all twelve tests on both netlists from three random starts each. On
+  run R1's netlists 70 of 72 runs pass, among them the four calibration
+  tests and `resets` at every seed (runs/own_checks.rst, Liberty models on
+  run R1's netlists). `make signoff` has not run with these models yet.
+- Two weaknesses of the testbench, found from the stand-in's random starts
+  and seen on the RTL too; the bench is unchanged and neither is a wrong
+  output word. `registers` at `+seed=3` makes its commits take effect at
+  only 31 of the 32 slot offsets of a frame within its 96 random pairs, and
+  fails on both netlists and on the RTL; these are the two stand-in runs
+  that fail. `resets` judges the register port up to 40 ns before it
+  asserts the resets, so from some random start states (the RTL at
+  Verilator seeds 2 and 7 of eight tried) it reports `reg_ack fell while
+  reg_req was high` before the reset has acted.
+- With the kit's own Verilog cell models (`MODELS=kit`, as in every
+  stand-in run up to run R1) Verilator misses the reset in the full
+  netlist: a probe (`PROBE=1`) shows the first stage of the core reset
+  synchronizer with its reset pin low and the kit's flop primitive told to
+  clear, holding 1 over several clock edges, while the same cells alone
+  clear within 1 ns. So those runs start from Verilator's all-zero state
+  and `resets` fails (run F15's final netlists); the cause inside Verilator
+  is not found. This stays as a listed miss, `make gate-sim-kit-resets`
+  (runs/own_checks.rst, cause of the `resets` failure).
 - `clk_core` skew across the block passes at 0.789 ns at slow against
   0.8 ns, with 11 ps to spare. The registers and partition flops alone
   spread 0.670 ns there, over the plan's budget of 0.6 ns.
@@ -145,11 +159,11 @@ The test command is `make ci`. `.ci/run` installs what it can and calls it.
 
 | command | does |
 |---|---|
-| `make ci` | sign-off lock, design, testbench, coverage and mutants at both levels; both levels through placement with the early sign-off; the floorplan check, the scan shift simulation and the four-state reset check, each with its bad-input self-test, and the flat timing script's self-test |
+| `make ci` | sign-off lock, design, testbench, coverage and mutants at both levels; both levels through placement with the early sign-off; the floorplan check, the scan shift simulation, the four-state reset check and the gate-level stand-in's twelve runs on the synthesized netlists at seed 1, each with its bad-input self-test, and the flat timing script's self-test |
 | `make signoff` | rebuilds `tic_quad` and `tic_top` to GDS side by side (the top's stages up to the fix stage against the partition's committed views, its final stage after the partition's), runs `signoff run --record` on each level, the gate-level stand-in on both netlists, the other own checks, the hand-off views (first from sign-off's extraction, then from the whole run) and the model check, side by side where they can, and writes build/signoff_summary/summary.txt with the wall time |
 | `make quad`, `make top` | the flow to GDS (build/LEVEL/9_final.gds, .odb, .def, .v, .spef and the picture); for the partition also its LEF and one Liberty view per corner. The top is placed and routed against the partition's views under views/, which the partition's sign-off holds equal to the rebuilt ones |
 | `make top-place` | both levels through placement, with the partition's views from its placement |
-| `make scan-shift`, `make flat-timing`, `make gate-sim` | the own checks on the built levels: a pattern through every scan chain, flat timing across the hierarchy with lane spread, clock insertion and skew, and the four calibration tests on the top's synthesized and routed netlists (the stand-in for sign-off's gate-level simulation; `PROBE=1` adds the diagnostics of its reset path, which judge nothing) |
+| `make scan-shift`, `make flat-timing`, `make gate-sim` | the own checks on the built levels: a pattern through every scan chain, flat timing across the hierarchy with lane spread, clock insertion and skew, and the testbench's twelve runs on the top's synthesized and routed netlists from three random starts (the stand-in for sign-off's gate-level simulation; `MODELS=kit` takes the kit's Verilog models, and `PROBE=1` then adds the diagnostics of their reset path, which judge nothing) |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make xcheck` | four-state Icarus simulation of the synthesized levels: every control output known after reset |
 | `make pictures` | scales the routed pictures into runs/ |
