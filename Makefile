@@ -50,7 +50,7 @@ define run
 	echo "$(LEVEL): $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtime.txt
 endef
 
-.PHONY: eco eco_fix cases pictures xcheck xcheck-selftest synth floorplan pdn global_place place cts global_route route final abstract quad top top-place signoff scan-shift scan-shift-selftest flat-timing flat-timing-selftest gate-sim gate-sim-selftest gate-sim-kit-resets ci ci-flow top-synth check-floorplan check-floorplan-quad check-floorplan-selftest clean FORCE
+.PHONY: eco eco_fix cases pictures xcheck xcheck-selftest synth floorplan pdn global_place place cts global_route route final abstract quad top top-place signoff scan-shift scan-shift-selftest flat-timing flat-timing-selftest gate-sim gate-sim-selftest gate-sim-kit-resets antenna-strict ci ci-flow top-synth check-floorplan check-floorplan-quad check-floorplan-selftest clean FORCE
 FORCE:
 
 synth: $(BUILD)/1_synth.v
@@ -289,6 +289,10 @@ gate-sim-selftest:
 # the listed miss of the kit's primitive models: resets on the synthesized netlists
 gate-sim-kit-resets:
 	MODELS=kit NETLISTS=synth TESTS=resets OUT=build/own_checks/gate_sim_kit bash scripts/gate_sim.sh
+
+# the kit's antenna deck made stricter at partition and memory edges, on the top's merged layout
+antenna-strict:
+	bash scripts/antenna_strict.sh
 
 # four-state simulation of the synthesized levels, and its failure without a reset
 xcheck:

@@ -1076,6 +1076,17 @@ hold slack +0.238 ns at slow and +0.043 ns at fast).
        full netlist and `resets` fails
      - sign-off gatesim, a `tool:` row of the pending list, and Own checks
        (Gate-level simulation)
+   * - antennas at partition and memory edges
+     - the kit's antenna deck made stricter, so that a driver or diode
+       counts only from the layer on which it joins the gate, fails on run
+       R1's top with 13 gate inputs at cumulative metal ratios of 200.9 to
+       268.5 against 200: hold and input buffers behind partition pins
+       (`xe_in`, `xw_in`, `scan_in`), top gates driven from partition
+       outputs (`xe_out`, `raw_data`), two gates inside memory
+       `u_estimator.u_memory_b1` and one top net. Sign-off's antenna check
+       passes. The partition's abstract gives its pins antenna values on
+       Metal2 only, so the top's repair did not see these nets
+     - Own checks (Stricter antenna check), `make antenna-strict`
    * - release
      - release 1.0 is commit 9c8fa2b (tag `v1.0`), made by run R1 with
        the open items of this table; the top is not signed off in the

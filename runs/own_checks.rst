@@ -837,6 +837,9 @@ inside Verilator that has not been found. Two more builds by hand, one with
 Verilator's `--x-initial-edge` and one with `-fno-dfg` (which lets the
 command's own build open the clock gates), gave the same states too, so no
 workaround is known.
+`make gate-sim-kit-resets` ran it again on run R1's synthesized netlists,
+after the release: the model built in 772 s and `resets` failed with
+14,165 errors in 2,718 s, as on run F15's final netlists.
 The failure is a weakness of the stand-in with the kit's models, not a
 finding on the netlist, and stays listed (`make gate-sim-kit-resets`): with
 those models the stand-in does not show that a reset clears the registers.
@@ -851,3 +854,129 @@ the stand-in, the four-state check (`make xcheck`, Icarus with the same
 cell models, synthesized netlists) finds `dsp_valid`, `reg_ack` and
 `reg_rdata` known after the reset, and it passed in run R1; it asserts the
 reset only once, from the unknown state.
+
+Stricter antenna check
+----------------------
+
+`scripts/antenna_strict.sh` (`make antenna-strict`) runs the kit's antenna
+deck, made stricter, on the top's merged layout (`build/tic_top/9_final.gds`,
+partitions and memories included). The kit's deck decides once for each net
+whether more than 0.16 um2 of diffusion joins a gate, over the whole metal
+stack, so a driver that only a higher metal joins protects the gate on
+every lower layer as well. The sign-off command's antenna check does not
+look at this case. The script writes a run-time copy of the deck into its
+output folder, never into the kit, with three changes, each of which it
+checks: the diode flag is always 0, and each layer's net evaluation takes
+the diffusion joined up to that layer and gives a ratio of 0 only where
+more than 0.16 um2 is joined. Every rule keeps its limit (cumulative metal
+200, cumulative via 20). The script fails on any marker, on a deck that
+does not reach its last rule, on an unreadable report, and after 120
+minutes (`RUN_LIMIT`). It lists each marked gate shape with its worst
+cumulative metal ratio in `gates.txt`.
+
+Run R1
+~~~~~~
+
+On run R1's top (which equals run F15's) the check fails, in 1,067 s:
+120 markers (Ant.b_Metal3 16, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1
+and Ant.b_TopMetal2 26 each) on 26 gate shapes, the two halves of 13 gate
+inputs, with cumulative metal ratios from 200.9 to 268.5 against 200. The
+gates were found from the shapes' places in run R1's databases, by an
+OpenROAD query made by hand for this diagnosis (a partition's gate from its
+own database, at the shape's place less the partition's origin).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ratio
+     - gate input
+     - net
+   * - 268.5
+     - top hold buffer `hold8510/A` (`sg13g2_dlygate4sd3_1`)
+     - driven by `u_quad3/xe_out[26]`
+   * - 254.0
+     - quad 3, hold buffer `hold5461/A`
+     - partition input `xe_in[16]`
+   * - 244.3
+     - top register `raw_retimed[89]/D`
+     - driven by `u_quad1/raw_data[41]`
+   * - 244.0
+     - top register `raw_retimed[42]/D`
+     - driven by `u_quad0/raw_data[42]`
+   * - 237.8
+     - quad 1, hold buffer `hold5534/A`
+     - partition input `xw_in[20]`
+   * - 228.5
+     - inside memory `u_estimator.u_memory_b1`, 33 um from its `A_CLK`
+       and `A_BIST_MEN` pins
+     - not found
+   * - 221.4
+     - quad 3, hold buffer `hold5476/A`
+     - partition input `xe_in[24]`
+   * - 220.7
+     - quad 2, hold buffer `hold5449/A`
+     - partition input `xe_in[31]`
+   * - 215.9
+     - quad 3, hold buffer `hold5444/A`
+     - partition input `xe_in[18]`
+   * - 207.9
+     - quad 2, input buffer `input2503/A` (`sg13g2_buf_2`)
+     - partition input `scan_in[0]`
+   * - 205.3
+     - quad 3, hold buffer `hold5433/A`
+     - partition input `xe_in[20]`
+   * - 201.1
+     - inside memory `u_estimator.u_memory_b1`, 43 um from its `A_ADDR[6]`
+       pin
+     - not found
+   * - 200.9
+     - top hold buffer `hold8375/A`
+     - driven by the top register `u_estimator.memory_address[2]`
+
+Cause. Every net but the last crosses a partition's or a memory's edge.
+The partition's abstract (flow/abstract.tcl) gives each output pin the
+diffusion area of its driver and each input pin the gate area behind it,
+both on the pin's own layer, Metal2. Inside the partition the driver may
+reach that pin only through Metal3 or higher, and the metal between an
+input pin and its gates is not in the abstract at all. The top's antenna
+check and repair in the flow therefore took the nets out of partition
+outputs for protected by their driver, and counted only the top's metal
+on the nets into partition inputs. Most of the gates are the small inputs
+of hold buffers (`sg13g2_dlygate4sd3_1`), so a few hundred um of Metal3 is
+enough. The last net, inside the top, is within 1 of the limit.
+
+Trial of an antenna diode stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trial stage outside the flow (not committed) put an `sg13g2_antennanp`
+on each of the 13 nets on run R1's fix-stage database, beside the gate where
+it is the top's and just outside the edge beside the pin where it is a
+partition's or a memory's (for the two gates inside the memory, on
+`A_CLK`, `A_BIST_MEN` and `A_ADDR[6]`). It legalized only the diodes (all
+within 37 um of their targets) and routed again the 14 nets and, as the
+fix stage does, the 74 nets of the kept clock rules. The router ended with
+no violation, and the stage's timing was unchanged (setup 0.000 ns, hold
++0.043 ns). The final stage, sign-off's extraction and the views followed.
+The result was not taken into the flow:
+
+* The stricter check then fails on 3 gate inputs (6 shapes, 909 s): the
+  gate inside the memory at 228.5 and quad 2's `xe_in[31]` at 220.4 stay,
+  and the top hold buffer `hold8512/A`, driven by `u_quad3/xe_out[8]`, is
+  new at 275.8, on a net that the router changed round the new wires.
+  Ten inputs are clean.
+* Flat timing (func) on sign-off's extraction of the trial's final
+  database reads `clk_core` skew across the block at 0.802 ns at slow,
+  over the limit of 0.8 ns (0.789 ns in run R1), and 0.447 ns at fast,
+  with the insertion from the pin at 3.888 ns (3.879 ns in run R1): the
+  kept clock rules' nets came out of the new route 9 ps slower. The top's
+  timing models moved by as much.
+* A second trial that kept those nets' wires in place ended with hold
+  misses of up to -0.047 ns (`reg_rdata`), as the fix stage's notes
+  predict for detailed routing over a routed database.
+
+This is an open item. A fix at the cause would give the partition's pins
+their real antenna data (no diffusion for an output whose driver joins
+above the pin's layer, and the metal behind an input pin), so that the
+top's own repair at global and detailed routing sees these nets and adds
+diodes or layer hops there, with the top's clock balanced in the same run.
+That needs the top's whole flow again and has not been run.

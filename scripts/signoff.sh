@@ -59,6 +59,8 @@ step parasitics_tic_top signoff run signoff/tic_top.toml --only parasitics --out
 VIEWS_SIGNOFF=build/signoff/tic_top_parasitics step views_extracted make -j3 views
 step signoff_tic_top signoff_level tic_top &
 top_signoff=$!
+step antenna_strict make antenna-strict &
+antenna=$!
 step floorplan_tic_quad make check-floorplan-quad
 step floorplan_tic_top make check-floorplan LEVEL=tic_top
 step xcheck make xcheck
@@ -71,10 +73,10 @@ step views make -j3 views
 step flat_timing make flat-timing &
 flat=$!
 step model_check make model-check
-wait $flat $final_sims
+wait $flat $final_sims $antenna
 
 steps="synth_tic_quad flow_tic_quad signoff_tic_quad synth_tic_top gate_sim_synth route_tic_top flow_tic_top parasitics_tic_top
-  views_extracted signoff_tic_top gate_sim_final floorplan_tic_quad floorplan_tic_top xcheck scan_shift
+  views_extracted signoff_tic_top gate_sim_final antenna_strict floorplan_tic_quad floorplan_tic_top xcheck scan_shift
   views flat_timing model_check"
 echo
 for name in $steps; do

@@ -117,6 +117,21 @@ Open:
   and `resets` fails (run F15's final netlists); the cause inside Verilator
   is not found. This stays as a listed miss, `make gate-sim-kit-resets`
   (runs/own_checks.rst, cause of the `resets` failure).
+- Antennas at the partitions' and memories' edges. The kit's antenna deck
+  made stricter (`make antenna-strict`: a driver or diode counts only from
+  the layer on which it joins the gate), which the sign-off command does
+  not run, fails on run R1's top: 13 gate inputs at cumulative metal ratios
+  of 200.9 to 268.5 against 200, ten of them hold and input buffers behind
+  partition pins or top gates driven from a partition, two inside a
+  memory. Sign-off's antenna check passes. The cause is the partition's
+  abstract, which gives an output pin its driver's diffusion on the pin's
+  layer although the driver may join it only above, and leaves out the
+  metal behind an input pin, so the top's repair never saw these nets. A
+  trial stage of 14 diodes on the routed top cleared ten, left two, made
+  one new, and moved `clk_core` skew across the block to 0.802 ns at slow,
+  so it was not taken into the flow (runs/own_checks.rst, stricter antenna
+  check; runs/antenna_strict_r1.txt). The fix at the cause needs the top's
+  whole flow again.
 - `clk_core` skew across the block passes at 0.789 ns at slow against
   0.8 ns, with 11 ps to spare. The registers and partition flops alone
   spread 0.670 ns there, over the plan's budget of 0.6 ns.
@@ -164,6 +179,7 @@ The test command is `make ci`. `.ci/run` installs what it can and calls it.
 | `make quad`, `make top` | the flow to GDS (build/LEVEL/9_final.gds, .odb, .def, .v, .spef and the picture); for the partition also its LEF and one Liberty view per corner. The top is placed and routed against the partition's views under views/, which the partition's sign-off holds equal to the rebuilt ones |
 | `make top-place` | both levels through placement, with the partition's views from its placement |
 | `make scan-shift`, `make flat-timing`, `make gate-sim` | the own checks on the built levels: a pattern through every scan chain, flat timing across the hierarchy with lane spread, clock insertion and skew, and the testbench's twelve runs on the top's synthesized and routed netlists from three random starts (the stand-in for sign-off's gate-level simulation; `MODELS=kit` takes the kit's Verilog models, and `PROBE=1` then adds the diagnostics of their reset path, which judge nothing) |
+| `make antenna-strict` | the kit's antenna deck made stricter at partition and memory edges, on the top's merged layout (an own check; fails on run R1's top, see Open) |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make xcheck` | four-state Icarus simulation of the synthesized levels: every control output known after reset |
 | `make pictures` | scales the routed pictures into runs/ |
