@@ -114,7 +114,7 @@ Open:
   synchronizer with its reset pin low and the kit's flop primitive told to
   clear, holding 1 over several clock edges, while the same cells alone
   clear within 1 ns. So those runs start from Verilator's all-zero state
-  and `resets` fails (run F15's final netlists); the cause inside Verilator
+  and `resets` fails (run F15's final and run R1's synthesized netlists); the cause inside Verilator
   is not found. This stays as a listed miss, `make gate-sim-kit-resets`
   (runs/own_checks.rst, cause of the `resets` failure).
 - Antennas at the partitions' and memories' edges. The kit's antenna deck
