@@ -948,7 +948,7 @@ enough. The last net, inside the top, is within 1 of the limit.
 Trial of an antenna diode stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A trial stage outside the flow (not committed) put an `sg13g2_antennanp`
+Trial run A1, a stage outside the flow (not committed), put an `sg13g2_antennanp`
 on each of the 13 nets on run R1's fix-stage database, beside the gate where
 it is the top's and just outside the edge beside the pin where it is a
 partition's or a memory's (for the two gates inside the memory, on
@@ -959,18 +959,18 @@ no violation, and the stage's timing was unchanged (setup 0.000 ns, hold
 +0.043 ns). The final stage, sign-off's extraction and the views followed.
 The result was not taken into the flow:
 
-* The stricter check then fails on 3 gate inputs (6 shapes, 909 s): the
+* The stricter check on run A1 fails on 3 gate inputs (6 shapes, 909 s): the
   gate inside the memory at 228.5 and quad 2's `xe_in[31]` at 220.4 stay,
   and the top hold buffer `hold8512/A`, driven by `u_quad3/xe_out[8]`, is
   new at 275.8, on a net that the router changed round the new wires.
   Ten inputs are clean.
-* Flat timing (func) on sign-off's extraction of the trial's final
+* Flat timing (func) on sign-off's extraction of run A1's final
   database reads `clk_core` skew across the block at 0.802 ns at slow,
   over the limit of 0.8 ns (0.789 ns in run R1), and 0.447 ns at fast,
   with the insertion from the pin at 3.888 ns (3.879 ns in run R1): the
   kept clock rules' nets came out of the new route 9 ps slower. The top's
   timing models moved by as much.
-* A second trial that kept those nets' wires in place ended with hold
+* A second trial (run A2, the stage only) that kept those nets' wires in place ended with hold
   misses of up to -0.047 ns (`reg_rdata`), as the fix stage's notes
   predict for detailed routing over a routed database.
 

@@ -276,3 +276,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - 0 (sign-off drc)
      - 14,216
      - not measured
+   * - A1
+     - `tic_top`
+     - trial, outside the flow: 14 antenna diodes on run R1's fix-stage database at the partitions' and a memory's edges, with the kept clock rules' nets routed again; the stricter antenna check leaves 2 of the 13 gate inputs and finds 1 new, and flat timing reads `clk_core` skew across the block 0.802 ns at slow, so not taken into the flow (own_checks.rst, stricter antenna check)
+     - 0.000 (stage)
+     - 0.000
+     - +0.043 (stage)
+     - not measured
+     - 0 router violations
+     - 14,216
+     - not measured

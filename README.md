@@ -127,7 +127,7 @@ Open:
   abstract, which gives an output pin its driver's diffusion on the pin's
   layer although the driver may join it only above, and leaves out the
   metal behind an input pin, so the top's repair never saw these nets. A
-  trial stage of 14 diodes on the routed top cleared ten, left two, made
+  trial stage of 14 diodes on the routed top (run A1) cleared ten, left two, made
   one new, and moved `clk_core` skew across the block to 0.802 ns at slow,
   so it was not taken into the flow (runs/own_checks.rst, stricter antenna
   check; runs/antenna_strict_r1.txt). The fix at the cause needs the top's
