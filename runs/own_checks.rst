@@ -643,6 +643,11 @@ runs pass (liberty models, seeds 1 2 3)`.
      - pass 5 / 6 / 4 s
      - pass 57 / 56 / 64 s
 
+The script as committed (commit e88d626) then ran once more on the same
+netlists with the same options: the same 70 of 72 verdicts, the models
+built in 536 s and 462 s, and every run's time within 51 s of the table's.
+runs/gate_sim_r1.txt holds that run's output.
+
 Both misses are the same testbench failure, `commits reached only 31 slot
 offsets` (`commits first took effect at 31 of the 32 slots of a frame`),
 with no wrong output word. The `registers` test times pairs of commits at
