@@ -951,15 +951,17 @@ of hold buffers (`sg13g2_dlygate4sd3_1`), so a few hundred um of Metal3 is
 enough. The last net, inside the top, is within 1 of the limit.
 
 OpenROAD's `check_antennas -net NET -verbose` on run R1's final database,
-run by hand on four of the nets, shows this. At `hold8510/A` it reads a
+run by hand on four of the nets, shows the cause. At `hold8510/A` it reads a
 cumulative Metal3 ratio of 263.15, and at `raw_retimed[89]/D` 234.62, each
 against a required ratio of 14,136, the limit with a diode, because the
 partition's output pin counts as diffusion. At quad 3's `xe_in[16]` it
 reads at most 141.63 on the top's metal below Metal5 against 200, where
 the stricter deck, which also sees the metal inside the partition, reads
-254.0. At `hold8375/A`, a net inside the top, it takes the top driver's
-diffusion for joined on every layer (required ratio 12,648), as the kit's
-deck does, so the flow's own check cannot see that case either.
+254.0. At `hold8375/A`, a net inside the top, it joins the driver's diffusion
+only from Metal4 on, as the stricter deck does, and reads 197.00 at
+Metal3 against 200, where the deck reads 200.9: the two measure the same
+metal slightly differently, and the flow's repair after detailed routing
+keeps no margin.
 
 Trial of an antenna diode stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
