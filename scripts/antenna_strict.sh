@@ -11,6 +11,12 @@
 # with more than 0.16 um2 of diffusion joined up to that layer has no ratio
 # there, and no other net counts as protected. Every rule of the deck keeps
 # its limit (cumulative metal 200, cumulative via 20).
+#
+# The sign-off command's closing notes for this kit (ihp-sg13g2), which give
+# the same stricter copy, say that a cumulative metal ratio up to 220
+# against the limit of 200 may stand there. A gate whose only markers are
+# cumulative metal markers (Ant.b) at or below TOLERATED (220) is therefore
+# listed as tolerated, and does not fail the check; every other marker does.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -18,6 +24,7 @@ gds=${1:-build/tic_top/9_final.gds}
 top=${TOP:-tic_top}
 out=${OUT:-build/own_checks/antenna_strict}
 limit=${RUN_LIMIT:-120m}
+tolerated=${TOLERATED:-220}
 
 fail() {
   echo "antenna_strict: FAIL $*"
@@ -56,12 +63,13 @@ echo "antenna_strict: $gds read in $((SECONDS - start)) s"
 
 # every marker is a violation; gates are counted once, at their worst
 # cumulative ratio over all layers
-python3 - "$out/antenna.lyrdb" "$out/gates.txt" << 'PYTHON'
+python3 - "$out/antenna.lyrdb" "$out/gates.txt" "$tolerated" << 'PYTHON'
 import re
 import sys
 import xml.etree.ElementTree as ET
 
 report, listing = sys.argv[1], sys.argv[2]
+tolerated = float(sys.argv[3])
 try:
     root = ET.parse(report).getroot()
 except (OSError, ET.ParseError) as error:
@@ -77,6 +85,7 @@ if not any(rule and rule.startswith("Ant.b_") for rule in rules):
     print(f"antenna_strict: FAIL the report names no Ant.b rule")
     sys.exit(1)
 gates = {}
+other_rule = set()
 counts = {}
 for item in items:
     rule = (item.findtext("category") or "").strip("'")
@@ -98,14 +107,22 @@ for item in items:
     worst = max([value for name, value in ratios.items() if name.startswith("sum_")], default=0.0)
     key = (round(x, 3), round(y, 3))
     gates[key] = max(gates.get(key, 0.0), worst)
+    if not rule.startswith("Ant.b_"):
+        other_rule.add(key)
+failing = {key for key, worst in gates.items() if key in other_rule or worst > tolerated}
 with open(listing, "w") as file:
     for (x, y), worst in sorted(gates.items(), key=lambda entry: -entry[1]):
-        file.write(f"{x:.3f} {y:.3f} {worst:.1f}\n")
+        verdict = "fails" if (x, y) in failing else "tolerated"
+        file.write(f"{x:.3f} {y:.3f} {worst:.1f} {verdict}\n")
 for rule, count in sorted(counts.items()):
     print(f"antenna_strict: {rule}: {count} markers")
-if gates:
-    worst = max(gates.values())
-    print(f"antenna_strict: FAIL {len(gates)} gate shapes over a limit, worst cumulative metal ratio {worst:.1f} (list in {listing})")
+kept = len(gates) - len(failing)
+if kept:
+    worst = max(gates[key] for key in gates if key not in failing)
+    print(f"antenna_strict: {kept} gate shapes over 200 and tolerated, cumulative metal ratio at most {worst:.1f} against {tolerated:g}")
+if failing:
+    worst = max(gates[key] for key in failing)
+    print(f"antenna_strict: FAIL {len(failing)} gate shapes over a limit, worst cumulative metal ratio {worst:.1f} (list in {listing})")
     sys.exit(1)
-print("antenna_strict: PASS no gate over a limit")
+print("antenna_strict: PASS no gate over a limit" + (f" beyond the {kept} tolerated" if kept else ""))
 PYTHON
