@@ -136,8 +136,13 @@ $(BUILD)/6_cts.odb: $(BUILD)/6_cts.hash
 	$(call run,cts)
 	@grep '^6_cts' $(BUILD)/cts.log
 
-$(BUILD)/7_global_route.hash: $(BUILD)/6_cts.odb flow/global_route.tcl $(SETTINGS) $(SDC) FORCE
-	$(call hash,$(SDC))
+# The top's antenna diodes at the partitions' and memories' edges
+# (flow/edge_diodes.tcl) are placed only with EDGE_DIODES=1: the committed
+# views and sign-off records are those of a top built without them.
+EDGE_DIODES ?= 0
+export EDGE_DIODES
+$(BUILD)/7_global_route.hash: $(BUILD)/6_cts.odb flow/global_route.tcl $(if $(filter tic_top,$(LEVEL)),flow/edge_diodes.tcl) $(SETTINGS) $(SDC) FORCE
+	$(call hash,$(SDC)$(if $(filter tic_top,$(LEVEL)), edge_diodes=$(EDGE_DIODES)))
 
 $(BUILD)/7_global_route.odb: $(BUILD)/7_global_route.hash
 	$(call run,global_route)

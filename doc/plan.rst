@@ -836,6 +836,34 @@ kit's cell abstract, at the pin's layer. A pin with neither stops the
 stage. The metal inside the partition between the pin and the gate is not
 counted.
 
+That leaves the top's antenna check blind at the edge in two ways. An
+output pin carries its driver's diffusion on Metal2, although inside the
+partition the driver may join the pin only through a higher layer, so a
+top gate driven from a partition counts as protected on every layer. An
+input pin carries none of the partition's metal behind it, so the check
+counts only the top's share of the net. The kit's antenna deck made
+stricter, which counts a driver or diode only from the layer on which it
+joins the gate (runs/own_checks.rst, stricter antenna check), found 13 gate
+inputs over the cumulative metal ratio of 200 on the top of release 1.0,
+12 of them on nets across a partition's or a memory's edge. The top's
+global-route stage can therefore place an `sg13g2_antennanp` on each of those
+nets before it routes (`flow/edge_diodes.tcl`, with `make EDGE_DIODES=1`):
+just outside the partition
+beside each of its input pins, and beside each top gate that a partition
+output drives. Clock pins get none, since their trees are balanced and a
+buffer of the tree drives each of them from beside the pin, nor do the
+converter inputs, each of which its own pin buffer drives from the row
+kept for those buffers under the partition, a few um away. The memories'
+layout alone passes the same deck, but in place one gate inside memory
+`u_memory_b1`, 33 um from its address and control pins, stood at 228.5.
+The memories' address, enable and write pins get a diode each as well.
+Their write data comes from latches in a row over the pins, and their other
+inputs are tied. Only the diodes are legalized, with every other cell
+locked, so the clock tree stays where it was built. `EDGE_DIODES` stays 0
+by default until a top built with the diodes is signed off, since the
+committed views and sign-off records are those of run F15, which has none
+(runs/closure.rst, run F16).
+
 The top is placed and routed against the partition's abstract and timing
 views as committed under views/, not against those that the partition's
 build writes. The partition's sign-off holds the two equal (`rebuilt`), so

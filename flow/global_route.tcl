@@ -32,6 +32,16 @@ if {[info exists clock_ndr] && !$clock_ndr} {
   puts "global_route: wide rule taken off $stripped clock nets, kept: $kept"
 }
 
+# Antenna diodes at the partitions' and memories' edges
+# (flow/edge_diodes.tcl), placed before any route so that the router routes
+# round them. make's EDGE_DIODES turns them on; it stays 0 until a top
+# built with them is signed off.
+if {$level eq "tic_top" && [info exists ::env(EDGE_DIODES)] && $::env(EDGE_DIODES)} {
+  source $flow_dir/edge_diodes.tcl
+  place_edge_diodes [ord::get_db_block] $sram {clk_core fwd_clk} {adc_data* adc_frame} \
+    {A_ADDR* A_MEN A_WEN A_REN}
+}
+
 # Partition pins on a gcell row that lies mostly over the partition count
 # as overflow, so the grid is shifted to start a row at the partitions'
 # north edge.
