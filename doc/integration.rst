@@ -1085,8 +1085,13 @@ hold slack +0.238 ns at slow and +0.043 ns at fast).
        outputs (`xe_out`, `raw_data`), two gates inside memory
        `u_estimator.u_memory_b1` and one top net. Sign-off's antenna check
        passes. The partition's abstract gives its pins antenna values on
-       Metal2 only, so the top's repair did not see these nets
-     - Own checks (Stricter antenna check), `make antenna-strict`
+       Metal2 only, so the top's repair did not see these nets. Up to a
+       ratio of 220 the check tolerates a gate, as the sign-off command's
+       closing notes for this kit allow, which leaves 8 of the 13. Diodes
+       beside every partition input and every gate that a partition drives
+       (`make EDGE_DIODES=1`, trial run F16, not taken into the release)
+       left 8 gate inputs over 200 and 2 over 220 after detailed routing
+     - Own checks (Stricter antenna check; Run F16), `make antenna-strict`
    * - release
      - release 1.0 is commit 9c8fa2b (tag `v1.0`), made by run R1 with
        the open items of this table; the top is not signed off in the

@@ -874,10 +874,19 @@ output folder, never into the kit, with three changes, each of which it
 checks: the diode flag is always 0, and each layer's net evaluation takes
 the diffusion joined up to that layer and gives a ratio of 0 only where
 more than 0.16 um2 is joined. Every rule keeps its limit (cumulative metal
-200, cumulative via 20). The script fails on any marker, on a deck that
-does not reach its last rule, on an unreadable report, and after 120
-minutes (`RUN_LIMIT`). It lists each marked gate shape with its worst
-cumulative metal ratio in `gates.txt`.
+200, cumulative via 20). The script fails on a deck that does not reach
+its last rule, on an unreadable report, and after 120 minutes
+(`RUN_LIMIT`). It lists each marked gate shape with its worst cumulative
+metal ratio in `gates.txt`. Until run R1 it failed on any marker. The
+sign-off command's closing notes for this kit, which give the same
+stricter copy of the deck, say that a cumulative metal ratio up to 220
+against the limit of 200 may stand there. Since then a gate shape whose
+only markers are cumulative metal markers (Ant.b) at 220 or less
+(`TOLERATED`) is listed as tolerated, and every other marker fails the
+check. Read that way, run R1's report still fails on 16 of its 26 gate
+shapes (8 gate inputs, ratios 220.7 to 268.5), and run A1's on all 6; the
+script's report reader, taken out of the script, was run again on both
+reports for this, without the deck.
 
 Run R1
 ~~~~~~
@@ -998,3 +1007,53 @@ above the pin's layer, and the metal behind an input pin), so that the
 top's own repair at global and detailed routing sees these nets and adds
 diodes or layer hops there, with the top's clock balanced in the same run.
 That needs the top's whole flow again and has not been run.
+
+Run F16: diodes at the edges before global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's closing notes for this kit give a remedy for a
+hardened block's abstract without antenna values: an `sg13g2_antennanp`
+beside each of the block's inputs and beside each gate that the block
+drives, placed before global routing. `flow/edge_diodes.tcl` does this in
+the top's global-route stage when make is given `EDGE_DIODES=1` (plan,
+partition abstract). Run F16 is run R1's tree database (`6_cts`) taken
+through global and detailed routing with it. Its figures are from a
+working copy whose global-route stage placed the diodes unconditionally;
+the committed script differs from the one that ran only in one comment,
+which said 11 in place of 10 gate inputs.
+
+* The stage placed 1,365 diodes: 1,277 at the partitions (their signal
+  inputs and the top gates that their outputs drive) and 88 at the
+  memories' address, enable and write pins. It left out 16 clock pins and
+  the 116 converter inputs, each of which its own pin buffer drives from
+  the row under the partition. With every other cell locked the diodes
+  moved 27.1 um on average and 119.0 um at most from their targets.
+* Global routing ended at setup -0.245 ns and hold -0.041 ns (run R1:
+  -0.484 and -0.183 ns) in 1,971 s. Detailed routing took 7,217 s (run R1:
+  4,609 s) and ended with 10 router violations (run R1: 12).
+* The final stage, run by hand outside make on the detailed-route database
+  (`8_route`), gave a merged layout for the stricter check before any ECO
+  (1,268 s). 8 gate inputs stand over 200:
+
+  * 391.4 at the top's clock delay cell `clock_delay149/A`, on the top's
+    clock net `clock_gate1_fan0_fan1_net`. The flow's own check after
+    detailed routing reports the same net at 390.72 (`8_antennas.rpt`), so
+    it is one of the two nets that the route stage leaves to the ECO
+    stages' antenna repair, as in run R1.
+  * 283.9 at quad 3's hold buffer `hold5491/A` behind `xe_in[19]`, a net of
+    the wrap link from quad 0. Its diode stands 17 um from the pin, but the
+    router joined it to the net only on Metal5, and the partition's own
+    Metal3 and Metal4 behind the pin then stand unprotected (ratios 106.1
+    and 166.5).
+  * 6 at 200.1 to 219.8, which the check tolerates, one of them inside
+    memory `u_memory_b1`.
+
+  Run R1's final top had 13 gate inputs over 200, 8 of them over 220.
+* The diodes near the pins therefore do not, alone, protect a gate inside a
+  partition: where the router joins a diode decides the layer from which it
+  counts. The fix at the cause stays what the record above gives, the
+  partition's real antenna values in its abstract, so that the router's
+  own repair sees these nets.
+* The run was stopped in the first ECO stage (`8_eco_func`), so no final
+  layout, sign-off or flat timing exists for it. `EDGE_DIODES` stays 0, and
+  the committed views and sign-off records remain run F15's.

@@ -286,3 +286,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - 0 router violations
      - 14,216
      - not measured
+   * - F16
+     - `tic_top`
+     - trial: run R1's tree database through global and detailed routing with `EDGE_DIODES=1`, 1,365 antenna diodes at the partitions' and memories' edges; the stricter antenna check on the detailed-route database finds 8 gate inputs over 200, 2 over 220 (one a net that the flow's ECO repair takes); stopped in the first ECO stage (own_checks.rst, run F16)
+     - -0.245 (global route)
+     - -0.615
+     - -0.041 (global route)
+     - 0
+     - 10 router violations
+     - 14,216
+     - not measured

@@ -90,8 +90,8 @@ Open:
 - The top's gate-level simulation is an open `tool:` row: the sign-off
   command's gate-level build never opens the estimator's two clock gates,
   so four calibration tests hang (tried again with signoff 1.6d on both
-  netlists of runs F14, F15 and R1, and again on run R1's netlists after
-  the release, the same four tests on both). The command's own gate-level
+  netlists of runs F14, F15 and R1, and twice again on run R1's netlists
+  after the release, the same four tests on both). The command's own gate-level
   build passes the other eight tests on both netlists. The project's own
   gate-level run stands in for it: scripts/gate_sim.sh, with cell models
   written from the kit's Liberty and the clock gates kept as instances,
@@ -130,8 +130,21 @@ Open:
   trial stage of 14 diodes on the routed top (run A1) cleared ten, left two, made
   one new, and moved `clk_core` skew across the block to 0.802 ns at slow,
   so it was not taken into the flow (runs/own_checks.rst, stricter antenna
-  check; runs/antenna_strict_r1.txt). The fix at the cause needs the top's
-  whole flow again.
+  check; runs/antenna_strict_r1.txt). The check now tolerates a cumulative
+  metal ratio up to 220, as the sign-off command's closing notes for this
+  kit allow; read that way run R1's top still fails on 8 gate inputs
+  (220.7 to 268.5). Trial run F16 placed the diodes that those notes
+  advise, one at each partition input and each top gate that a partition
+  drives, plus the memories' address and control pins, before global
+  routing (`make EDGE_DIODES=1`, flow/edge_diodes.tcl). On its
+  detailed-route database the check finds 8 gate inputs over 200, of which
+  2 over 220: a top clock net that the flow's own check also reports and
+  leaves to the ECO stages, and a gate in quad 3 behind the wrap link,
+  whose diode the router joined only on Metal5
+  (runs/antenna_strict_f16_route.txt). So the diodes alone are not the
+  fix; the partition's real antenna values in its abstract are. Run F16
+  was stopped in its first ECO stage, `EDGE_DIODES` stays 0, and the
+  committed views and records stay run F15's.
 - `clk_core` skew across the block passes at 0.789 ns at slow against
   0.8 ns, with 11 ps to spare. The registers and partition flops alone
   spread 0.670 ns there, over the plan's budget of 0.6 ns.
@@ -179,7 +192,7 @@ The test command is `make ci`. `.ci/run` installs what it can and calls it.
 | `make quad`, `make top` | the flow to GDS (build/LEVEL/9_final.gds, .odb, .def, .v, .spef and the picture); for the partition also its LEF and one Liberty view per corner. The top is placed and routed against the partition's views under views/, which the partition's sign-off holds equal to the rebuilt ones |
 | `make top-place` | both levels through placement, with the partition's views from its placement |
 | `make scan-shift`, `make flat-timing`, `make gate-sim` | the own checks on the built levels: a pattern through every scan chain, flat timing across the hierarchy with lane spread, clock insertion and skew, and the testbench's twelve runs on the top's synthesized and routed netlists from three random starts (the stand-in for sign-off's gate-level simulation; `MODELS=kit` takes the kit's Verilog models, and `PROBE=1` then adds the diagnostics of their reset path, which judge nothing) |
-| `make antenna-strict` | the kit's antenna deck made stricter at partition and memory edges, on the top's merged layout (an own check; fails on run R1's top, see Open) |
+| `make antenna-strict` | the kit's antenna deck made stricter at partition and memory edges, on the top's merged layout, tolerating cumulative metal ratios up to 220 (an own check; fails on run R1's top, see Open) |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make xcheck` | four-state Icarus simulation of the synthesized levels: every control output known after reset |
 | `make pictures` | scales the routed pictures into runs/ |
