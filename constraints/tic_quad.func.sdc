@@ -77,11 +77,11 @@ set_max_delay $max_crossing -ignore_clock_latency -from [get_ports adc_rst_n] -t
 set_false_path -hold -from [get_ports adc_rst_n] -to [get_pins {u_capture.u_reset_sync.stage*/RESET_B u_align.u_adc_reset_sync.stage1/D}]
 
 # fwd_clk to clk_core
-# The frame toggle, the frame error toggle, the clock toggle and the ready level each enter a
+# The frame toggle, the frame error toggle, the two clock toggles and the ready level each enter a
 # two-flop synchronizer. One core period bounds their wire delay, so that an
 # edge is never taken a cycle later than the synchronizer allows for.
-set_max_delay $max_crossing -ignore_clock_latency -from [get_pins {frame_toggle/CLK error_toggle/CLK clock_toggle/CLK ready/CLK}] -to [get_pins {u_align.u_frame_sync.stage1/D u_align.u_error_sync.stage1/D u_align.u_clock_sync.stage1/D u_align.u_ready_sync.stage1/D}]
-set_false_path -hold -from [get_pins {frame_toggle/CLK error_toggle/CLK clock_toggle/CLK ready/CLK}] -to [get_pins {u_align.u_frame_sync.stage1/D u_align.u_error_sync.stage1/D u_align.u_clock_sync.stage1/D u_align.u_ready_sync.stage1/D}]
+set_max_delay $max_crossing -ignore_clock_latency -from [get_pins {frame_toggle/CLK error_toggle/CLK clock_toggle/CLK fall_toggle/CLK ready/CLK}] -to [get_pins {u_align.u_frame_sync.stage1/D u_align.u_error_sync.stage1/D u_align.u_clock_sync.stage1/D u_align.u_fall_sync.stage1/D u_align.u_ready_sync.stage1/D}]
+set_false_path -hold -from [get_pins {frame_toggle/CLK error_toggle/CLK clock_toggle/CLK fall_toggle/CLK ready/CLK}] -to [get_pins {u_align.u_frame_sync.stage1/D u_align.u_error_sync.stage1/D u_align.u_clock_sync.stage1/D u_align.u_fall_sync.stage1/D u_align.u_ready_sync.stage1/D}]
 
 # A buffer word is written at least three core cycles before the read
 # register takes it, so its read path needs one core period at most.

@@ -74,13 +74,6 @@ set max_crossing 7.2727
 set_max_delay $max_crossing -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins {u_core_reset_sync.stage*/RESET_B}]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_pins {u_core_reset_sync.stage*/RESET_B}]
 
-# The synchronized core reset also clears the clk_reg synchronizer that
-# holds off reg_ack until the core domain is up, a reset crossing into clk_reg.
-set core_up_resets [get_pins {u_register_port.u_core_up_sync.stage*/RESET_B}]
-set core_resets [get_pins {u_core_reset_sync.stage*/CLK reset_branch*/CLK}]
-set_max_delay $max_crossing -ignore_clock_latency -from $core_resets -to $core_up_resets
-set_false_path -hold -from $core_resets -to $core_up_resets
-
 # rst_reg_n is asynchronous and clears only the clk_reg reset synchronizer.
 set_max_delay $max_crossing -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_pins {u_reg_reset_sync.stage*/RESET_B}]
 set_false_path -hold -from [get_ports rst_reg_n] -to [get_pins {u_reg_reset_sync.stage*/RESET_B}]
@@ -94,6 +87,10 @@ set_false_path -hold -from [get_ports rst_adc_n] -to [get_pins {u_quad*/adc_rst_
 # The request level enters a two-flop synchronizer in clk_core.
 set_max_delay $max_crossing -ignore_clock_latency -from [get_pins u_register_port.request_level/CLK] -to [get_pins u_register_port.u_request_sync.stage1/D]
 set_false_path -hold -from [get_pins u_register_port.request_level/CLK] -to [get_pins u_register_port.u_request_sync.stage1/D]
+
+# The core side's state enters a two-flop synchronizer in clk_reg.
+set_max_delay $max_crossing -ignore_clock_latency -from [get_pins u_register_port.core_live/CLK] -to [get_pins u_register_port.u_core_live_sync.stage1/D]
+set_false_path -hold -from [get_pins u_register_port.core_live/CLK] -to [get_pins u_register_port.u_core_live_sync.stage1/D]
 
 # The done level enters a two-flop synchronizer in clk_reg.
 set_max_delay $max_crossing -ignore_clock_latency -from [get_pins u_register_port.done_level/CLK] -to [get_pins u_register_port.u_done_sync.stage1/D]

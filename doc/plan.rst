@@ -110,15 +110,25 @@ qualified by the frame synchronizer, with a `set_max_delay` of one core
 period on the buffer's read paths.
 
 A stopped forwarded clock raises no frame error and brings no marker to
-check, so each quad also watches a clock toggle that changes at every rising
-edge of `fwd_clk`. Since both clocks have the same frequency, a running
-toggle is sampled unchanged in at most one `clk_core` cycle in a row, even
-when the first synchronizer stage resolves late. Three cycles without a
-change count as a stop. From the first missing edge the synchronizer, the
-three cycles, `eb_slip` and the output register take at most 8 cycles. The
-first entry that is not written would have been written at that edge, and is
-read no sooner than 3 cycles later and put on `dsp_data` 11 cycles after
-that, so `dsp_valid` falls at least 6 cycles before a stale word could leave.
+check, so each quad also watches two clock toggles, one that changes at
+every rising edge of `fwd_clk` and one at every falling edge. A first
+synchronizer stage whose input changes inside its aperture may resolve
+either way in each cycle, so a rising edge that stays at `clk_core`'s edge
+can leave the rising toggle looking unchanged in every cycle. The falling
+edge then lies 45 to 55% of a period away from `clk_core`'s edge, so at any
+phase a running clock changes at least one of the two toggles in every core
+cycle. Two cycles without a change of either count as a stop. The last
+change before a stop is the last rising edge for a clock stopped high and
+the falling edge after it for one stopped low, and either way the
+synchronizer, the two cycles, `eb_slip` and the output register take at
+most 8 cycles from the first missing rising edge. The first entry that is
+not written would have been written at that edge, and is read no sooner
+than 3 cycles later and put on `dsp_data` 11 cycles after that, so
+`dsp_valid` falls at least 6 cycles before a stale word could leave. A stop
+of three periods or longer is always caught. A gap of two periods is caught
+at some phases only and a gap of one never, so the converter must not stop
+its forwarded clock for less than three periods.
+
 The frame, frame error and clock toggle synchronizers and their edge
 registers have no core reset, because a reset of the `clk_core` side alone
 would otherwise turn a toggle at 1 into an event.
@@ -749,7 +759,7 @@ own size, at the starting utilizations of 58% and 52%:
      - 327,320 um2 and 3,491,612 um2 of macros
    * - utilization at the start of placement
      - 57.8%
-     - 51.8%
+     - 51.8% at the freeze, 55.9% since run F12 (a listed miss)
    * - routing layers
      - Metal1 to Metal4
      - Metal1 to Metal5
@@ -794,8 +804,8 @@ Later changes
        (1.081 ns), and run F9 led it by 0.35 ns and needed 428 hold buffers
        in the memory column, after which global routing did not converge. A
        falling-edge register in place of the latch (run F10) took the top's
-       starting utilization to 56.8%, over the 56% allowed; the latches
-       take it to 55.9% (run F12)
+       starting utilization to 56.8%, and the latches take it to 55.9%
+       (run F12)
    * - `tic_estimator_dft`
      - each DFT sum is held in three 12-bit parts in place of two 18-bit
        halves, and the carry out of each part reaches the next one a cycle
@@ -807,6 +817,23 @@ Later changes
        carry of 36 gates took 5.5 ns at slow, and placement left the carry
        flop about 425 um from the end of its adder (trial F13: -0.501 ns at
        global routing)
+   * - `tic_quad_capture`, `tic_quad_align`
+     - a second clock toggle on the falling edge of `fwd_clk`, on its own
+       two-flop synchronizer, and a stop counted after two core cycles in
+       which neither toggle changed, in place of three cycles of the rising
+       toggle alone
+     - a forwarded clock whose rising edges stay at `clk_core`'s edge, with
+       a first stage that resolves either way, can show the rising toggle
+       unchanged in every cycle, so the quad took a running clock as stopped
+       and was never released (testbench run `clock_phase`)
+   * - `tic_register_port`
+     - the core side's state crosses into `clk_reg` as a level on a
+       two-flop synchronizer, low from the core reset until 16 `clk_core`
+       cycles after it, in place of a reset synchronizer in `clk_reg`
+       cleared by the core reset; the read data register has no core reset
+     - the core reset's assertion reached `reg_ack` and the request level
+       as data in `clk_reg` at any time, so the two could take different
+       values at one edge and acknowledge an access twice or drop the next
 
 Each pair `q` has a 48-bit register `pair_word[q]` that holds the word of
 whichever of `u_memory_a<q>` and `u_memory_b<q>` is being read, or 0, and a
@@ -1001,9 +1028,8 @@ make from synthesis, because every stage reruns when the content of its
 inputs changes. The outline stays at the frozen size (`frozen_die` in the
 level's settings), the registers placed by the flow are found again by
 name, and a later change goes into the table of RTL changes above with its
-reason. Inside the frozen outline the floorplan check accepts a starting
-utilization up to 4 points above the target at which the outline was
-derived.
+reason. The floorplan check holds the starting utilization to 2 points
+either side of the target, in the frozen outline as before.
 
 Port budgets of `tic_quad`
 --------------------------
@@ -1059,8 +1085,8 @@ points. No path within one clock is excepted.
        synchronizer
      - asynchronous input
    * - `tic_quad`
-     - frame toggle, frame error toggle, clock toggle and ready into their
-       synchronizers
+     - frame toggle, frame error toggle, both clock toggles and ready into
+       their synchronizers
      - two-flop synchronizers
    * - `tic_quad`
      - buffer storage to the read register
@@ -1076,11 +1102,8 @@ points. No path within one clock is excepted.
      - `rst_adc_n` to the partitions' `adc_rst_n`
      - synchronized inside each partition
    * - `tic_top`
-     - synchronized core reset to the `clk_reg` synchronizer that holds off
-       `reg_ack`
-     - a reset crossing into `clk_reg`
-   * - `tic_top`
-     - request and done levels into their synchronizers
+     - request and done levels, and the core side's state that holds off
+       `reg_ack`, into their synchronizers
      - two-flop synchronizers
    * - `tic_top`
      - held access fields into `clk_core`, held read data into `clk_reg`

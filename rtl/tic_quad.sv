@@ -36,6 +36,7 @@ module tic_quad
   logic                                        frame_toggle;
   logic                                        error_toggle;
   logic                                        clock_toggle;
+  logic                                        fall_toggle;
   logic                                        ready;
   logic [BUFFER_DEPTH-1:0]                     read_select;
   logic                                        released;
@@ -75,6 +76,7 @@ module tic_quad
     .frame_toggle (frame_toggle),
     .error_toggle (error_toggle),
     .clock_toggle (clock_toggle),
+    .fall_toggle  (fall_toggle),
     .ready        (ready)
   );
 
@@ -85,6 +87,7 @@ module tic_quad
     .frame_toggle      (frame_toggle),
     .error_toggle      (error_toggle),
     .clock_toggle      (clock_toggle),
+    .fall_toggle       (fall_toggle),
     .ready             (ready),
     .eb_release        (eb_release),
     .eb_ready          (eb_ready),

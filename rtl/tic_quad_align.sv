@@ -5,6 +5,7 @@ module tic_quad_align (
   input  logic       frame_toggle,
   input  logic       error_toggle,
   input  logic       clock_toggle,
+  input  logic       fall_toggle,
   input  logic       ready,
   input  logic       eb_release,
   output logic       eb_ready,
@@ -25,6 +26,9 @@ module tic_quad_align (
   logic       error_pending;
   logic       clock_sync;
   logic       clock_last;
+  logic       fall_sync;
+  logic       fall_last;
+  logic       clock_moved;
   logic [1:0] still_count;
   logic       clock_stopped;
   logic       ready_sync;
@@ -68,6 +72,13 @@ module tic_quad_align (
     .q     (clock_sync)
   );
 
+  tic_sync u_fall_sync (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     (fall_toggle),
+    .q     (fall_sync)
+  );
+
   tic_sync u_ready_sync (
     .clk   (clk_core),
     .rst_n (core_rst_n),
@@ -83,6 +94,7 @@ module tic_quad_align (
     frame_last <= frame_sync;
     error_last <= error_sync;
     clock_last <= clock_sync;
+    fall_last <= fall_sync;
   end
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -96,18 +108,23 @@ module tic_quad_align (
   end
 
   // forwarded clock watch
-  // At any phase the clock toggle of a running fwd_clk is never seen
-  // unchanged for two cycles running. Three cycles without a change mean that
-  // the clock has stopped, and the quad slips before the read reaches an
-  // entry that was never written.
-  assign clock_stopped = still_count == 2'd3;
+  // A running fwd_clk changes at least one of its two toggles between any two
+  // clk_core edges. A first stage whose input changes in its aperture may
+  // resolve either way, so a rising edge that meets clk_core's edge can leave
+  // the rising toggle unchanged in every cycle; the falling edge, 45 to 55% of
+  // a period away, then changes the falling toggle in every cycle, and the
+  // other way round. Two cycles running without a change of either toggle
+  // mean that the clock has stopped, and the quad slips before the read
+  // reaches an entry that was never written.
+  assign clock_moved = (clock_sync != clock_last) || (fall_sync != fall_last);
+  assign clock_stopped = still_count == 2'd2;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       still_count <= 2'd0;
       eb_ready <= 1'b0;
     end else begin
-      if (clock_sync != clock_last) begin
+      if (clock_moved) begin
         still_count <= 2'd0;
       end else if (!clock_stopped) begin
         still_count <= still_count + 2'd1;

@@ -10,6 +10,7 @@ module tic_quad_capture
   output logic                                           frame_toggle,
   output logic                                           error_toggle,
   output logic                                           clock_toggle,
+  output logic                                           fall_toggle,
   output logic                                           ready
 );
 
@@ -56,6 +57,16 @@ module tic_quad_capture
           storage[entry][lane] <= {rise_data[7*lane+6], fall_data[7*lane+6], rise_data[7*lane+5:7*lane], fall_data[7*lane+5:7*lane]};
         end
       end
+    end
+  end
+
+  // A second clock toggle on the falling edge. When a rising edge meets
+  // clk_core's edge, the falling edge, 45 to 55% of a period later, does not.
+  always_ff @(negedge fwd_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fall_toggle <= 1'b0;
+    end else begin
+      fall_toggle <= !fall_toggle;
     end
   end
 

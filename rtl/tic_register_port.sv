@@ -10,7 +10,6 @@ module tic_register_port (
 
   input  logic        clk_core,
   input  logic        core_rst_n,
-  input  logic        test_mode,
   output logic        host_start,
   output logic        host_write,
   output logic [9:0]  host_addr,
@@ -33,6 +32,8 @@ module tic_register_port (
   logic        done_level;
   logic        done_seen;
   logic        core_up;
+  logic        core_live;
+  logic [3:0]  live_count;
   logic        request_seen;
   logic [15:0] read_hold;
 
@@ -75,14 +76,18 @@ module tic_register_port (
     end
   end
 
-  // A core reset clears core_up at once and raises it two clk_reg cycles
-  // after the core side has left reset. A done level from before the reset is
-  // therefore never acknowledged, and the core side makes the access again.
-  tic_reset_sync u_core_up_sync (
-    .clk        (clk_reg),
-    .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_up)
+  // The core side's state crosses into clk_reg as a level on a two-flop
+  // synchronizer, so that the acknowledge and the request level see one value
+  // of it in each clk_reg cycle. core_live falls at once with the core reset
+  // and rises 16 clk_core cycles after the core side has left reset, more
+  // than two clk_reg periods later, so that clk_reg sees every core reset.
+  // By the time core_up rises again, the done level from before the reset has
+  // left done_seen, and only an access made after the reset is acknowledged.
+  tic_sync u_core_live_sync (
+    .clk   (clk_reg),
+    .rst_n (reg_rst_n),
+    .d     (core_live),
+    .q     (core_up)
   );
 
   // acknowledge
@@ -131,6 +136,16 @@ module tic_register_port (
   end
 
   // core side
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      live_count <= 4'd0;
+      core_live <= 1'b0;
+    end else if (!core_live) begin
+      live_count <= live_count + 4'd1;
+      core_live <= live_count == 4'd15;
+    end
+  end
+
   typedef enum logic [1:0] {
     IDLE,
     ACCESS,
@@ -188,10 +203,11 @@ module tic_register_port (
     end
   end
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      read_hold <= 16'd0;
-    end else if (core_state == ACCESS && access_done) begin
+  // The read data has no core reset. clk_reg may take it in the cycles in
+  // which a core reset is on its way through u_core_live_sync, and it must not
+  // move under that load; clk_reg only takes it after a done level.
+  always_ff @(posedge clk_core) begin
+    if (core_state == ACCESS && access_done) begin
       read_hold <= access_rdata;
     end
   end

@@ -310,7 +310,6 @@ module tic_top
     .reg_rdata  (reg_rdata),
     .clk_core   (clk_core),
     .core_rst_n (unit_rst_n[PORT_RESET]),
-    .test_mode  (test_mode),
     .host_start (host_start),
     .host_write (host_write),
     .host_addr  (host_addr),

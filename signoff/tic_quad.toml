@@ -100,9 +100,9 @@ reason = "test_mode bypasses the reset synchronizer, and the reset is timed as a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["frame_toggle", "error_toggle", "clock_toggle", "ready"]
+from = ["frame_toggle", "error_toggle", "clock_toggle", "fall_toggle", "ready"]
 modes = ["func"]
-reason = "frame toggle, frame error toggle, clock toggle and ready level from fwd_clk, each on a two-flop synchronizer in clk_core"
+reason = "frame toggle, frame error toggle, rising and falling clock toggles and ready level from fwd_clk, each on a two-flop synchronizer in clk_core"
 
 [[crossing]]
 scheme = "other"

@@ -52,18 +52,12 @@ from = ["rst_core_n", "rst_reg_n", "rst_adc_n"]
 modes = ["scan"]
 reason = "test_mode bypasses the reset synchronizers, and the resets are timed as tester inputs on test_clk"
 
-[[crossing]]
-scheme = "reset"
-from = ["reset_branch[0]"]
-modes = ["func"]
-reason = "the core reset clears the register port's core_up synchronizer in clk_reg at once, and its release reaches clk_reg through that two-flop synchronizer, so that a done level from before the core reset is never acknowledged"
-
 # register port
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.request_level", "u_register_port.done_level"]
+from = ["u_register_port.request_level", "u_register_port.done_level", "u_register_port.core_live"]
 modes = ["func"]
-reason = "four-phase request and done levels, each on a two-flop synchronizer in the receiving clock"
+reason = "four-phase request and done levels and the core side's state (low from the core reset until 16 clk_core cycles after its release), each on a two-flop synchronizer in the receiving clock"
 
 [[crossing]]
 scheme = "qualified"

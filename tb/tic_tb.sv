@@ -159,6 +159,9 @@ module tic_tb;
   int frame_shift_before;
   int frame_shift_slot;
   bit fwd_hold [4];
+  bit fwd_hold_high [4];
+  real fwd_jitter [4];
+  int fwd_core_phase;
   int resume_slot [4];
   int converter_slot [4];
   int slot_latest [4];
@@ -914,6 +917,12 @@ module tic_tb;
       source_kind.push_back(kind);
       core_start = random_between(2.0, 2.0 + period);
       fwd_start = 20.0;
+      if (fwd_core_phase >= 0) begin
+        fwd_offset[fwd_core_phase] = core_start - fwd_start;
+        while (fwd_offset[fwd_core_phase] < 0.0)
+          fwd_offset[fwd_core_phase] += period;
+        fwd_target[fwd_core_phase] = fwd_offset[fwd_core_phase];
+      end
       clocks_on = 1'b1;
       fwd_enable = 1'b1;
     endtask
@@ -1176,7 +1185,7 @@ module tic_tb;
     endtask
 
     // a forwarded clock that stops with rst_adc_n high, its converter running on
-    static task automatic clock_stop(int quad, int edges, string what);
+    static task automatic clock_stop(int quad, int edges, bit high, string what);
       int slips;
       int frame_errors;
       int data;
@@ -1188,6 +1197,7 @@ module tic_tb;
       stop_slot = slot_latest[quad];
       wait (slot_latest[quad] != stop_slot);
       expect_steady = 1'b0;
+      fwd_hold_high[quad] = high;
       fwd_hold[quad] = 1'b1;
       stop_slot = slot_latest[quad] + 1;
       stop_time = rise_time[quad][slot_latest[quad] % RING] + period;
@@ -1200,9 +1210,12 @@ module tic_tb;
         reg_expect(STATUS, 0, {what, ": STATUS"}, ALIGNED);
         reg_expect(quad_address(quad, BUFFER_STATUS), 0, {what, ": BUFFER_STATUS"}, READY | RELEASED);
       end
-      wait_until(stop_time + (real'(edges) - 0.5) * period);
+      // a clock held high is let go before its last missing cycle's falling edge, so that it
+      // falls once and rises at the next edge
+      wait_until(stop_time + (real'(edges) - (high ? 0.75 : 0.5)) * period);
       forbid_valid = 1'b0;
       fwd_hold[quad] = 1'b0;
+      fwd_hold_high[quad] = 1'b0;
       wait_valid(400, {what, " and started again"});
       expect_steady = 1'b1;
 
@@ -1300,11 +1313,37 @@ module tic_tb;
       bring_up(STREAM);
       expect_steady = 1'b1;
       wait_cycles(100);
-      clock_stop(1, 200, "fwd_clk1 stopped for 200 cycles");
-      clock_stop(3, 64, "fwd_clk3 stopped for two frames");
-      clock_stop(0, 45, "fwd_clk0 stopped for 45 cycles");
+      clock_stop(1, 200, 1'b0, "fwd_clk1 stopped low for 200 cycles");
+      clock_stop(3, 64, 1'b0, "fwd_clk3 stopped low for two frames");
+      clock_stop(0, 45, 1'b0, "fwd_clk0 stopped low for 45 cycles");
+      clock_stop(2, 200, 1'b1, "fwd_clk2 stopped high for 200 cycles");
+      clock_stop(0, 3, 1'b0, "fwd_clk0 stopped low for three cycles");
+      clock_stop(3, 3, 1'b1, "fwd_clk3 stopped high for three cycles");
       short_stops();
       test_mode_release();
+    endtask
+
+    // Quad 3 at clk_core's phase, its rising edges alternately 1 ps before and 1 ps after
+    // clk_core's, so that its rising clock toggle is sampled unchanged in every cycle.
+    static task automatic test_clock_phase();
+      longint steady_from;
+      longint steady_valid;
+      real samples;
+      random_phases();
+      fwd_core_phase = 3;
+      fwd_jitter[3] = 0.001;
+      bring_up(STREAM);
+      expect_steady = 1'b1;
+      steady_from = core_cycles;
+      steady_valid = valid_count;
+      wait_cycles(1500);
+      @(negedge clk_core);
+      samples = 16.0 * real'(valid_count - steady_valid) / real'(core_cycles - steady_from);
+      if (samples < 16.0)
+        fail($sformatf("%0.3f samples per cycle with quad 3 at clk_core's phase", samples));
+      reg_expect(quad_address(3, BUFFER_STATUS), READY | RELEASED, "BUFFER_STATUS of quad 3 at clk_core's phase", 'h000F);
+      reg_expect(STATUS, ALIGNED, "STATUS with quad 3 at clk_core's phase");
+      reg_expect(SLIP_COUNT, 0, "SLIP_COUNT with quad 3 at clk_core's phase");
     endtask
 
     // rst_core_n alone, released at every fourth slot of two frames, so that it meets
@@ -1360,10 +1399,12 @@ module tic_tb;
           release_reset(CORE);
         end
       join
-      if (acknowledge_time < reset_assert_time[CORE]) begin
+      // the assertion reaches clk_reg through a two-flop synchronizer, so an access performed before
+      // the reset can still be acknowledged within two clk_reg periods of it
+      if (acknowledge_time < reset_assert_time[CORE] + 2.0 * REG_PERIOD) begin
         expected = 'h8000;
         if (!write && data != value)
-          fail($sformatf("read acknowledged before the core reset returned %h, expected %h", data, value));
+          fail($sformatf("read acknowledged before the core reset was seen returned %h, expected %h", data, value));
       end else begin
         expected = write ? value : 'h8000;
         if (acknowledge_time <= reset_release_time[CORE])
@@ -2128,7 +2169,8 @@ module tic_tb;
         adc_data[q] = bench::rising_half(word, q);
         adc_frame[q] = bench::marker(q, 0);
         forever begin
-          bench::wait_until(rise);
+          // alternating jitter: odd slots late, even slots early
+          bench::wait_until(rise + (slot % 2 == 1 ? fwd_jitter[q] : -fwd_jitter[q]));
           converter_slot[q] = slot;
           if (fwd_hold[q] && slot >= resume_slot[q]) begin
             fwd_hold[q] = 1'b0;
@@ -2138,7 +2180,7 @@ module tic_tb;
           // a held clock keeps its converter running, but the slot never reaches the pins
           if (!fwd_hold[q]) begin
             fwd_clk[q] = 1'b1;
-            rise_time[q][slot % RING] = rise;
+            rise_time[q][slot % RING] = $realtime;
             rise_slot[q][slot % RING] = slot;
             rise_offset[q][slot % RING] = fwd_offset[q];
             slot_latest[q] = slot;
@@ -2160,7 +2202,9 @@ module tic_tb;
           bench::wait_until(second_change);
           adc_data[q] = fwd_garbage ? 28'($urandom) : bench::falling_half(word, q);
           bench::wait_until(fall);
-          fwd_clk[q] = 1'b0;
+          // a clock held high stays high from its last rising edge
+          if (!(fwd_hold[q] && fwd_hold_high[q]))
+            fwd_clk[q] = 1'b0;
 
           first_change = bench::random_between(fall + WINDOW, next - WINDOW);
           second_change = bench::random_between(first_change, next - WINDOW);
@@ -2246,8 +2290,11 @@ module tic_tb;
     frame_shift = 0;
     frame_shift_before = 0;
     frame_shift_slot = 1 << 30;
+    fwd_core_phase = -1;
     for (int q = 0; q < 4; q++) begin
       fwd_hold[q] = 1'b0;
+      fwd_hold_high[q] = 1'b0;
+      fwd_jitter[q] = 0.0;
       resume_slot[q] = 1 << 30;
       converter_slot[q] = 0;
       marker_fault[q] = MARKER_GOOD;
@@ -2296,6 +2343,7 @@ module tic_tb;
       "calibration": limit = 400.0e3;
       "cal_guards": limit = 600.0e3;
       "clock_stop": limit = 100.0e3;
+      "clock_phase": limit = 60.0e3;
       "core_reset_frame": limit = 400.0e3;
       "commit_window": limit = 600.0e3;
       "cal_reject": limit = 600.0e3;
@@ -2319,6 +2367,7 @@ module tic_tb;
       "calibration": bench::test_calibration();
       "cal_guards": bench::test_cal_guards();
       "clock_stop": bench::test_clock_stop();
+      "clock_phase": bench::test_clock_phase();
       "core_reset_frame": bench::test_core_reset_frame();
       "commit_window": bench::test_commit_window();
       "cal_reject": bench::test_cal_reject();
