@@ -232,11 +232,11 @@ ci-flow:
 
 check-floorplan:
 	@STAGE=$(or $(CHECK_STAGE),5_place) $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL)|rror' $(BUILD)/check_floorplan.log; exit $$status
+	grep -E '^(PASS|FAIL|OPEN)|rror' $(BUILD)/check_floorplan.log; exit $$status
 
 check-floorplan-quad:
 	@LEVEL=tic_quad OUT_DIR=$(QUAD) STAGE=$(or $(CHECK_STAGE),4_global_place) $(OPENROAD) scripts/check_floorplan.tcl > $(QUAD)/check_floorplan.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL)|rror' $(QUAD)/check_floorplan.log; exit $$status
+	grep -E '^(PASS|FAIL|OPEN)|rror' $(QUAD)/check_floorplan.log; exit $$status
 
 # the check must fail on a partition whose converter pin was moved to the north edge
 BAD = build/flow_scratch/bad_pin

@@ -962,7 +962,8 @@ south on Metal2 and from the west on Metal3.
    * - channels between partitions
      - 20.16 um, no cells
    * - utilization at the start of placement
-     - 51.8% (run F1), placement density 0.56
+     - 55.9% against the specification's 52% (run F17), a listed miss;
+       placement density 0.56
    * - cells and macros over the core
      - 85.0% (sign-off of the top, run F15)
 

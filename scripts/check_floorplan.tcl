@@ -1,7 +1,32 @@
 set failures 0
+set listed 0
+
+# A miss listed in signoff/pending under floorplan.LEVEL.ITEM is printed as
+# OPEN and does not fail the check; a listed item that is met fails, so that
+# its row is taken out.
+set pending {}
+if {[file exists signoff/pending]} {
+  set stream [open signoff/pending]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^floorplan\.(\S+)} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $stream
+}
+
 proc result {ok name detail} {
-  global failures
-  if {$ok} {
+  global failures listed pending level
+  set key [expr {[info exists level] ? "$level.$name" : $name}]
+  if {[lsearch -exact $pending $key] >= 0} {
+    if {$ok} {
+      puts "FAIL $name: $detail, but signoff/pending lists floorplan.$key as a miss"
+      incr failures
+    } else {
+      puts "OPEN $name: $detail (listed in signoff/pending as floorplan.$key)"
+      incr listed
+    }
+  } elseif {$ok} {
     puts "PASS $name: $detail"
   } else {
     puts "FAIL $name: $detail"
@@ -109,10 +134,7 @@ foreach channel $channels {
 }
 set percent [expr {100.0 * $cell_area / $free_area}]
 set target [expr {100.0 * $utilization}]
-# Later RTL changes add cells inside the outline frozen with the RTL, and the
-# plan allows them 4 points above the target at which it was derived.
-set ceiling [expr {[info exists frozen_die] ? $target + 4.0 : $target + 2.0}]
-result [expr {$percent >= $target - 2.0 && $percent <= $ceiling}] utilization [format "%.1f%% against %.0f%% (at most %.0f%%), cells and memories %.0f um2 in %.0f um2" $percent $target $ceiling $cell_area $free_area]
+result [expr {abs($percent - $target) <= 2.0}] utilization [format "%.1f%% against %.0f%%, cells and memories %.0f um2 in %.0f um2" $percent $target $cell_area $free_area]
 
 # channels between partitions
 if {$level eq "tic_top"} {
@@ -398,4 +420,8 @@ if {$failures > 0} {
   puts "check_floorplan: $failures failures"
   exit 1
 }
-puts "check_floorplan: all checks passed"
+if {$listed > 0} {
+  puts "check_floorplan: all checks passed but $listed listed misses"
+} else {
+  puts "check_floorplan: all checks passed"
+}
