@@ -99,7 +99,6 @@
       "+test=calibration",
       "+test=cal_guards",
       "+test=clock_stop",
-    "+test=clock_phase",
       "+test=core_reset_frame",
       "+test=commit_window",
       "+test=cal_reject"

@@ -60,7 +60,7 @@ bench=$(jq -r '.bench.files | join(" ")' design.json) || fail "no testbench file
 bench="rtl/tic_pkg.sv $bench"
 if [ "$tests" = all ]; then
   tests=$(jq -r '.bench.plusargs[] | select(startswith("+test=")) | ltrimstr("+test=")' design.json | tr '\n' ' ')
-  [ "$(echo $tests | wc -w)" -eq 13 ] || fail "design.json names $(echo $tests | wc -w) testbench runs, thirteen expected"
+  [ "$(echo $tests | wc -w)" -eq 12 ] || fail "design.json names $(echo $tests | wc -w) testbench runs, twelve expected"
 fi
 netlist_files=
 for netlist in $netlists; do

@@ -47,7 +47,7 @@ quad=$!
 step route_tic_top make eco_fix LEVEL=tic_top
 wait $quad
 step flow_tic_top make final LEVEL=tic_top
-# the testbench's thirteen runs from three random starts, four side by side
+# the testbench's twelve runs from three random starts, four side by side
 NETLISTS=final JOBS=4 OUT=build/own_checks/gate_sim_final step gate_sim_final bash scripts/gate_sim.sh &
 final_sims=$!
 

@@ -58,6 +58,11 @@ module tic_tb;
   localparam int MARKER_MISSING = 3;
   localparam int MARKER_EXTRA = 4;
 
+  // forwarded clock edge held at clk_core's edge
+  localparam int EDGE_FREE = 0;
+  localparam int EDGE_RISE = 1;
+  localparam int EDGE_FALL = 2;
+
   // reset pins
   localparam int CORE = 0;
   localparam int ADC = 1;
@@ -161,7 +166,7 @@ module tic_tb;
   bit fwd_hold [4];
   bit fwd_hold_high [4];
   real fwd_jitter [4];
-  int fwd_core_phase;
+  int fwd_core_edge [4];
   int resume_slot [4];
   int converter_slot [4];
   int slot_latest [4];
@@ -917,12 +922,13 @@ module tic_tb;
       source_kind.push_back(kind);
       core_start = random_between(2.0, 2.0 + period);
       fwd_start = 20.0;
-      if (fwd_core_phase >= 0) begin
-        fwd_offset[fwd_core_phase] = core_start - fwd_start;
-        while (fwd_offset[fwd_core_phase] < 0.0)
-          fwd_offset[fwd_core_phase] += period;
-        fwd_target[fwd_core_phase] = fwd_offset[fwd_core_phase];
-      end
+      for (int q = 0; q < 4; q++)
+        if (fwd_core_edge[q] != EDGE_FREE) begin
+          fwd_offset[q] = core_start - fwd_start - (fwd_core_edge[q] == EDGE_FALL ? fwd_duty[q] * period : 0.0);
+          while (fwd_offset[q] < 0.0)
+            fwd_offset[q] += period;
+          fwd_target[q] = fwd_offset[q];
+        end
       clocks_on = 1'b1;
       fwd_enable = 1'b1;
     endtask
@@ -1308,10 +1314,25 @@ module tic_tb;
       adc_release_on_held_clocks(1'b1, spread, "rst_adc_n released on held clocks in test_mode");
     endtask
 
+    // Every forwarded clock starts with one edge at clk_core's, alternately 1 ps before and 1 ps
+    // after it (the rising edge in quads 0 and 3, the falling edge in quads 1 and 2), so that the
+    // toggle of that edge reads unchanged in every cycle. Then each moves its other edge there.
     static task automatic test_clock_stop();
       random_phases();
+      fwd_core_edge = '{EDGE_RISE, EDGE_FALL, EDGE_FALL, EDGE_RISE};
+      for (int q = 0; q < 4; q++)
+        fwd_jitter[q] = 0.001;
       bring_up(STREAM);
       expect_steady = 1'b1;
+      drift_guard = 1'b1;
+      expect_running("one edge of every forwarded clock at clk_core's");
+      for (int q = 0; q < 4; q++) begin
+        fwd_step[q] = 0.010;
+        fwd_target[q] = fwd_offset[q] + (fwd_core_edge[q] == EDGE_RISE ? -fwd_duty[q] : fwd_duty[q]) * period;
+      end
+      wait_cycles(500);
+      expect_running("the other edge of every forwarded clock at clk_core's");
+      drift_guard = 1'b0;
       wait_cycles(100);
       clock_stop(1, 200, 1'b0, "fwd_clk1 stopped low for 200 cycles");
       clock_stop(3, 64, 1'b0, "fwd_clk3 stopped low for two frames");
@@ -1323,27 +1344,22 @@ module tic_tb;
       test_mode_release();
     endtask
 
-    // Quad 3 at clk_core's phase, its rising edges alternately 1 ps before and 1 ps after
-    // clk_core's, so that its rising clock toggle is sampled unchanged in every cycle.
-    static task automatic test_clock_phase();
+    // sixteen samples every cycle, and every quad released, with the forwarded clocks where they are
+    static task automatic expect_running(string what);
       longint steady_from;
       longint steady_valid;
       real samples;
-      random_phases();
-      fwd_core_phase = 3;
-      fwd_jitter[3] = 0.001;
-      bring_up(STREAM);
-      expect_steady = 1'b1;
       steady_from = core_cycles;
       steady_valid = valid_count;
-      wait_cycles(1500);
+      wait_cycles(1000);
       @(negedge clk_core);
       samples = 16.0 * real'(valid_count - steady_valid) / real'(core_cycles - steady_from);
       if (samples < 16.0)
-        fail($sformatf("%0.3f samples per cycle with quad 3 at clk_core's phase", samples));
-      reg_expect(quad_address(3, BUFFER_STATUS), READY | RELEASED, "BUFFER_STATUS of quad 3 at clk_core's phase", 'h000F);
-      reg_expect(STATUS, ALIGNED, "STATUS with quad 3 at clk_core's phase");
-      reg_expect(SLIP_COUNT, 0, "SLIP_COUNT with quad 3 at clk_core's phase");
+        fail($sformatf("%s: %0.3f samples per cycle", what, samples));
+      for (int q = 0; q < 4; q++)
+        reg_expect(quad_address(q, BUFFER_STATUS), READY | RELEASED, $sformatf("%s: BUFFER_STATUS of quad %0d", what, q), 'h000F);
+      reg_expect(STATUS, ALIGNED, {what, ": STATUS"});
+      reg_expect(SLIP_COUNT, 0, {what, ": SLIP_COUNT"});
     endtask
 
     // rst_core_n alone, released at every fourth slot of two frames, so that it meets
@@ -2158,6 +2174,7 @@ module tic_tb;
         real next;
         real cycle;
         real adjust;
+        real jitter;
         real first_change;
         real second_change;
         int slot;
@@ -2169,8 +2186,9 @@ module tic_tb;
         adc_data[q] = bench::rising_half(word, q);
         adc_frame[q] = bench::marker(q, 0);
         forever begin
-          // alternating jitter: odd slots late, even slots early
-          bench::wait_until(rise + (slot % 2 == 1 ? fwd_jitter[q] : -fwd_jitter[q]));
+          // alternating jitter of both edges: odd slots late, even slots early
+          jitter = slot % 2 == 1 ? fwd_jitter[q] : -fwd_jitter[q];
+          bench::wait_until(rise + jitter);
           converter_slot[q] = slot;
           if (fwd_hold[q] && slot >= resume_slot[q]) begin
             fwd_hold[q] = 1'b0;
@@ -2201,7 +2219,7 @@ module tic_tb;
           adc_frame[q] = 1'($urandom);
           bench::wait_until(second_change);
           adc_data[q] = fwd_garbage ? 28'($urandom) : bench::falling_half(word, q);
-          bench::wait_until(fall);
+          bench::wait_until(fall + jitter);
           // a clock held high stays high from its last rising edge
           if (!(fwd_hold[q] && fwd_hold_high[q]))
             fwd_clk[q] = 1'b0;
@@ -2290,8 +2308,8 @@ module tic_tb;
     frame_shift = 0;
     frame_shift_before = 0;
     frame_shift_slot = 1 << 30;
-    fwd_core_phase = -1;
     for (int q = 0; q < 4; q++) begin
+      fwd_core_edge[q] = EDGE_FREE;
       fwd_hold[q] = 1'b0;
       fwd_hold_high[q] = 1'b0;
       fwd_jitter[q] = 0.0;
@@ -2342,8 +2360,7 @@ module tic_tb;
       "registers": limit = 900.0e3;
       "calibration": limit = 400.0e3;
       "cal_guards": limit = 600.0e3;
-      "clock_stop": limit = 100.0e3;
-      "clock_phase": limit = 60.0e3;
+      "clock_stop": limit = 150.0e3;
       "core_reset_frame": limit = 400.0e3;
       "commit_window": limit = 600.0e3;
       "cal_reject": limit = 600.0e3;
@@ -2367,7 +2384,6 @@ module tic_tb;
       "calibration": bench::test_calibration();
       "cal_guards": bench::test_cal_guards();
       "clock_stop": bench::test_clock_stop();
-      "clock_phase": bench::test_clock_phase();
       "core_reset_frame": bench::test_core_reset_frame();
       "commit_window": bench::test_commit_window();
       "cal_reject": bench::test_cal_reject();
@@ -2375,8 +2391,11 @@ module tic_tb;
     endcase
 
     @(negedge clk_core);
-    if (valid_count > 0)
+    if (valid_count > 0) begin
       $display("FIGURE latency_cycles %0d", int'($ceil(latency_max - 1.0e-6)));
+      for (int q = 0; q < 4; q++)
+        $display("latency of quad %0d from its own pin edge: %0.2f to %0.2f core cycles", q, latency_quad_min[q], latency_quad_max[q]);
+    end
     $display("%0d words checked, %0d rises and %0d falls of dsp_valid, %0d core cycles, largest latency %0.2f cycles",
              words_checked, valid_rises, valid_falls, core_cycles, latency_max);
     if (words_checked < 1000)
