@@ -119,11 +119,14 @@ covers the finding.
        read ran on over its last 16 entries and `dsp_valid` stayed high on
        stale samples.
      - high
-     - Each quad watches a toggle of its forwarded clock in `clk_core`. Three
-       cycles without a change raise `eb_slip` and hold `eb_ready` low until
-       the clock runs again (plan, Elastic buffer depth and slip window).
-     - `clock_stop` (stops of 200, 64 and 45 cycles, and short stops swept
-       across a release)
+     - Each quad watches a rising-edge and a falling-edge toggle of its
+       forwarded clock in `clk_core`. Two cycles without a change of either
+       raise `eb_slip` and hold `eb_ready` low until the clock runs again
+       (plan, Elastic buffer depth and slip window).
+     - `clock_stop` (one edge of every forwarded clock at `clk_core`'s edge
+       with alternating jitter of 1 ps, first the rising and then the
+       falling edge; stops low of 200, 64, 45 and 3 cycles, stops high of
+       200 and 3 cycles, and short stops swept across a release)
    * - R12
      - `rst_core_n` alone cleared the `clk_core` side of the toggle
        synchronizers. With a frame error toggle at 1 the end of the reset
@@ -247,8 +250,9 @@ covers the finding.
      - Later RTL changes grew the top's cells inside the frozen outline, and
        the floorplan script derived a larger die from them.
      - medium
-     - The outline is now held at the frozen size, and the floorplan check
-       accepts a starting utilization up to 4 points above the target.
+     - The outline is held at the frozen size. The top then starts at 55.9%
+       against 52%, which the floorplan check (2 points either side of the
+       target) fails, and the miss stands in signoff/pending. Open.
      - Floorplan check, the lock's `die_area_um2` goal
    * - R24
      - Repeaters of the memory buses were legalized into the gap of another
@@ -276,16 +280,19 @@ covers the finding.
        `clk_core` sinks, and skew across the block reads 1.081 ns against
        0.8 ns (run F8; 0.495 ns without the memories).
      - medium
-     - Open. The lead must come down to about 0.45 ns at slow, with the rest
-       of the hold taken on the data side, in a rebuild from the clock
-       tree.
+     - The memories lead by 0.35 ns at slow and 0.16 ns at fast, delayed
+       on the first buffer of their own tree below the data gate, and hold
+       repair takes the rest of their hold on the data side (plan, Clocks).
+       Run F15 reads 0.789 ns at slow and 0.436 ns at fast against
+       0.8 ns.
      - Flat timing (`clk_core` skew across the block)
    * - R27
      - The kit's Liberty gives the `D` checks of a scan flop no condition on
        `SCE`, so flat timing in scan shift times `D` pins that shift never
        captures (run F8: 268 of 272 hold misses).
      - low
-     - Open. The flat run is to set those checks aside where the mode's
-       constants hold `SCE` at 1, which they do at every flop of both
-       levels.
+     - The flat timing script sets those checks aside on every scan flop
+       whose `SCE` the mode's constants hold at 1, and fails on any scan
+       flop that they do not hold. Run F15's flat timing has no miss in
+       `scan`.
      - Flat timing (`scan` hold)

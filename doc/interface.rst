@@ -159,13 +159,18 @@ Output
 `dsp_data` carries, in every core cycle in which `dsp_valid` is high, the
 sixteen corrected samples of one slot, sub-ADC 0 in bits 12:0. Consecutive
 valid cycles carry consecutive slots. Each sample is a 13-bit two's complement
-value in units of the raw sample's LSB. The latency from the rising edge at
-the pins that opens a slot to the clock edge that puts its word on `dsp_data`
-is the same for all sixteen sub-ADCs and at most 24 core cycles.
+value in units of the raw sample's LSB. All sixteen sub-ADCs of a slot leave
+in the same word after the same pipeline. The latency is counted from the
+rising edge at a quad's own pins that opens a slot to the `clk_core` edge that
+puts the slot's word on `dsp_data`, and it is at most 24 core cycles for every
+quad. Counted that way, the latency of two quads differs by the phase
+difference of their forwarded clocks.
 
 `dsp_valid` falls in the cycle after any quad reports a slip, and stays low
-until all four quads are released again. The first word after each release is
-not valid, because its exchange neighbours were never read.
+until the top releases the quads again. The slot read in a release cycle is
+not valid, and neither are the slots on either side of it, whose exchange
+neighbours it holds. After a release of quads that were not yet released,
+the first valid word is therefore slot 1 of a frame.
 
 Correction
 ----------
@@ -234,11 +239,14 @@ Coefficient formats
 Each lane has a shadow set, which the register port and the estimator write,
 and an active set, which the datapath uses. A commit copies all sixteen
 shadow sets to the active sets at once. The slot read by the elastic buffers
-in the cycle after the commit reaches the quads is the first slot whose
-offset, gain and skew all come from the new set, on every lane. Because the
-derivative of the previous slot's sub-ADCs 13 to 15 reaches into that slot,
-those three samples, the last `H` before the switch in sample order, use
-their own old set but neighbours trimmed with the new one. In the same way,
+three core cycles after the cycle in which the commit is performed (core
+cycle 4 of a COMMIT write, Register port) is the first slot whose offset,
+gain and skew all come from the new set, on every lane. For a COMMIT write
+that read ends at least 13 core cycles before `reg_ack` rises, so every slot
+read after `reg_ack` uses the new set. Because the derivative of the
+previous slot's sub-ADCs 13 to 15 reaches into that slot, those three
+samples, the last `H` before the switch in sample order, use their own old
+set but neighbours trimmed with the new one. In the same way,
 sub-ADCs 0 to `H-1` of the first new slot use the new set but neighbours of
 the previous slot trimmed with the old one. A commit can therefore never mix
 two sets within one sample's own trim and product.
@@ -258,9 +266,42 @@ The port is a four-phase handshake in `clk_reg`. The host sets `reg_addr`,
 until `reg_ack` is high. The block performs the access in `clk_core` and
 raises `reg_ack`, with `reg_rdata` valid for a read. The host then lowers
 `reg_req`, and the block lowers `reg_ack`. A new request may start once
-`reg_ack` is low. `reg_rdata` is 0 when `reg_ack` is low. Every request is
-acknowledged, including one to an unmapped address, which reads 0 and
-ignores a write. A round trip takes about ten `clk_reg` cycles.
+`reg_ack` is low. `reg_rdata` is 0 while `reg_ack` is low, and also while
+`reg_ack` is high after a write. Every request is acknowledged, including one
+to an unmapped address, which reads 0 and ignores a write.
+
+Outside a core reset, `reg_ack` rises on the sixth to eighth rising edge of
+`clk_reg` after `reg_req` rises, so within 8 `clk_reg` cycles (320 ns). The
+sixth or seventh edge is the rule, and a synchronizer that resolves late adds
+one. `reg_ack` falls on the second rising edge of `clk_reg` after `reg_req`
+falls. During a calibration the estimator's use of the coefficient bus
+delays a quad register access by at most one core cycle, which can move
+`reg_ack` one edge later but not beyond the eighth.
+
+The core side performs an access in a fixed core cycle of the request. Edge 1
+is the first rising edge of `clk_core` after the second rising edge of
+`clk_reg` at which `reg_req` is high, and cycle `n` begins at edge `n`. All
+cycles come one later when the request synchronizer resolves late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - core cycle
+   * - top register, read or write
+     - 4
+   * - quad register, read or write
+     - 6, or 7 when the estimator holds the coefficient bus in cycle 4
+   * - SLIP_COUNT, write
+     - 6
+
+A read returns the values held in its cycle, and a write takes effect at the
+end of its cycle. The same-cycle rules under Where requests meet refer to
+these cycles. Reads and writes of a register take the same cycle, except
+that SLIP_COUNT is read in cycle 4 and cleared in cycle 6. SLIP_COUNT
+counts a lost release in the cycle after the release ends, which begins with
+the fall of `dsp_valid` when the output was running. Whether a shadow write
+is dropped during a calibration is decided in cycle 4.
 
 Register map
 ------------
@@ -298,7 +339,8 @@ Addresses are word addresses. Unlisted bits read 0 and ignore writes.
      - RO
      - 0
      - cause of the last calibration failure, cleared by CAL_START: bit 0
-       tone refused, bit 1 slip during capture, bit 2 magnitude below
+       tone refused, bit 1 slip during capture (any loss of a quad's
+       release, Elastic buffer and alignment), bit 2 magnitude below
        MAG_MIN, bit 3 gain out of range, bit 4 skew out of range
    * - 0x004
      - TONE
@@ -309,8 +351,8 @@ Addresses are word addresses. Unlisted bits read 0 and ignore writes.
      - MAG_MIN
      - RW
      - 0x0010
-     - magnitude threshold, compared with the magnitude shifted right by
-       8 bits
+     - bits 15:0 magnitude threshold, compared with the magnitude shifted
+       right by 8 bits
    * - 0x006
      - COMMIT
      - W
@@ -320,8 +362,9 @@ Addresses are word addresses. Unlisted bits read 0 and ignore writes.
      - SLIP_COUNT
      - RO, write clears
      - 0
-     - releases lost to a slip, one count for each release that ends,
-       however long `eb_slip` stays high; saturating at 0xFFFF
+     - releases of the top ended by a slip (Elastic buffer and alignment),
+       one count for each release however long `eb_slip` stays high,
+       saturating at 0xFFFF
 
 Quad `q` occupies addresses `0x100 + 0x40*q` to `0x13F + 0x40*q`. Its
 offset `a` within that window is the quad's own register address
@@ -380,8 +423,8 @@ offset `a` within that window is the quad's own register address
      - RO, W1C
      - 0
      - bit 0 READY (`eb_ready`), bit 1 RELEASED, bit 2 FRAME_ERROR
-       (sticky, W1C), bit 3 SLIPPED (sticky, W1C, set by a slip while the
-       quad is released), bits 8:4 the expected place of the frame arrival
+       (sticky, W1C), bit 3 SLIPPED (sticky, W1C, set when the quad loses
+       its own release), bits 8:4 the expected place of the frame arrival
        recorded at release, as the read count (0 for the first slot read
        after the release) in the cycle of the arrival
    * - 0x21
@@ -390,11 +433,13 @@ offset `a` within that window is the quad's own register address
      - 0
      - frame errors of the quad, saturating
 
-Parity and over-range counts cover the slots that a released quad reads.
-Counters are 16 bits and saturate at 0xFFFF. A marker one slot early, or a
-missing marker, counts one frame error. A marker one slot late counts two,
-the missing marker and then the misplaced one. An extra marker in mid-frame,
-or a frame that restarts at another slot, counts one.
+Parity and over-range counts cover the slots that a quad reads while it is
+released, from the first slot read after its release until it loses the
+release. The slot read in a release cycle is not counted. Counters are 16
+bits and saturate at 0xFFFF. A marker one slot early, or a missing marker,
+counts one frame error. A marker one slot late counts two, the missing
+marker and then the misplaced one. An extra marker in mid-frame, or a frame
+that restarts at another slot, counts one.
 
 Where requests meet
 -------------------
@@ -408,10 +453,11 @@ Where requests meet
      - acknowledged and dropped, HOST_DROPPED set; the estimator owns the
        shadow sets and the commit until CAL_BUSY falls
    * - host write to a shadow coefficient issued as CAL_BUSY falls
-     - dropped if it is performed in a cycle in which CAL_BUSY is still 1,
-       performed otherwise; either way it lands after the estimator's
-       commit, which is issued two cycles before CAL_BUSY falls, and a
-       STATUS read that shows CAL_BUSY shows HOST_DROPPED for such a write
+     - dropped if CAL_BUSY is still 1 in core cycle 4 of the request
+       (Register port), performed otherwise; either way it lands after the
+       estimator's commit, which is issued two cycles before CAL_BUSY
+       falls, and a STATUS read that shows CAL_BUSY shows HOST_DROPPED for
+       such a write
    * - host write and estimator write to one coefficient in one cycle
      - cannot occur, by the rule above
    * - host access to other quad registers while CAL_BUSY
@@ -425,16 +471,23 @@ Where requests meet
      - the bit stays set
    * - CAL_START while CAL_BUSY
      - ignored
+   * - TONE or MAG_MIN written while CAL_BUSY
+     - performed; the estimator takes both at CAL_START, so the new value
+       is used by the next calibration
    * - COMMIT while a calibration is not running
      - performed at once; the first slot of the new set follows the rule in
        Coefficient formats
    * - request while `rst_core_n` holds the core domain in reset
-     - not acknowledged until the core domain has left reset, then
-       performed
+     - performed once the core domain has left reset, and acknowledged
+       16 `clk_core` cycles and then two or three `clk_reg` cycles after it
+       has left reset
    * - `rst_core_n` asserted while a request waits for `reg_ack`
-     - the access is performed once the core domain leaves reset, on the
-       reset values, and acknowledged then; a write that had already taken
-       effect is written again
+     - within two `clk_reg` periods of the assertion `reg_ack` can still
+       rise for an access that the core side performed before the reset,
+       with the data of a read taken then, and the reset then clears what
+       such a write wrote; after that window the access is performed once
+       the core domain leaves reset, on the reset values, and acknowledged
+       as in the row above
    * - request while `rst_reg_n` is low
      - not seen; `reg_ack` stays low
 
@@ -467,13 +520,16 @@ that every register, pipeline and handshake that it clears has seen it.
      - 8 cycles of the forwarded clock (58.2 ns)
    * - `rst_reg_n`
      - `clk_reg` side of the register port
-     - `reg_ack` low; a request in flight is dropped; the datapath is not
-       affected
+     - `reg_ack` low; a request in flight is dropped, but the core side
+       may already have performed it, so a dropped write may or may not
+       take effect; the datapath is not affected
      - 4 `clk_reg` cycles (160 ns)
 
 A request may start in the first `clk_reg` cycle after `rst_reg_n` rises. A
-request made in the first cycle after `rst_core_n` rises is acknowledged once
-the core side has left its reset synchronizer.
+`reg_req` that is already high when `rst_reg_n` rises, and stays high, is
+served as a new request. A request made while the core domain is still
+leaving reset after `rst_core_n` rises is served like one made during the
+reset (Where requests meet).
 
 The `clk_core` copies of the quads' frame, frame error and clock toggles are
 not cleared by `rst_core_n`, so a core reset alone never shows a frame
@@ -489,29 +545,62 @@ Each quad writes every slot into a 16-entry buffer per lane, at the slot's
 index in the frame modulo 16. After the first frame marker a 32-slot counter
 runs freely in the forwarded-clock domain, and every later marker is checked
 against it exactly. A marker at any other count, or count 0 without a marker,
-is a frame error: the quad drops `eb_ready` and relocks. A quad is ready once
-two markers have arrived 32 slots apart with no frame error. The check is
-suspended from a frame error until the next marker, which restarts the
-counter, so a converter that restarts its frame at another slot is followed
-after one frame error.
+is a frame error: the quad drops `eb_ready` and relocks. `dsp_valid` falls
+within 7 core cycles of the rising edge at the pins that carries a misplaced
+marker, or of the rising edge at which a missing marker was due. A quad is
+ready once two markers have arrived 32 slots apart with no frame error. The
+check is suspended from a frame error until the next marker, which restarts
+the counter, so a converter that restarts its frame at another slot is
+followed after one frame error.
 
 The top releases all four quads in one core cycle, after all are ready, in
 the cycle after the last of their frame arrivals, which must lie within 4
-core cycles of the first. From then on every quad
-reads entry `k` in the same cycle. Each quad records the place of its frame
-arrival relative to its read count at release, and any later arrival more
-than one cycle away from that place is a slip. A slip, a frame error or
-`rst_adc_n` stops the output as stated under Output, increments SLIP_COUNT,
-and the top releases again once all quads are ready.
+core cycles of the first. The markers of all four quads must mark the same
+converter slot, because the release does not compare the slots that they
+mark. A quad whose markers lie 1 to 3 slots away from the other quads'
+(a persistent offset, or one quad's frame restarted at another slot) locks
+to its own markers, its arrival falls within the window, the top releases
+all four, and that quad's lanes carry another slot in valid words. At 4 or
+5 slots the release depends on the quads' phases, and at 6 slots or more
+the top does not release.
 
-Each quad also watches its forwarded clock from `clk_core`. If the clock
-stops while `rst_adc_n` is high, the quad reports a slip and holds
-`eb_ready` low until the clock runs again. `dsp_valid` falls within 8 core
-cycles of the first missing rising edge at the pins, before the read reaches
-a slot that was not written. When the clock runs again, the counter is behind
-the converter's frame, and the quad relocks as after a frame error. This
-counts one frame error, or none if the clock stopped for a whole number of
-frames.
+From the release on every quad reads entry `k` in the same cycle. Each quad
+records the place of its frame arrival relative to its read count at
+release, and a later arrival more than one cycle away from that place fails
+the arrival check. A quad loses its release on a failed arrival check, on a
+frame error of any kind (a missing marker too), on a stopped forwarded clock
+and on `rst_adc_n`, and this document calls every such loss a slip. A slip
+ends the top's release if there is one, which stops the output as stated
+under Output and counts in SLIP_COUNT, and the top releases again once all
+quads are ready.
+
+The quads that did not slip keep their own release (RELEASED 1 while ALIGNED
+is 0). They go on counting parity and over-range, and go on checking their
+arrivals against the place of their old release until the next release. If
+their next arrivals complete a new release in the same cycle in which they
+fail that check, the release is lost for the output and counts in
+SLIP_COUNT, but the quads keep it, and the top releases again a frame later.
+This happens when all four forwarded clocks drift together against
+`clk_core` and one quad, slightly ahead of the others, slips a frame before
+them. `dsp_valid` then rises in the cycle after the release with words that
+the quads read after the lost release, so the first valid word is not slot 1
+of a frame (it is slot 21 when the two releases lie a frame apart). It falls
+for the slot read in the release cycle and its two neighbours (slots 30, 31
+and 0), and rises again with slot 1. Every valid word is right.
+
+Each quad also watches its forwarded clock from `clk_core`. A stop of three
+periods (three missing rising edges) or longer while `rst_adc_n` is high is
+always a slip, whether the clock stopped high or low. The quad then holds
+`eb_ready` low until the clock runs again, and `dsp_valid` falls within 8
+core cycles of the first missing rising edge at the pins, before the read
+reaches a slot that was not written. A stop of two periods may or may not be
+caught, and a gap of one rising edge never is. After a gap that is not
+caught, the quad's counter is one or two slots behind the converter,
+`dsp_valid` stays high, and the quad's lanes carry later slots until the
+next marker raises a frame error, up to 32 slots later. A forwarded clock must therefore never stop for less than three
+periods. When the clock runs again after a stop, the counter is behind the
+converter's frame, and the quad relocks as after a frame error. This counts
+one frame error, or none if the clock stopped for a whole number of frames.
 
 Calibration
 -----------
@@ -528,8 +617,11 @@ from the mean, and the gain and skew relative to sub-ADC 0, checks all of
 them, and writes the sixteen shadow sets and a commit only if all checks
 pass. The arithmetic is defined in the plan of the block, section
 Estimator. On success CAL_DONE is set, on failure CAL_FAIL and CAL_CAUSE, and
-the active and shadow sets are not changed. A calibration takes about 17,000
-core cycles after the capture.
+the active and shadow sets are not changed. CAL_BUSY falls 16,749 core
+cycles after the last slot of the capture when all checks pass, and at most
+8,375 core cycles after it when a check fails. A calibration started while
+the quads are released therefore ends within 17,300 core cycles of the
+CONTROL write.
 
 Test
 ----

@@ -83,13 +83,15 @@ synchronizer and a pulse register, so `eb_frame` rises 2 to 3 core cycles
 after the write. The top raises `eb_release` one cycle after the latest
 `eb_frame`, and slot 0 is registered out of the buffer two cycles later, 5 to
 6 cycles after the latest write. From the pin edge that is 6 to 7 cycles,
-and `dsp_data` follows 11 cycles after the read register, so the latency is
-17 to 18 core cycles against the bound of 24. After a realignment a quad can
-lie up to the slip tolerance of 2 cycles from the others, and its arrival
-can open the 4-cycle window, so the latency is then at most 18 + 2 + 4 = 24
-cycles. The window must therefore not be wider than 4 cycles. It is the same for all sixteen
-lanes, since every quad reads each slot in the same cycle and every lane
-passes the same stages.
+and `dsp_data` follows 11 cycles after the read register, so the latency
+counted from the latest quad's pin edge is 17 to 18 core cycles against the
+bound of 24. Counted from each quad's own pin edge it is longer for a quad
+whose clock leads, by its lead on the latest quad. After a realignment a
+quad can lie up to the slip tolerance of 2 cycles from the others, and its
+arrival can open the 4-cycle window, so the latency is then at most
+18 + 2 + 4 = 24 cycles. The window must therefore not be wider than 4
+cycles. Every sub-ADC of a slot leaves in the same word, since every quad
+reads each slot in the same cycle and every lane passes the same stages.
 
 Elastic buffer depth and slip window
 ------------------------------------
@@ -825,7 +827,7 @@ Later changes
      - a forwarded clock whose rising edges stay at `clk_core`'s edge, with
        a first stage that resolves either way, can show the rising toggle
        unchanged in every cycle, so the quad took a running clock as stopped
-       and was never released (testbench run `clock_phase`)
+       and was never released (testbench run `clock_stop`)
    * - `tic_register_port`
      - the core side's state crosses into `clk_reg` as a level on a
        two-flop synchronizer, low from the core reset until 16 `clk_core`
