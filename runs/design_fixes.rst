@@ -108,3 +108,48 @@ fast drift) and 21.16 cycles (`slip`, seed 2, quad 2 after a realignment):
 
    slip_4: latency of quad 1 from its own pin edge: 15.95 to 18.97 core cycles
    slip_2: latency of quad 2 from its own pin edge: 18.56 to 21.16 core cycles
+
+Run F17, partition
+------------------
+
+The partition was built by make from synthesis on the fixed RTL (30,874
+cells with buffers, 26,918 without). Detailed routing left no violation,
+and the flow's own report after its final stage reads setup +0.156 ns and
+hold +0.086 ns. The abstract changed only in the antenna gate areas of 12
+input pins and one diffusion area, and the timing models in their figures,
+so the committed views were replaced by the built ones and the top's
+stages were started again from the floorplan on them.
+
+The first sign-off run failed one item of `crossings`:
+
+.. code-block:: text
+
+   fail synchroniser/frame_toggle: fall_toggle reaches scan_out[3], which is no flip-flop
+
+The new falling toggle ends scan chain 3, and the synchronizer entry took
+that path to the port before the entry for `scan_out` did. The `scan_out`
+entry now comes first at both levels. The second run gives SIGNOFF PASS
+with 29 checks passed (runs/signoff_tic_quad_f17.txt): setup +0.090 ns,
+hold +0.086 ns, 49.7 mW at the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run R1
+     - run F17
+   * - cells with buffers (synthesis)
+     - 30,834
+     - 30,874
+   * - sign-off setup slack (ns)
+     - +0.106
+     - +0.090
+   * - sign-off hold slack (ns)
+     - +0.075
+     - +0.086
+   * - power at the workload (mW)
+     - 49.1
+     - 49.7
+   * - wire length (um)
+     - 1,363,950
+     - 1,361,260

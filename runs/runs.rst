@@ -296,3 +296,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - 10 router violations
      - 14,216
      - not measured
+   * - F17
+     - `tic_quad`
+     - the RTL with the forwarded clock watch on both edges, built by make from synthesis; SIGNOFF PASS, 29 checks, after the `scan_out` crossing entry was put first (design_fixes.rst, run F17)
+     - +0.090 (sign-off)
+     - 0.000
+     - +0.086 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 26,918
+     - 503,581

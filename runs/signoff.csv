@@ -1,19 +1,19 @@
 name,figure,value
 tic_quad,bench_latency_cycles,18
 tic_quad,bench_samples_per_cycle,16
-tic_quad,cell_area_um2,503763
+tic_quad,cell_area_um2,503581
 tic_quad,core_area_um2,715309
 tic_quad,die_area_um2,731203
-tic_quad,excepted_endpoints,128
+tic_quad,excepted_endpoints,130
 tic_quad,exceptions,13
-tic_quad,hold_slack_ns,0.074792
+tic_quad,hold_slack_ns,0.086432
 tic_quad,max_delays_ns,7.2727
 tic_quad,period_ns,7.2727
-tic_quad,power_mw,49.0784
-tic_quad,setup_slack_ns,0.105557
-tic_quad,synth_cells,30834
-tic_quad,timed_endpoints,14250
-tic_quad,wire_length_um,1.36395e+06
+tic_quad,power_mw,49.6926
+tic_quad,setup_slack_ns,0.090421
+tic_quad,synth_cells,30874
+tic_quad,timed_endpoints,14268
+tic_quad,wire_length_um,1.36126e+06
 tic_top,bench_latency_cycles,18
 tic_top,bench_samples_per_cycle,16
 tic_top,cell_area_um2,523754

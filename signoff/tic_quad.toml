@@ -98,6 +98,14 @@ from = ["adc_rst_n"]
 modes = ["scan"]
 reason = "test_mode bypasses the reset synchronizer, and the reset is timed as a tester input on test_clk"
 
+# scan outputs in functional mode, ahead of the entries that would take a chain end
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out is observed only while shifting, and in functional mode it carries whichever flop ends a chain, in any clock"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["frame_toggle", "error_toggle", "clock_toggle", "fall_toggle", "ready"]
@@ -110,13 +118,6 @@ from = ["storage"]
 to = ["buffer_word"]
 modes = ["func"]
 reason = "buffer words are held data, read at least three core cycles after their write by a read count that eb_release sets, and the top raises eb_release from the synchronized frame toggles of all four quads, outside this level"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out is observed only while shifting, and in functional mode it carries whichever flop ends a chain, in any clock"
 
 [[allow]]
 what = "latch"

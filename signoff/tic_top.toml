@@ -52,6 +52,14 @@ from = ["rst_core_n", "rst_reg_n", "rst_adc_n"]
 modes = ["scan"]
 reason = "test_mode bypasses the reset synchronizers, and the resets are timed as tester inputs on test_clk"
 
+# scan outputs in functional mode, ahead of the entries that would take a chain end
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out is observed only while shifting, and in functional mode it carries whichever flop ends a chain, in any clock"
+
 # register port
 [[crossing]]
 scheme = "synchroniser"
@@ -72,14 +80,6 @@ from = ["u_register_port.read_hold"]
 modes = ["func"]
 gated_by = ["u_register_port.u_done_sync.stage1"]
 reason = "the read data is loaded before the done level rises and held until the next access, and clk_reg takes it only after the synchronized done"
-
-# scan outputs in functional mode
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out is observed only while shifting, and in functional mode it carries whichever flop ends a chain, in any clock"
 
 [[allow]]
 what = "latch"
