@@ -9,9 +9,12 @@ the merged GDS. The ports, registers and behaviour are stated in the
 interface specification, and this document gives what the chip's layout and
 timing need on top of it.
 
-The partition is signed off in run F5, again in run F8 on the stream that
-run F8 wrote from the same database, and again on the RTL of run F14 with
-run F8's databases (SIGNOFF PASS, 29 checks). The top of run F15 is run
+The partition is signed off on the present RTL in run F17 (SIGNOFF PASS,
+29 checks), and its views under views/ are run F17's. The top is not yet
+laid out and signed off on the present RTL, whose two fixes since release
+1.0 are listed in the plan (RTL freeze, later changes). Until it is, the
+top's views and every top figure below come from run F15 on the former RTL,
+whose ports, pins and budgets the fixes do not change. The top of run F15 is run
 F14's database with one more rule in the fix stage, which takes a clock
 delay cell whose routed wire made a detour out of its chain (Closure runs,
 run F15 of the top). Its sign-off (signoff 1.6d) gives SIGNOFF OPEN with
@@ -26,10 +29,9 @@ partition and SIGNOFF OPEN for the top with the same open check (Release
 
 The top's timing models under views/ are run F15's, written from sign-off's
 extraction of its final database. The abstract under views/ is run F8's,
-and it equals the one built from run F15. The partition's views are
-unchanged since run F5. Figures below are from run F15 unless a table or
-sentence names another run, and the open items are collected in the last
-section.
+and it equals the one built from run F15. Figures below are from run F15
+unless a table or sentence names another run, and the open items are
+collected in the last section.
 
 Views
 -----
@@ -633,8 +635,8 @@ two levels add. The chip's own drop to the block's pins comes on top of it.
      - sign-off of the top
    * - `tic_quad`
      - 1.5%
-     - 0.083% (1.0 mV), `VSS`
-     - sign-off of the partition on run F14's RTL
+     - 0.117% (1.4 mV), `VDD`
+     - sign-off of the partition, run F17
 
 The block holds no decoupling cells, because the kit's decap cells break
 rule M1.b, and its rows are filled with `sg13g2_fill_1` and `sg13g2_fill_2`
@@ -734,6 +736,12 @@ the chip's wiring adds between a quad's data, frame and forwarded clock
 narrows it. The chip must route each quad's 30 pins as one matched group.
 Inside the block, 100 ps of the arrival spread is the top's share between a
 lane's pins and its clock at the partition.
+
+A forwarded clock may take any phase against `clk_core`, and may stop while
+`rst_adc_n` is high, but a stop must last at least three periods. A shorter
+gap can go unseen, and the quad's lanes then carry later slots in valid words
+until its next frame marker (interface specification, Elastic buffer and
+alignment).
 
 In `scan` the tester's clock drives all six pins. The scan model relates each
 arc to the pin whose tree it passes, so the chip's skew between the six pins
@@ -889,7 +897,10 @@ acknowledged, an unmapped address too, and a round trip takes about ten
 
 A new request may start once `reg_ack` is low. A request made while
 `rst_core_n` holds the core in reset is acknowledged after the core leaves
-reset. A request made while `rst_reg_n` is low is not seen.
+reset. When `rst_core_n` is asserted while a request waits, `reg_ack` can
+still rise within two `clk_reg` periods for an access performed before the
+reset, which the reset then clears (interface specification, Where requests
+meet). A request made while `rst_reg_n` is low is not seen.
 
 Scan
 ----

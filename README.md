@@ -11,30 +11,29 @@ the hardened partition `tic_quad`, placed four times.
 
 ![routed top level, run F15 (final database)](runs/tic_top_f15_final.png)
 
-**Release 1.0 is commit 9c8fa2b (tag `v1.0`), with open items.** It rests
-on run R1, one `make signoff` from a clean checkout of that commit with an
-empty build folder (runs/release.rst): the partition gives SIGNOFF PASS
-(runs/signoff_tic_quad_r1.txt) and the top SIGNOFF OPEN with 29 checks
-passed and gate-level simulation open (runs/signoff_tic_top_r1.txt). Both
-levels came out byte for byte equal to run F15's databases, so the figures
-below that name run F15 hold for release 1.0. In run R1 the gate-level
-stand-in passed the four calibration tests on the synthesized netlists and
-three on the final ones, where `commit_window` timed out at the 90 minute
-limit (it passed in 5,257 s in run F15), so that run counts as failed.
-After the release the stand-in moved to cell models written from the kit's
-Liberty; on run R1's netlists it then ran all twelve tests from three
-random starts on both netlists, and 70 of 72 runs passed (Open, below).
+**The top is not signed off on the present RTL.** Two faults of the RTL of
+release 1.0 are fixed since (plan, RTL freeze, later changes): a forwarded
+clock whose rising edges stay at `clk_core`'s edge was taken for stopped,
+and the core reset reached the register port's acknowledge as data in
+`clk_reg`. On the fixed RTL the partition `tic_quad` is **signed off**: run
+F17 gives SIGNOFF PASS with 29 checks (runs/signoff_tic_quad_f17.txt,
+recorded in runs/signoff.csv), and its committed views are run F17's. The
+top's layout on the fixed RTL, run F17 of `tic_top`, is being built by make
+from the floorplan on those views and has not reached sign-off. Until it
+does, the top's committed views (views/tic_top*), its picture and the top's
+figures below are those of run F15 on the former RTL, which gave SIGNOFF
+OPEN with 30 checks passed and only the gate-level `tool:` row open
+(runs/signoff_tic_top_f15.txt).
 
-The partition `tic_quad` is **signed off**: run F5 gives SIGNOFF PASS with
-every check passed, repeated in run F8 on its rebuilt stream and again
-after a rebuild by make from an empty build folder
-(runs/signoff_tic_quad_f10.txt, recorded in runs/signoff.csv), and once
-more on the RTL of run F14 (recorded). The top `tic_top` gives
-**SIGNOFF OPEN** in run F15 (runs/signoff_tic_top_f15.txt, recorded in
-runs/signoff.csv): 30 checks pass, among them routing, lvs, drc,
-slack in both modes, electrical and `rebuilt` on the committed views, and
-the only open check is gate-level simulation, a `tool:` row of `signoff/pending` for which the project's own gate-level run stands in. So the top is not signed off in the command's sense. The RTL is frozen at commit dbd96e3, with the later
-changes listed in the plan (RTL freeze).
+**Release 1.0 is commit 9c8fa2b (tag `v1.0`), with open items.** It rests on
+run R1, one `make signoff` from a clean checkout of that commit with an
+empty build folder (runs/release.rst), whose databases came out byte for
+byte equal to run F15's. It holds the two faults above.
+
+The items that are not met stand in signoff/pending with their figures:
+the gate-level `tool:` row, the top's starting utilization, the stricter
+antenna check, the gate-level run with the kit's cell models, and the
+testbench run `registers` at seed 3 (Open, below).
 
 ## Targets and results
 
@@ -43,134 +42,88 @@ changes listed in the plan (RTL freeze).
 | samples per core cycle | 16 | 16 | testbench, `test=workload` |
 | latency, each quad's own pin edge to output word | 24 cycles, all lanes of a slot in one word | 15.95 to 21.16 cycles, the most after a realignment, with all sixteen sub-ADCs of a slot in one word | testbench, every quad in all twelve runs at seeds 1 to 6 (runs/design_fixes.rst) |
 | every lane aligned, four forwarded clocks at different phases and duty cycles | required | passes | testbench, `test=phases` |
-| line and branch coverage, all runs | 90% | 100% and 100% at both levels | sign-off coverage, runs/coverage.rst |
-| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at both levels | sign-off mutants, runs/coverage.rst |
-| partition utilization at the start of placement | 58% | 57.8% | floorplan check, run F1 |
-| top utilization at the start of placement | 52% | 55.9% inside the outline frozen at the RTL freeze (the check allows 4 points over the target there) | floorplan check, run F14 |
-| channels between partitions | at most 25 um | 20.16 um, no cells | floorplan check, run F1 |
-| partition setup and hold, routed, slow and fast corners, both modes | no violation | setup +0.106 ns, hold +0.075 ns | sign-off slack, run F5 (flow of commit 9475969) |
-| partition, every sign-off check | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sign-off, run F5 |
-| partition static IR drop | 1.5% | 0.083% (1.0 mV), worst rail | sign-off ir, run F5 |
-| top static IR drop | 1.5% | 0.21% (2.5 mV), worst rail | sign-off ir, run F15 |
-| power at the workload, typical corner | none | partition 49.1 mW (run F5), top with partitions 232.0 mW (run F15) | sign-off power |
-| top routed | no overflow, no violation | global overflow 0; 0 router violations after the fix stage; sign-off routing, antenna, drc and lvs pass | run F15, runs/closure.rst |
-| top setup and hold, func | no violation | setup 0.000 ns, hold +0.043 ns; recovery and removal pass at every corner | sign-off slack, run F15 |
-| top timing in scan | no violation | setup +0.742 ns, hold +0.043 ns, removal passes at every corner; port register skew within the command's window | sign-off slack and clocks, run F15 |
-| top, every sign-off check | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, gate-level simulation open as a `tool:` row | sign-off, run F15 |
-| per-lane arrival spread at the capture flops, both corners | 350 ps | all 16 lanes within, at most 0.293 ns at slow and 0.112 ns at fast | flat timing, run F15 |
-| `fwd_clk` insertion, `clk_core` insertion in a partition and from the pin | 2.7, 2.7, 4.6 ns | 1.109, 1.310, 3.879 ns at slow | flat timing, run F15 |
-| `clk_core` skew in a partition and across the block | 0.5, 0.8 ns | 0.162 ns; 0.789 ns at slow and 0.436 ns at fast | flat timing, run F15 |
-| partition cells (36,000 in the locked limits) | at most the limit | 26,918 without buffers, 30,834 with | synthesis, run F1 |
-| top's own cells (26,000 in the locked limits) | at most the limit | 14,216 without buffers, 14,649 with | synthesis, run F14 |
+| line and branch coverage, all runs | 90% | 100% and 100% at both levels | sign-off coverage, run F17 (partition) and the top's function check on the same RTL |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at both levels | sign-off mutants, run F17 (partition) and the top's function check on the same RTL |
+| partition utilization at the start of placement | 58% | 58.1% | floorplan check, run F17 |
+| top utilization at the start of placement | 52% | 55.9%, **missed** (listed in signoff/pending; the outline is the one frozen at the RTL freeze) | floorplan check, run F17 |
+| channels between partitions | at most 25 um | 20.16 um, no cells | floorplan check, run F17 |
+| partition setup and hold, routed, slow and fast corners, both modes | no violation | setup +0.090 ns, hold +0.086 ns | sign-off slack, run F17 |
+| partition, every sign-off check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off, run F17 |
+| partition static IR drop | 1.5% | 0.117% (1.4 mV), worst rail | sign-off ir, run F17 |
+| top static IR drop | 1.5% | 0.21% (2.5 mV), worst rail | sign-off ir, run F15 (former RTL) |
+| power at the workload, typical corner | none | partition 49.7 mW (run F17), top with partitions 232.0 mW (run F15, former RTL) | sign-off power |
+| top routed | no overflow, no violation | global overflow 0; 0 router violations after the fix stage; sign-off routing, antenna, drc and lvs pass | run F15 (former RTL), runs/closure.rst |
+| top setup and hold, func | no violation | setup 0.000 ns, hold +0.043 ns; recovery and removal pass at every corner | sign-off slack, run F15 (former RTL) |
+| top timing in scan | no violation | setup +0.742 ns, hold +0.043 ns, removal passes at every corner; port register skew within the command's window | sign-off slack and clocks, run F15 (former RTL) |
+| top, every sign-off check | SIGNOFF PASS | not run on the present RTL; SIGNOFF OPEN in run F15 (former RTL), 30 checks pass, gate-level simulation open as a `tool:` row | sign-off, run F15 |
+| per-lane arrival spread at the capture flops, both corners | 350 ps | all 16 lanes within, at most 0.293 ns at slow and 0.112 ns at fast | flat timing, run F15 (former RTL) |
+| `fwd_clk` insertion, `clk_core` insertion in a partition and from the pin | 2.7, 2.7, 4.6 ns | 1.109, 1.310, 3.879 ns at slow | flat timing, run F15 (former RTL) |
+| `clk_core` skew in a partition and across the block | 0.5, 0.8 ns | 0.162 ns; 0.789 ns at slow and 0.436 ns at fast | flat timing, run F15 (former RTL) |
+| partition cells (36,000 in the locked limits) | at most the limit | 26,918 without buffers, 30,874 with | synthesis, run F17 |
+| top's own cells (26,000 in the locked limits) | at most the limit | 14,260 without buffers, 14,698 with | synthesis, run F17 |
 
 ## Status
 
 Closed: the interface specification and plan, the design review table,
 the reference model and its vectors, the RTL of both levels, the testbench
-(12 runs, passing at both levels, 100% line and branch coverage, every
-drawn mutant caught), constraints by level and mode, the flow to GDS with
-its ECO and fix stages, the partition's sign-off (runs F5 and F8, and on
-the RTL of run F14, runs/closure.rst), and the hand-off views of both
-levels. The abstracts and timing models are committed under views/ and
-held equal to the built ones by each level's sign-off.
+(12 runs, passing at both levels but for `registers` at seed 3, 100% line
+and branch coverage, every drawn mutant caught), constraints by level and
+mode, the flow to GDS with its ECO and fix stages, the partition's sign-off
+on the present RTL (run F17), and the hand-off views of the partition.
 
-The top of run F15 (runs/closure.rst, run F15 of the top) is run F14's
-database, built by make from the committed scripts up to its scan ECO,
-taken through the fix stage again under make with one more rule, and then
-through the final stage. Run F14's fix stage itself had run once outside
-make on the same inputs (runs/closure.rst, run F14). The top was signed off
-as a whole run on run F15's final database (runs/signoff_tic_top_f15.txt),
-and flat timing of that run passes every target at both corners. Figures
-in the table above that name runs F1 to F8 were not measured again in runs
-F14 and F15. Run F14 changed the DFT accumulator of the estimator (plan,
-RTL freeze, later changes), so the partition was signed off again on its
-RTL.
+In progress: the top's layout on the present RTL (run F17 of `tic_top`),
+then its sign-off, the top's views, flat timing, the model check, the
+gate-level stand-in and the stricter antenna check on it. The run records
+are in runs/design_fixes.rst and the run table in runs/runs.rst.
 
-Open:
+Open, each standing in signoff/pending:
 - The top's gate-level simulation is an open `tool:` row: the sign-off
   command's gate-level build never opens the estimator's two clock gates,
-  so four calibration tests hang (tried again with signoff 1.6d on both
-  netlists of runs F14, F15 and R1, and twice again on run R1's netlists
-  after the release, the same four tests on both). The command's own gate-level
-  build passes the other eight tests on both netlists. The project's own
-  gate-level run stands in for it: scripts/gate_sim.sh, with cell models
-  written from the kit's Liberty and the clock gates kept as instances,
-  runs all twelve tests on both netlists from three random starts each. On
-  run R1's netlists 70 of 72 runs pass, among them the four calibration
-  tests and `resets` at every seed (runs/own_checks.rst, Liberty models on
-  run R1's netlists). `make signoff` has not run with these models yet.
-- Two weaknesses of the testbench, found from the stand-in's random starts
-  and seen on the RTL too; the bench is unchanged and neither is a wrong
-  output word. `registers` at `+seed=3` makes its commits take effect at
-  only 31 of the 32 slot offsets of a frame within its 96 random pairs, and
-  fails on both netlists and on the RTL; these are the two stand-in runs
-  that fail. `resets` judges the register port up to 40 ns before it
-  asserts the resets, so from some random start states (the RTL at
-  Verilator seeds 2 and 7 of eight tried) it reports `reg_ack fell while
-  reg_req was high` before the reset has acted.
-- With the kit's own Verilog cell models (`MODELS=kit`, as in every
-  stand-in run up to run R1) Verilator misses the reset in the full
-  netlist: a probe (`PROBE=1`) shows the first stage of the core reset
-  synchronizer with its reset pin low and the kit's flop primitive told to
-  clear, holding 1 over several clock edges, while the same cells alone
-  clear within 1 ns. So those runs start from Verilator's all-zero state
-  and `resets` fails (run F15's final and run R1's synthesized netlists); the cause inside Verilator
-  is not found. This stays as a listed miss, `make gate-sim-kit-resets`
-  (runs/own_checks.rst, cause of the `resets` failure).
-- Antennas at the partitions' and memories' edges. The kit's antenna deck
-  made stricter (`make antenna-strict`: a driver or diode counts only from
-  the layer on which it joins the gate), which the sign-off command does
-  not run, fails on run R1's top: 13 gate inputs at cumulative metal ratios
-  of 200.9 to 268.5 against 200, ten of them hold and input buffers behind
-  partition pins or top gates driven from a partition, two inside a
-  memory. Sign-off's antenna check passes. The cause is the partition's
-  abstract, which gives an output pin its driver's diffusion on the pin's
-  layer although the driver may join it only above, and leaves out the
-  metal behind an input pin, so the top's repair never saw these nets. A
-  trial stage of 14 diodes on the routed top (run A1) cleared ten, left two, made
-  one new, and moved `clk_core` skew across the block to 0.802 ns at slow,
-  so it was not taken into the flow (runs/own_checks.rst, stricter antenna
-  check; runs/antenna_strict_r1.txt). The check now tolerates a cumulative
-  metal ratio up to 220, as the sign-off command's closing notes for this
-  kit allow; read that way run R1's top still fails on 8 gate inputs
-  (220.7 to 268.5). Trial run F16 placed the diodes that those notes
-  advise, one at each partition input and each top gate that a partition
-  drives, plus the memories' address and control pins, before global
-  routing (`make EDGE_DIODES=1`, flow/edge_diodes.tcl). On its
-  detailed-route database the check finds 8 gate inputs over 200, of which
-  2 over 220: a top clock net that the flow's own check also reports and
-  leaves to the ECO stages, and a gate in quad 3 behind the wrap link,
-  whose diode the router joined only on Metal5
-  (runs/antenna_strict_f16_route.txt). So the diodes alone are not the
-  fix; the partition's real antenna values in its abstract are. Run F16
-  was stopped in its first ECO stage, `EDGE_DIODES` stays 0, and the
-  committed views and records stay run F15's.
-- `clk_core` skew across the block passes at 0.789 ns at slow against
-  0.8 ns, with 11 ps to spare. The registers and partition flops alone
-  spread 0.670 ns there, over the plan's budget of 0.6 ns.
+  so four calibration tests hang (signoff 1.6d, every run from F4 to R1).
+  The command's own gate-level build passes the other eight tests. The
+  project's own gate-level run stands in for it: scripts/gate_sim.sh, with
+  cell models written from the kit's Liberty and the clock gates kept as
+  instances, runs all twelve tests on both netlists from three random
+  starts each. On run R1's netlists 70 of 72 runs pass, among them the four
+  calibration tests and `resets` at every seed (runs/own_checks.rst,
+  Liberty models on run R1's netlists).
+- The top's starting utilization is 55.9% against 52% (run F17; the
+  floorplan check's band is 2 points either side of the target). The
+  outline is the one frozen at the RTL freeze, whose area the locked limits
+  cap, and the estimator's read pipeline added cells inside it after the
+  freeze.
+- The testbench run `registers` at `+seed=3` makes its commits take effect
+  at only 31 of the 32 slot offsets of a frame within its 96 random pairs,
+  and fails on the RTL and on both netlists. It is a weakness of the test's
+  random draw, not a wrong output word. A second weakness is listed with
+  it: `resets` judges the register port up to 40 ns before it asserts the
+  resets, so from some random start states of the gate-level stand-in (the
+  RTL at Verilator seeds 2 and 7 of eight tried) it reports `reg_ack fell
+  while reg_req was high` before the reset has acted.
+- With the kit's own Verilog cell models (`make gate-sim-kit-resets`)
+  Verilator misses the reset in the full netlist: a probe (`PROBE=1`) shows
+  the first stage of the core reset synchronizer with its reset pin low and
+  the kit's flop primitive told to clear, holding 1 over several clock
+  edges, while the same cells alone clear within 1 ns. Those runs start
+  from Verilator's all-zero state and `resets` fails (run F15's final and
+  run R1's synthesized netlists); the cause inside Verilator is not found
+  (runs/own_checks.rst).
+- The kit's antenna deck made stricter (`make antenna-strict`: a driver or
+  diode counts only from the layer on which it joins the gate, tolerating
+  cumulative metal ratios up to 220 as the sign-off command's closing notes
+  for this kit allow), which the sign-off command does not run, fails on
+  run R1's top on 8 gate inputs at 220.7 to 268.5 (13 over 200), behind
+  partition pins, top gates driven from a partition and memory pins.
+  Sign-off's antenna check passes. The cause is the partition's abstract,
+  which gives an output pin its driver's diffusion on the pin's layer
+  although the driver may join it only above, and leaves out the metal
+  behind an input pin, so the top's repair never sees these nets. Diodes at
+  the partitions' and memories' edges before global routing (`make
+  EDGE_DIODES=1`, trial run F16) left 8 over 200 and 2 over 220, so they
+  are off by default (runs/own_checks.rst).
 
-Resolved in run R1: the release. `make signoff` ran once from a clean
-checkout of commit 9c8fa2b with an empty build folder, in 20,399 s (5.7 hours)
-(runs/release.rst).
-Resolved in run F15: `clk_core` skew across the block at slow (1.004 ns in
-run F14), by taking a clock delay cell whose net the global router had
-sent round a detour out of its chain in the fix stage. The model check
-passes all four sessions on run F15's views as well (largest difference
-0.095 ns), and flat timing passes in `scan` at both corners.
-Resolved in run F14: setup on the DFT accumulator's carry (runs F12 and
-F13), by three 12-bit parts in place of two 18-bit halves; the slew at four
-memory data pins, by the write latches standing over their pins; the 384
-hold buffers of run F12's latches, by a lead of their own (51 buffers);
-setup on the divider and the slew of two memory address pins, by useful
-skew and memory pin buffers in the fix stage; and the `scan` group of the
-model check at the partitions' chain inputs, by writing the top's `scan`
-models through the partitions' netlists and parasitics (the model check passes all four sessions on run F14, largest difference 0.095 ns).
-Resolved in run F8: the five Metal5 shorts of pair 3's address bus
-(routing, lvs), setup of -0.033 ns, and the slew and capacitance misses at
-the memory pins and one register output, by the fix stage after the ECO
-(plan, ECO flow). Resolved in run F7: the ECO's detours round the quads,
-the own tree's nets opened by the ECO, hold, scan removal, the clock pin
-slew in the memory column and the scan ECO's stop in detailed routing.
+Not a pending row but close to its limit: `clk_core` skew across the block
+passes at 0.789 ns at slow against 0.8 ns in run F15 (former RTL).
 
 ## Tools
 
