@@ -296,3 +296,21 @@ covers the finding.
        flop that they do not hold. Run F15's flat timing has no miss in
        `scan`.
      - Flat timing (`scan` hold)
+   * - R28
+     - A register write waits for `reg_ack` with its done level already in
+       `clk_reg`, and `rst_core_n` is asserted just before the `clk_reg`
+       edge that would acknowledge it. The core reset cleared a reset
+       synchronizer in `clk_reg` at once, and its output was data to both
+       `reg_ack` and the request level, so the two could take different
+       values at that edge: an acknowledge with the request still pending,
+       the access made again after the reset, and the next request lost.
+     - high
+     - The core side's state crosses into `clk_reg` as a level on a
+       two-flop synchronizer, low from the core reset until 16 `clk_core`
+       cycles after it, so both registers read one synchronized value.
+       `reg_ack` can still rise within two `clk_reg` periods of the
+       assertion for an access performed before it (interface
+       specification, Where requests meet).
+     - `resets` (core reset swept across a transfer) and sign-off
+       `crossings` of the top, whose entries no longer list a reset
+       crossing into `clk_reg`
