@@ -153,3 +153,18 @@ hold +0.086 ns, 49.7 mW at the workload.
    * - wire length (um)
      - 1,363,950
      - 1,361,260
+
+The project's gate-level stand-in (scripts/gate_sim.sh, cell models from
+the kit's Liberty) ran the twelve testbench runs from three random starts
+on run F17's synthesized top: 35 of 36 pass, and the one failure is
+`registers` at seed 3, the listed miss. `resets` passes at every seed.
+
+Run F17, top
+------------
+
+The top's stages were started again from the floorplan on the partition's
+new views. The first global route needed 25 extra iterations to remove its
+overflow (43 minutes, against about 34 for the whole stage in run R1).
+After repair the incremental route ended with congestion (GRT-0115), and
+antenna repair placed 250 diodes, so the stage routes again from the start,
+as the flow provides for that case.
