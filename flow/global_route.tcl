@@ -64,9 +64,20 @@ if {[info exists repair_design_again]} {
 }
 set hold_options [expr {[info exists hold_buffer_percent] ? "-max_buffer_percent $hold_buffer_percent" : ""}]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
-global_route -start_incremental
-detailed_placement -max_displacement $displacement
-global_route -end_incremental -congestion_report_file $out/7_congestion_repair.rpt -allow_congestion
+# A level may route every net again after repair in place of the
+# incremental route, which left the top congested in the memory column and
+# the strip above the partitions (run F17). Antenna repair on that route gave
+# up the kept wide rule one net at a time and restarted its rounds after
+# each, and had not finished after 70 minutes.
+if {[info exists reroute_after_repair]} {
+  detailed_placement -max_displacement $displacement
+  global_route -congestion_iterations $iterations -congestion_report_file $out/7_congestion_repair.rpt \
+    -grid_origin $origin -allow_congestion
+} else {
+  global_route -start_incremental
+  detailed_placement -max_displacement $displacement
+  global_route -end_incremental -congestion_report_file $out/7_congestion_repair.rpt -allow_congestion
+}
 
 # antenna diodes where the global routes break the ratio
 set rounds [expr {[info exists antenna_rounds] ? $antenna_rounds : 5}]

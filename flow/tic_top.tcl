@@ -118,3 +118,4 @@ set antenna_options {}
 # the partitions. TopMetal1 is therefore given to it as the top layer with no
 # capacity, and detailed routing keeps to Metal5.
 set global_max_layer TopMetal1
+set reroute_after_repair 1
