@@ -597,7 +597,9 @@ Gap track budget
 Horizontal wires run on Metal3 and Metal5 and vertical wires on Metal2 and
 Metal4, all with the tracks of the floorplan (0.42 um across, 0.48 um
 along). Global routing leaves to signals half of Metal2 and 85% of the
-other layers. The busiest cut of a gap is its west end, where every wire to
+other layers. After repair at global routing the top routes every net
+again with the full congestion rounds, in place of an incremental route,
+so that antenna repair never starts on a congested route. The busiest cut of a gap is its west end, where every wire to
 the estimator leaves:
 
 .. list-table:: Wires across the west end of one gap

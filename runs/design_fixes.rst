@@ -165,6 +165,28 @@ Run F17, top
 The top's stages were started again from the floorplan on the partition's
 new views. The first global route needed 25 extra iterations to remove its
 overflow (43 minutes, against about 34 for the whole stage in run R1).
-After repair the incremental route ended with congestion (GRT-0115), and
-antenna repair placed 250 diodes, so the stage routes again from the start,
-as the flow provides for that case.
+After repair the incremental route ended with congestion:
+
+.. code-block:: text
+
+   [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 0%
+   [WARNING GRT-0115] Global routing finished with congestion.
+   [INFO GRT-0012] Found 405 antenna violations.
+   [INFO GRT-0302] Inserted 207 jumpers for 177 nets.
+   [INFO GRT-0015] Inserted 250 diodes.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_gate0_fan1_fan1_net
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_gate0_latch_fan1_net
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_gate0_memory_1_net
+
+The congestion report lists 142 gcells one track over capacity, most of
+them in the memory column (x about 3,000 um, y about 800 um) and in the
+strip above the partitions (y about 1,200 um). Antenna repair reroutes its
+nets on that route; each time the router gave up the kept wide rule of a
+clock net it started its rounds again, and after 70 minutes with no other
+line in the log the run was stopped, as run F9 had been in the same place.
+The first route of the same stage had reached no overflow with its full
+rounds, so the top now routes every net again after repair in place of the
+incremental route (`reroute_after_repair` in the top's settings), and the
+top's stages were started again. The partition keeps the incremental route;
+since the settings file of the top is read by the partition's floorplan
+too, make ran the partition again from its floorplan.
