@@ -306,3 +306,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - 0 (sign-off drc)
      - 26,918
      - 503,581
+   * - F17
+     - `tic_top`
+     - first try, on run F17's partition views: first global route with no overflow after 100 extra rounds (43 min); the incremental route after repair left 142 gcells congested and antenna repair had not finished after 70 minutes, so the run was stopped and the top now routes every net again after repair (design_fixes.rst, run F17, top)
+     - not reached
+     - not reached
+     - not reached
+     - 0 (first route)
+     - not reached
+     - 14,260
+     - not measured
