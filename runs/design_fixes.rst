@@ -190,3 +190,31 @@ incremental route (`reroute_after_repair` in the top's settings), and the
 top's stages were started again. The partition keeps the incremental route;
 since the settings file of the top is read by the partition's floorplan
 too, make ran the partition again from its floorplan.
+
+The second try, with the full route after repair, repeated the first route
+exactly (no overflow after its rounds, 39 minutes) and the same repair.
+The full route after repair left 27 gcells over capacity in place of 142,
+24 of them edges of no capacity in the memory column's gaps (x 3,002 to
+3,370 um, y 828 to 936 um) that one wire each crosses, such as
+`u_estimator.g_pack[1].u_pack.write_word[27]`. Antenna repair then found
+437 violations, placed 211 jumpers and 310 diodes, and its reroute again
+gave up wide rules one net at a time:
+
+.. code-block:: text
+
+   [WARNING GRT-0115] Global routing finished with congestion.
+   [INFO GRT-0012] Found 437 antenna violations.
+   [INFO GRT-0302] Inserted 211 jumpers for 186 nets.
+   [INFO GRT-0015] Inserted 310 diodes.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_gate0_fan1_fan1_repeater1_net
+
+It had not finished the stage when the session ended, about two hours in,
+so run F17 of the top has no database past its clock tree. The nets whose
+wide rule the router gives up are the own tree's memory and gate fanout
+nets, which carry the trunk's rule; the first route gave up one of them as
+well, and needed 100 extra rounds for it. The full route after repair
+halves the congestion but does not clear the zero-capacity edges, so it is
+not enough alone. What decides the next try is whether those fanout nets
+keep the wide rule (it changes the clock tree, whose skew across the block
+has 11 ps to spare in run F15) or antenna repair moves after detailed
+routing; neither was tried here.

@@ -316,3 +316,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - not reached
      - 14,260
      - not measured
+   * - F17
+     - `tic_top`
+     - second try, every net routed again after repair: same first route; 27 gcells congested after the full route (24 of them zero-capacity edges in the memory column's gaps); antenna repair again gave up wide rules one net at a time and had not finished the stage when the session ended (design_fixes.rst, run F17, top)
+     - not reached
+     - not reached
+     - not reached
+     - 0 (first route)
+     - not reached
+     - 14,260
+     - not measured
