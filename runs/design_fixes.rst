@@ -208,11 +208,11 @@ gave up wide rules one net at a time:
    [INFO GRT-0015] Inserted 310 diodes.
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_gate0_fan1_fan1_repeater1_net
 
-It had not finished the stage when the session ended, about two hours in,
-so run F17 of the top has no database past its clock tree. The nets whose
+It had not finished the stage after more than two hours, when the run was
+stopped, so run F17 of the top has no database past its clock tree. The nets whose
 wide rule the router gives up are the own tree's memory and gate fanout
 nets, which carry the trunk's rule; the first route gave up one of them as
-well, and needed 100 extra rounds for it. The full route after repair
+well, and ran 100 extra rounds. The full route after repair
 halves the congestion but does not clear the zero-capacity edges, so it is
 not enough alone. What decides the next try is whether those fanout nets
 keep the wide rule (it changes the clock tree, whose skew across the block

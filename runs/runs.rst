@@ -318,7 +318,7 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - not measured
    * - F17
      - `tic_top`
-     - second try, every net routed again after repair: same first route; 27 gcells congested after the full route (24 of them zero-capacity edges in the memory column's gaps); antenna repair again gave up wide rules one net at a time and had not finished the stage when the session ended (design_fixes.rst, run F17, top)
+     - second try, every net routed again after repair: same first route; 27 gcells congested after the full route (24 of them zero-capacity edges in the memory column's gaps); antenna repair again gave up wide rules one net at a time and had not finished the stage after more than two hours, when the run was stopped (design_fixes.rst, run F17, top)
      - not reached
      - not reached
      - not reached

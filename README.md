@@ -18,8 +18,9 @@ and the core reset reached the register port's acknowledge as data in
 `clk_reg`. On the fixed RTL the partition `tic_quad` is **signed off**: run
 F17 gives SIGNOFF PASS with 29 checks (runs/signoff_tic_quad_f17.txt,
 recorded in runs/signoff.csv), and its committed views are run F17's. The
-top's layout on the fixed RTL, run F17 of `tic_top`, is being built by make
-from the floorplan on those views and has not reached sign-off. Until it
+top's layout on the fixed RTL, run F17 of `tic_top`, has not passed global
+routing: twice antenna repair at global routing did not finish on a
+congested route (runs/design_fixes.rst, run F17, top). Until it
 does, the top's committed views (views/tic_top*), its picture and the top's
 figures below are those of run F15 on the former RTL, which gave SIGNOFF
 OPEN with 30 checks passed and only the gate-level `tool:` row open
@@ -71,8 +72,8 @@ and branch coverage, every drawn mutant caught), constraints by level and
 mode, the flow to GDS with its ECO and fix stages, the partition's sign-off
 on the present RTL (run F17), and the hand-off views of the partition.
 
-In progress: the top's layout on the present RTL (run F17 of `tic_top`),
-then its sign-off, the top's views, flat timing, the model check, the
+Not done: the top's layout on the present RTL (run F17 of `tic_top`
+stopped in global routing), then its sign-off, the top's views, flat timing, the model check, the
 gate-level stand-in and the stricter antenna check on it. The run records
 are in runs/design_fixes.rst and the run table in runs/runs.rst.
 
