@@ -214,7 +214,12 @@ wide rule the router gives up are the own tree's memory and gate fanout
 nets, which carry the trunk's rule; the first route gave up one of them as
 well, and ran 100 extra rounds. The full route after repair
 halves the congestion but does not clear the zero-capacity edges, so it is
-not enough alone. What decides the next try is whether those fanout nets
+not enough alone. Of the 286 nets with a wide rule after the clock tree,
+global routing keeps the trunk's rule on 78 (it takes the rule off 208), and
+over both tries the router gave it up on five of them, all fanout nets of
+the estimator's data clock gate: `clock_gate0_fan0_fan1_net` (twice),
+`clock_gate0_fan1_fan1_net`, `clock_gate0_fan1_fan1_repeater1_net`,
+`clock_gate0_latch_fan1_net` and `clock_gate0_memory_1_net`. What decides the next try is whether those fanout nets
 keep the wide rule (it changes the clock tree, whose skew across the block
 has 11 ps to spare in run F15) or antenna repair moves after detailed
 routing; neither was tried here.
