@@ -18,13 +18,21 @@ if {$global_max_layer ne $max_layer} {
   set_global_routing_layer_adjustment $global_max_layer 1.0
 }
 # A level may route its clock nets without the tree builder's wide rule,
-# keeping only the rules that it names (the top's own trunk and band wires).
+# keeping only the rules that it names (the top's own trunk and band wires),
+# and not on the nets whose names match clock_ndr_stripped.
 if {[info exists clock_ndr] && !$clock_ndr} {
   set kept [expr {[info exists clock_ndr_kept] ? $clock_ndr_kept : {}}]
+  set stripped_names [expr {[info exists clock_ndr_stripped] ? $clock_ndr_stripped : {}}]
   set stripped 0
   foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] ni $kept} {
+    set named 0
+    foreach pattern $stripped_names {
+      if {[string match $pattern [$net getName]]} {
+        set named 1
+      }
+    }
+    if {$rule ne "NULL" && ([$rule getName] ni $kept || $named)} {
       $net setNonDefaultRule NULL
       incr stripped
     }

@@ -107,6 +107,12 @@ set clock_ndr 0
 # The own trunk and band wires (a few dozen nets) keep their double width and
 # spacing: without it the trunk's 2.4 mm on Metal5 had default width.
 set clock_ndr_kept {clock_trunk}
+# The fanout nets of the estimator's data clock gate run through the memory
+# column's gaps. With the wide rule the router gave it up on them one net at
+# a time under congestion, restarting its rounds after each, and the first
+# route took 39 minutes and antenna repair did not finish (run F17); without
+# it the same first route took 2 minutes.
+set clock_ndr_stripped {clock_gate*}
 
 # Antenna repair may hop a long Metal2 or Metal3 run up to a higher layer as
 # well as add a diode, since diodes alone found no legal site in the crowded
