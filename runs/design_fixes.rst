@@ -223,3 +223,20 @@ the estimator's data clock gate: `clock_gate0_fan0_fan1_net` (twice),
 keep the wide rule (it changes the clock tree, whose skew across the block
 has 11 ps to spare in run F15) or antenna repair moves after detailed
 routing; neither was tried here.
+
+A trial from run F17's clock tree database, with the stage script of the
+flow but the wide rule also taken off the 50 `clock_gate*` nets (28 trunk
+and band nets keep it), routed with no overflow after 12 extra rounds in
+2 minutes 9 seconds, against 39 minutes and 100 extra rounds with the rule
+on them:
+
+.. code-block:: text
+
+   global_route: wide rule taken off 258 clock nets, kept: clock_trunk
+   Total          1453056        427898           29.45%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:02:09
+
+The top's settings now name those nets (`clock_ndr_stripped`), and make
+started the top's global routing again on them. The narrower wires of the
+gate's fanout can move `clk_core` arrivals in the estimator; skew across the
+block is judged only once the run is complete.

@@ -326,3 +326,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - not reached
      - 14,260
      - not measured
+   * - G1
+     - `tic_top`
+     - trial, outside make: run F17's clock tree database through global routing with the wide rule also off the 50 fanout nets of the estimator's data clock gate; first route with no overflow in 2 minutes, against 39 (design_fixes.rst, run F17, top)
+     - not measured
+     - not measured
+     - not measured
+     - 0 (first route)
+     - not reached
+     - 14,260
+     - not measured
