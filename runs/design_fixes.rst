@@ -236,7 +236,34 @@ on them:
    Total          1453056        427898           29.45%             0 /  0 /  0
    [INFO GRT-0303] Global routing runtime = 00:02:09
 
-The top's settings now name those nets (`clock_ndr_stripped`), and make
-started the top's global routing again on them. The narrower wires of the
-gate's fanout can move `clk_core` arrivals in the estimator; skew across the
-block is judged only once the run is complete.
+The narrower wires move the gate's `clk_core` arrivals in the estimator.
+Repair in the same trial met more hold and less setup than with the rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global routing, before and after repair
+     - wide rule on the gate's fanout (run F17)
+     - rule off (trial G1)
+   * - setup endpoints, worst before repair
+     - 37, -1.027 ns
+     - 33, -0.895 ns
+   * - worst setup after repair
+     - 0.000 ns
+     - -0.075 ns (`u_estimator.u_dft.imag_low[19]`)
+   * - hold endpoints, worst before repair
+     - 98, -0.961 ns
+     - 378, -1.396 ns
+   * - worst hold after repair
+     - -0.007 ns
+     - -0.214 ns (`u_estimator.g_pack[5].u_pack.even_history[0][0]`)
+
+The trial's route after repair and its antenna repair had not ended when
+it was stopped, about 35 minutes in. The top's settings now name those nets
+(`clock_ndr_stripped`), and make started the top's global routing again on
+them; it too was stopped in the route after repair. So it is not known yet
+whether antenna repair now finishes, nor whether the ECO stages close the
+hold that the later estimator clock leaves and `clk_core` skew across the
+block stays under 0.8 ns. If they do not, the next candidate is a wide rule
+for those nets with the default spacing, or antenna repair after detailed
+routing.

@@ -22,8 +22,10 @@ top's layout on the fixed RTL, run F17 of `tic_top`, has not passed global
 routing: twice antenna repair at global routing did not finish on a
 congested route. The cause was the wide rule on the estimator's clock gate
 fanout nets, which the router gave up one net at a time; without it a trial
-routed in 2 minutes, and the flow now takes it off (runs/design_fixes.rst,
-run F17, top). Until it
+routed in 2 minutes, and the flow now takes it off. That trial also left
+more hold (-0.214 ns) after repair at global routing, and whether the rest
+of the flow closes it is not known yet (runs/design_fixes.rst, run F17,
+top). Until it
 does, the top's committed views (views/tic_top*), its picture and the top's
 figures below are those of run F15 on the former RTL, which gave SIGNOFF
 OPEN with 30 checks passed and only the gate-level `tool:` row open
