@@ -141,7 +141,7 @@ $(BUILD)/6_cts.odb: $(BUILD)/6_cts.hash
 # views and sign-off records are those of a top built without them.
 EDGE_DIODES ?= 0
 export EDGE_DIODES
-$(BUILD)/7_global_route.hash: $(BUILD)/6_cts.odb flow/global_route.tcl $(if $(filter tic_top,$(LEVEL)),flow/edge_diodes.tcl) $(SETTINGS) $(SDC) FORCE
+$(BUILD)/7_global_route.hash: $(BUILD)/6_cts.odb flow/global_route.tcl flow/antenna.tcl $(if $(filter tic_top,$(LEVEL)),flow/edge_diodes.tcl) $(SETTINGS) $(SDC) FORCE
 	$(call hash,$(SDC)$(if $(filter tic_top,$(LEVEL)), edge_diodes=$(EDGE_DIODES)))
 
 $(BUILD)/7_global_route.odb: $(BUILD)/7_global_route.hash

@@ -7,16 +7,8 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 set_parasitics
-set_routing_layers -signal Metal2-$global_max_layer -clock Metal2-$global_max_layer
-
-# Crowded Metal2 slows detailed routing most, so the global router leaves
-# it the largest share of free tracks.
-dict for {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-if {$global_max_layer ne $max_layer} {
-  set_global_routing_layer_adjustment $global_max_layer 1.0
-}
+source $flow_dir/antenna.tcl
+global_route_layers
 # A level may route its clock nets without the tree builder's wide rule,
 # keeping only the rules that it names (the top's own trunk and band wires),
 # and not on the nets whose names match clock_ndr_stripped.
@@ -50,15 +42,7 @@ if {$level eq "tic_top" && [info exists ::env(EDGE_DIODES)] && $::env(EDGE_DIODE
     {A_ADDR* A_MEN A_WEN A_REN}
 }
 
-# Partition pins on a gcell row that lies mostly over the partition count
-# as overflow, so the grid is shifted to start a row at the partitions'
-# north edge.
-set origin {0 0}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $sram} {
-    set origin [list 0 [expr {[[$inst getBBox] yMax] % round($gcell_size * 1000)}]]
-  }
-}
+set origin [global_route_origin]
 set iterations [expr {[info exists congestion_iterations] ? $congestion_iterations : 50}]
 global_route -congestion_iterations $iterations -congestion_report_file $out/7_congestion.rpt -verbose \
   -grid_origin $origin -allow_congestion
@@ -87,23 +71,10 @@ if {[info exists reroute_after_repair]} {
   global_route -end_incremental -congestion_report_file $out/7_congestion_repair.rpt -allow_congestion
 }
 
-# antenna diodes where the global routes break the ratio
-set rounds [expr {[info exists antenna_rounds] ? $antenna_rounds : 5}]
-if {![info exists antennas_after_route]} {
-  repair_antennas -iterations $rounds -ratio_margin 30 {*}$antenna_options
+if {[info exists antenna_session]} {
+  write_stage 7_global_route_repaired
+  puts "global_route: antenna repair in a session of its own"
+  exec env ANTENNA_SESSION=1 openroad -no_splash -exit $flow_dir/antenna.tcl >@ stdout 2>@ stderr
+} else {
+  finish_global_route $origin $iterations
 }
-check_placement -verbose
-global_connect
-
-# Once the incremental route after repair had left congestion, antenna
-# repair ended with no violation but without routes (EST-0005 on the top,
-# run F5). The nets are then routed again around the placed diodes.
-if {[catch {estimate_parasitics -global_routing} message]} {
-  puts "global_route: no routes after antenna repair ($message), routing again"
-  global_route -congestion_iterations $iterations -congestion_report_file $out/7_congestion_final.rpt \
-    -grid_origin $origin -allow_congestion
-  puts "global_route: [check_antennas] nets over the antenna ratio after routing again"
-  estimate_parasitics -global_routing
-}
-report_stage_timing 7_global_route
-write_stage 7_global_route

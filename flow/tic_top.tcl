@@ -124,4 +124,8 @@ set antenna_options {}
 # the partitions. TopMetal1 is therefore given to it as the top layer with no
 # capacity, and detailed routing keeps to Metal5.
 set global_max_layer TopMetal1
-set reroute_after_repair 1
+
+# Antenna repair at global routing runs in a session of its own, on the
+# database that the routing session wrote after repair (flow/antenna.tcl):
+# in the routing session its reroutes did not end (run F17).
+set antenna_session 1
