@@ -259,11 +259,67 @@ Repair in the same trial met more hold and less setup than with the rule:
      - -0.214 ns (`u_estimator.g_pack[5].u_pack.even_history[0][0]`)
 
 The trial's route after repair and its antenna repair had not ended when
-it was stopped, about 35 minutes in. The top's settings now name those nets
-(`clock_ndr_stripped`), and make started the top's global routing again on
-them; it too was stopped in the route after repair. So it is not known yet
-whether antenna repair now finishes, nor whether the ECO stages close the
-hold that the later estimator clock leaves and `clk_core` skew across the
-block stays under 0.8 ns. If they do not, the next candidate is a wide rule
-for those nets with the default spacing, or antenna repair after detailed
-routing.
+it was stopped, about 35 minutes in.
+
+Make then ran the top's global routing with the wide rule off those nets
+(third try). The first route and the repair repeated the trial's. The full
+route after repair took 25 minutes and left 10 gcells over capacity in the
+memory column: three one track over at x 3,002 to 3,010 um, y 850 to
+871 um, and seven edges of no capacity at x 3,060 to 3,290 um, y 828 to
+936 um, inside the memories' blocked gcells at their pin edges. Antenna
+repair found 432 violations, placed 220 jumpers and 302 diodes, and its
+reroute of the diodes' nets then gave no line in the log for more than 30
+minutes, when the run was stopped. Two trials from the same clock tree
+database, with the incremental route after repair, ended the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - route after repair
+     - antenna repair, first round
+     - its reroute
+   * - third try (make)
+     - every net again, 25 min
+     - 432 violations, 220 jumpers, 302 diodes
+     - stopped after more than 30 min
+   * - trial G2
+     - incremental
+     - 413 violations, 197 jumpers, 277 diodes
+     - stopped after more than 20 min
+   * - trial G3, 5 congestion rounds in place of 50 for antenna repair
+     - incremental
+     - 413 violations, 197 jumpers, 277 diodes
+     - stopped after more than 20 min
+
+A stack trace of each stalled process showed the router's maze route under
+`GlobalRouter::updateDirtyRoutes`, called from `repairAntennas`. Trial G3
+had written its database after the incremental route. Read into a new
+openroad session, the same antenna repair ended in 10 seconds with no
+violation left, in three rounds (413 violations, 199 jumpers, 270 diodes;
+then 7 jumpers and 11 diodes; then 1 diode). The cause inside the router,
+which reroutes the diodes' nets against its own state from the routing
+session, is not found. The flow therefore runs the top's antenna repair at
+global routing in a session of its own (`antenna_session` in the top's
+settings, flow/antenna.tcl), on the database that the routing session
+writes after repair, and the top goes back to the incremental route after
+repair. The partition's stage runs the same commands as before in one
+session, and make rebuilt its global routing byte for byte.
+
+The fourth try, by make, ended the stage in 18 minutes (1,083 s), with the
+antenna repair in 11 seconds and no violation left. Its timing at global
+routing, with repair done before the incremental route and the diodes:
+
+.. code-block:: text
+
+   7_global_route: worst slack max -0.463 tns max -2.085 worst slack min -1.150 tns min -2.026
+
+The setup misses are the estimator's accumulator and transform
+(`u_estimator.sum[19]` at -0.463 ns, 19 endpoints); the hold misses are
+`scan_out[14]` (-1.150 ns, an output whose hold the scan ECO repairs) and
+the estimator's pack registers behind the data clock gate (-0.21 ns at
+`u_estimator.g_pack[5].u_pack.even_history[0][0]`, launched by
+`raw_retimed[72]`: at fast the gate's branch reaches the pack registers
+2.603 ns after `clk_core`'s edge, against 1.979 ns at the launching
+register). Whether the ECO stages close them, and whether `clk_core` skew
+across the block stays under 0.8 ns, is decided by the later stages.

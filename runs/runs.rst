@@ -336,3 +336,33 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - not reached
      - 14,260
      - not measured
+   * - F17
+     - `tic_top`
+     - third try, wide rule off the clock gate's fanout: first route as in trial G1; the full route after repair left 10 gcells over capacity in the memory column; antenna repair's reroute of its diodes' nets gave no log line for more than 30 minutes, when the run was stopped (design_fixes.rst, run F17, top)
+     - -0.075 (repair)
+     - not measured
+     - -0.214 (repair)
+     - 0 (first route)
+     - not reached
+     - 14,260
+     - not measured
+   * - G2
+     - `tic_top`
+     - trial, outside make: as the third try with the incremental route after repair; antenna repair's reroute stalled the same way and was stopped after more than 20 minutes (design_fixes.rst, run F17, top)
+     - -0.075 (repair)
+     - not measured
+     - -0.214 (repair)
+     - 0 (first route)
+     - not reached
+     - 14,260
+     - not measured
+   * - G3
+     - `tic_top`
+     - trial, outside make: as G2 with 5 congestion rounds for antenna repair, stalled the same way; the same antenna repair on its database in a new session ended in 10 seconds with no violation left, which the flow now does; slack from that session (design_fixes.rst, run F17, top)
+     - -0.463 (stage)
+     - -2.085
+     - -1.150 (stage)
+     - 0 (first route)
+     - not reached
+     - 14,260
+     - not measured
