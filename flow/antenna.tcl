@@ -76,7 +76,13 @@ if {[info exists ::env(ANTENNA_SESSION)]} {
   set_propagated_clock [all_clocks]
   set_parasitics
   global_route_layers
-  set origin [global_route_origin]
+  # The routing session's incremental route leaves the router's grid origin
+  # at 0 0 (global_route -start_incremental sets it so), and its guides and
+  # gcell grid lie on that grid. With the first route's origin set here, the
+  # guides that the repair wrote again were shifted by 2.7 um against the
+  # others and the gcell grid, and detailed routing stalled at about 11,000
+  # violations (run F17, fourth try).
+  set origin {0 0}
   grt::set_grid_origin {*}$origin
   grt::set_allow_congestion 1
   set iterations [expr {[info exists congestion_iterations] ? $congestion_iterations : 50}]
