@@ -321,5 +321,21 @@ the estimator's pack registers behind the data clock gate (-0.21 ns at
 `u_estimator.g_pack[5].u_pack.even_history[0][0]`, launched by
 `raw_retimed[72]`: at fast the gate's branch reaches the pack registers
 2.603 ns after `clk_core`'s edge, against 1.979 ns at the launching
-register). Whether the ECO stages close them, and whether `clk_core` skew
-across the block stays under 0.8 ns, is decided by the later stages.
+register).
+
+Its detailed routing did not converge: 58,286 violations after the first
+pass, then 24,892, 18,406, 11,653 and 10,935, most of them shorts on every
+layer, at 15 to 19 minutes a pass. It was stopped in the sixth pass. One
+difference from the earlier runs' routing was found: the
+antenna session had set the first route's grid origin (0, 2.7 um), but the
+routing session's incremental route had left the router at 0 0
+(`global_route -start_incremental` sets it so), and its guides and the
+database's gcell grid lie on the 7.2 um grid from 0. So the guides of the
+nets that the repair routed again, 24 of a sample of 492 nets, were written
+2.7 um off the others and the gcell grid. The antenna session now keeps
+0 0; on the same database the repair ends the same way (no violation left,
+11 s) and every guide of the sample lies on the grid. The fifth try, by
+make, starts again at global routing (its earlier stages are unchanged),
+and make rebuilt the partition's global routing byte for byte once more.
+Whether the shifted guides were the whole cause is decided by the fifth
+try's detailed routing.

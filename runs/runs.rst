@@ -366,3 +366,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - not reached
      - 14,260
      - not measured
+   * - F17
+     - `tic_top`
+     - fourth try, antenna repair in a session of its own: global routing ended in 18 minutes with no antenna violation; detailed routing stood at 10,935 violations after five passes and was stopped; the antenna session had written the guides of the nets it routed again 2.7 um off the gcell grid, which the next try corrects (design_fixes.rst, run F17, top)
+     - -0.463 (global route)
+     - -2.085
+     - -1.150 (global route)
+     - 0 (first route)
+     - 10,935 after five passes
+     - 14,260
+     - not measured
