@@ -6,8 +6,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal Metal2-$max_layer -clock Metal2-$max_layer
 
 set iterations [expr {[info exists route_iterations] ? $route_iterations : 64}]
+# A report of the router's violations every 4 passes shows where a run that
+# does not converge stands before it ends.
 detailed_route -output_drc $out/8_route_drc.rpt -output_maze $out/8_maze.log \
-  -droute_end_iter $iterations -verbose 1
+  -droute_end_iter $iterations -verbose 1 -drc_report_iter_step 4
 
 # antennas that only the detailed routes show
 set rounds [expr {[info exists antenna_rounds] ? $antenna_rounds : 3}]
