@@ -339,3 +339,36 @@ make, starts again at global routing (its earlier stages are unchanged),
 and make rebuilt the partition's global routing byte for byte once more.
 Whether the shifted guides were the whole cause is decided by the fifth
 try's detailed routing.
+
+The partition's route stage now writes the router's violation report every
+4 passes (flow/route.tcl), which adds an empty marker category to its
+databases; make rebuilt the partition from its route stage with GDS,
+netlist, abstract and timing views byte for byte equal to run F17's, and
+its sign-off, run again on the new databases, gives SIGNOFF PASS with the
+same 29 checks and figures (setup +0.090 ns, hold +0.086 ns).
+
+The fifth try's global routing repeated the fourth's (1,103 s, the same
+slack), with the guides of the sample on the gcell grid. Its detailed routing went
+34,508, 20,629, 16,030, 10,320 and 9,957 violations over its first five
+passes, at 10 to 15 minutes a pass, so the shifted guides were not the
+whole cause. The report after the fifth pass places the violations in the band
+above the partitions, where the exchange between quads is placed
+(runs/route_tic_top_f17_try5.txt): 9,957 markers, 8,568 of them shorts.
+At y 1,100 to 1,300 um, about the
+partitions' north edge (1,190.7 um), 8,392 lie at x 1,800 to 2,000 um and
+2,300 to 2,600 um, 717 at x 1,200 to 1,400 um and 788 elsewhere; 60 lie
+outside that strip. The nets most often named there are the exchange's
+links and their repeaters
+(`u_exchange.west_link[118]`, `u_exchange.east_link[85]`,
+`u_exchange.xw_out[134]`) and a `clk_core` leaf net. Global routing had
+reported congestion at only three gcells there (x 1,339 to 1,361 um,
+y 1,202 um).
+
+Why detailed routing finds no room where global routing saw little
+congestion is not found. Two candidates stand, neither tried: the grid
+origin, which the incremental route after repair resets to 0 0, so that
+the gcell row at the partitions' north edge again lies partly over them
+(run R1's flow did the same, and its detailed routing converged); and the
+exchange's placement at the quads' seams in the band, which moved with the
+new netlist. The run was stopped when this record was written, in its
+detailed routing, so run F17 of the top has no routed database.

@@ -376,3 +376,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - 10,935 after five passes
      - 14,260
      - not measured
+   * - F17
+     - `tic_top`
+     - fifth try, guides on the gcell grid: the same global routing; detailed routing at 9,957 violations after five passes, all but 60 in the strip about the partitions' north edge, most at the exchange's links near the quads' seams; stopped (design_fixes.rst, run F17, top)
+     - -0.463 (global route)
+     - -2.085
+     - -1.150 (global route)
+     - 0 (first route)
+     - 9,957 after five passes
+     - 14,260
+     - not measured

@@ -18,15 +18,19 @@ and the core reset reached the register port's acknowledge as data in
 `clk_reg`. On the fixed RTL the partition `tic_quad` is **signed off**: run
 F17 gives SIGNOFF PASS with 29 checks (runs/signoff_tic_quad_f17.txt,
 recorded in runs/signoff.csv), and its committed views are run F17's. The
-top's layout on the fixed RTL, run F17 of `tic_top`, has not passed global
-routing: twice antenna repair at global routing did not finish on a
-congested route. The cause was the wide rule on the estimator's clock gate
-fanout nets, which the router gave up one net at a time; without it a trial
-routed in 2 minutes, and the flow now takes it off. That trial also left
-more hold (-0.214 ns) after repair at global routing, and whether the rest
-of the flow closes it is not known yet (runs/design_fixes.rst, run F17,
-top). Until it
-does, the top's committed views (views/tic_top*), its picture and the top's
+top's layout on the fixed RTL, run F17 of `tic_top`, has passed global
+routing but not detailed routing. At global routing, antenna repair's
+reroute of its diodes' nets did not end in the session that had routed and
+repaired; in a session of its own, on the database written after repair,
+it ends in about 10 seconds with no violation left, and the flow now runs
+it so (flow/antenna.tcl). The stage then reads setup -0.463 ns and hold
+-1.150 ns on global-route parasitics, which the ECO stages are to repair.
+Detailed routing has not converged in two tries: the fifth try stood at
+9,957 violations after five passes, most of them shorts in the band above
+the partitions at the exchange's links near the quads' seams, against 12
+left after all passes in run R1, and was stopped (runs/design_fixes.rst,
+run F17, top). Until the
+top is signed off on the present RTL, the top's committed views (views/tic_top*), its picture and the top's
 figures below are those of run F15 on the former RTL, which gave SIGNOFF
 OPEN with 30 checks passed and only the gate-level `tool:` row open
 (runs/signoff_tic_top_f15.txt).
@@ -78,7 +82,7 @@ mode, the flow to GDS with its ECO and fix stages, the partition's sign-off
 on the present RTL (run F17), and the hand-off views of the partition.
 
 Not done: the top's layout on the present RTL (run F17 of `tic_top`
-stopped in global routing), then its sign-off, the top's views, flat timing, the model check, the
+was stopped in detailed routing, which had not converged), then its sign-off, the top's views, flat timing, the model check, the
 gate-level stand-in and the stricter antenna check on it. The run records
 are in runs/design_fixes.rst and the run table in runs/runs.rst.
 
