@@ -363,6 +363,10 @@ links and their repeaters
 `u_exchange.xw_out[134]`) and a `clk_core` leaf net. Global routing had
 reported congestion at only three gcells there (x 1,339 to 1,361 um,
 y 1,202 um).
+runs/tic_top_f17_place.png is the flow's placement picture of this top
+(written by flow/place.tcl and scaled with `convert -resize 900x -colors 64`,
+as `make pictures` scales the routed ones): the band above the partitions
+is full of logic along its whole length.
 
 Why detailed routing finds no room where global routing saw little
 congestion is not found. Two candidates stand, neither tried: the grid
