@@ -38,8 +38,10 @@ proc global_route_origin {} {
   return $origin
 }
 
-# antenna diodes where the global routes break the ratio, and the stage's end
-proc finish_global_route {origin iterations} {
+# antenna diodes where the global routes break the ratio, and the stage's end;
+# with reroute set, every net is routed again around the diodes on the
+# stage's grid origin
+proc finish_global_route {origin iterations {reroute 0}} {
   global out antenna_rounds antennas_after_route antenna_options
   set rounds [expr {[info exists antenna_rounds] ? $antenna_rounds : 5}]
   if {![info exists antennas_after_route]} {
@@ -53,8 +55,12 @@ proc finish_global_route {origin iterations} {
   # Once the incremental route after repair had left congestion, antenna
   # repair ended with no violation but without routes (EST-0005 on the top,
   # run F5). The nets are then routed again around the placed diodes.
-  if {[catch {estimate_parasitics -global_routing} message]} {
-    puts "global_route: no routes after antenna repair ($message), routing again"
+  if {$reroute || [catch {estimate_parasitics -global_routing} message]} {
+    if {$reroute} {
+      puts "global_route: every net routed again around the diodes on grid origin $origin"
+    } else {
+      puts "global_route: no routes after antenna repair ($message), routing again"
+    }
     global_route -congestion_iterations $iterations -congestion_report_file $out/7_congestion_final.rpt \
       -grid_origin $origin -allow_congestion
     puts "global_route: [check_antennas] nets over the antenna ratio after routing again"
@@ -78,14 +84,19 @@ if {[info exists ::env(ANTENNA_SESSION)]} {
   global_route_layers
   # The routing session's incremental route leaves the router's grid origin
   # at 0 0 (global_route -start_incremental sets it so), and its guides and
-  # gcell grid lie on that grid. With the first route's origin set here, the
-  # guides that the repair wrote again were shifted by 2.7 um against the
-  # others and the gcell grid, and detailed routing stalled at about 11,000
-  # violations (run F17, fourth try).
-  set origin {0 0}
-  grt::set_grid_origin {*}$origin
+  # gcell grid lie on that grid, on which the repair runs. With the first
+  # route's origin set for the repair, the guides that it wrote again were
+  # 2.7 um off the others (run F17, fourth try).
+  grt::set_grid_origin 0 0
   grt::set_allow_congestion 1
   set iterations [expr {[info exists congestion_iterations] ? $congestion_iterations : 50}]
   grt::set_congestion_iterations $iterations
-  finish_global_route $origin $iterations
+  # Every net is then routed again on the stage's origin, whose gcell rows
+  # start at the partitions' north edge. The top's runs F5 to F10 reached
+  # detailed routing on such a route, through the stage's fallback after
+  # EST-0005. On the incremental route's guides, with rows across that
+  # edge, detailed routing stood at about 10,000 violations after five
+  # passes, nearly all in the strip at the partitions' north edge (run F17,
+  # fifth try).
+  finish_global_route [global_route_origin] $iterations 1
 }
