@@ -363,16 +363,21 @@ links and their repeaters
 `u_exchange.xw_out[134]`) and a `clk_core` leaf net. Global routing had
 reported congestion at only three gcells there (x 1,339 to 1,361 um,
 y 1,202 um).
+
 runs/tic_top_f17_place.png is the flow's placement picture of this top
 (written by flow/place.tcl and scaled with `convert -resize 900x -colors 64`,
 as `make pictures` scales the routed ones): the band above the partitions
 is full of logic along its whole length.
 
 Why detailed routing finds no room where global routing saw little
-congestion is not found. Two candidates stand, neither tried: the grid
-origin, which the incremental route after repair resets to 0 0, so that
-the gcell row at the partitions' north edge again lies partly over them
-(run R1's flow did the same, and its detailed routing converged); and the
-exchange's placement at the quads' seams in the band, which moved with the
-new netlist. The run was stopped when this record was written, in its
-detailed routing, so run F17 of the top has no routed database.
+congestion is not proven. Runs F5 to F10 of the top had reached detailed
+routing on a full route after antenna repair (the stage's fallback after
+EST-0005), on the stage's grid origin, whose gcell rows start at the
+partitions' north edge. The fifth try's guides came from the incremental
+route, whose grid starts at 0 0, so that the gcell row at the partitions'
+north edge lies 2.7 um over them; the ECO stages' comment on run F6
+describes what such rows did to the nets at partition pins. The antenna
+session therefore now ends with every net routed again on the stage's
+origin (sixth try). The other candidate, the exchange's placement at the
+quads' seams in the band, which moved with the new netlist, is not tried.
+The fifth try was stopped in its sixth pass of detailed routing.

@@ -386,3 +386,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - 9,957 after five passes
      - 14,260
      - not measured
+   * - F17
+     - `tic_top`
+     - sixth try: the antenna session ends with every net routed again on the stage's grid origin, as runs F5 to F10 did through their fallback; running at this record (design_fixes.rst, run F17, top)
+     - not reached
+     - not reached
+     - not reached
+     - 0 (first route)
+     - not reached
+     - 14,260
+     - not measured

@@ -23,13 +23,17 @@ routing but not detailed routing. At global routing, antenna repair's
 reroute of its diodes' nets did not end in the session that had routed and
 repaired; in a session of its own, on the database written after repair,
 it ends in about 10 seconds with no violation left, and the flow now runs
-it so (flow/antenna.tcl). The stage then reads setup -0.463 ns and hold
--1.150 ns on global-route parasitics, which the ECO stages are to repair.
+it so (flow/antenna.tcl). The fifth try's stage read setup -0.463 ns and
+hold -1.150 ns on global-route parasitics, for the ECO stages to repair.
 Detailed routing has not converged in two tries: the fifth try stood at
 9,957 violations after five passes, most of them shorts in the band above
 the partitions at the exchange's links near the quads' seams, against 12
-left after all passes in run R1, and was stopped (runs/design_fixes.rst,
-run F17, top). Until the
+left after all passes in run R1, and was stopped. Runs F5 to F10 of the
+top had reached
+detailed routing on a full route after antenna repair on the stage's grid
+origin, whose gcell rows start at the partitions' north edge, and the flow
+now ends the antenna session so (sixth try, not yet judged;
+runs/design_fixes.rst, run F17, top). Until the
 top is signed off on the present RTL, the top's committed views (views/tic_top*), its picture and the top's
 figures below are those of run F15 on the former RTL, which gave SIGNOFF
 OPEN with 30 checks passed and only the gate-level `tool:` row open
@@ -81,8 +85,8 @@ and branch coverage, every drawn mutant caught), constraints by level and
 mode, the flow to GDS with its ECO and fix stages, the partition's sign-off
 on the present RTL (run F17), and the hand-off views of the partition.
 
-Not done: the top's layout on the present RTL (run F17 of `tic_top`
-was stopped in detailed routing, which had not converged), then its sign-off, the top's views, flat timing, the model check, the
+Not done: the top's layout on the present RTL (run F17 of `tic_top` has
+not yet converged in detailed routing), then its sign-off, the top's views, flat timing, the model check, the
 gate-level stand-in and the stricter antenna check on it. The run records
 are in runs/design_fixes.rst and the run table in runs/runs.rst.
 
