@@ -381,3 +381,17 @@ session therefore now ends with every net routed again on the stage's
 origin (sixth try). The other candidate, the exchange's placement at the
 quads' seams in the band, which moved with the new netlist, is not tried.
 The fifth try was stopped in its sixth pass of detailed routing.
+
+The sixth try's global routing ended in 2,259 s: the same antenna repair
+(9 s, no violation left), then the full route on origin 0, 2.7 um, which
+left 22 gcells over capacity, all in the memory column (x 3,000 to
+3,460 um, y 800 to 1,000 um), none in the band above the partitions, and
+259 nets over the antenna ratio by the router's count, for the route
+stage's antenna rounds (run F5 had 254 there). On global-route parasitics:
+
+.. code-block:: text
+
+   7_global_route: worst slack max -0.545 tns max -4.224 worst slack min -0.900 tns min -7.431
+
+Its detailed routing had just started when the run was stopped at the end
+of this record, so whether it converges is not known.

@@ -388,10 +388,10 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - not measured
    * - F17
      - `tic_top`
-     - sixth try: the antenna session ends with every net routed again on the stage's grid origin, as runs F5 to F10 did through their fallback; running at this record (design_fixes.rst, run F17, top)
-     - not reached
-     - not reached
-     - not reached
+     - sixth try: the antenna session ends with every net routed again on the stage's grid origin, as runs F5 to F10 did through their fallback; global routing ended (2,259 s; 22 gcells over capacity, all in the memory column; 259 nets over the antenna ratio for the route stage); stopped at the start of detailed routing (design_fixes.rst, run F17, top)
+     - -0.545 (global route)
+     - -4.224
+     - -0.900 (global route)
      - 0 (first route)
      - not reached
      - 14,260

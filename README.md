@@ -32,7 +32,9 @@ left after all passes in run R1, and was stopped. Runs F5 to F10 of the
 top had reached
 detailed routing on a full route after antenna repair on the stage's grid
 origin, whose gcell rows start at the partitions' north edge, and the flow
-now ends the antenna session so (sixth try, not yet judged;
+now ends the antenna session so (sixth try: global routing ended with
+its 22 congested gcells all in the memory column, and detailed routing
+not yet run;
 runs/design_fixes.rst, run F17, top). Until the
 top is signed off on the present RTL, the top's committed views (views/tic_top*), its picture and the top's
 figures below are those of run F15 on the former RTL, which gave SIGNOFF
