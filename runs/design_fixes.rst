@@ -393,5 +393,18 @@ stage's antenna rounds (run F5 had 254 there). On global-route parasitics:
 
    7_global_route: worst slack max -0.545 tns max -4.224 worst slack min -0.900 tns min -7.431
 
-Its detailed routing had just started when the run was stopped at the end
-of this record, so whether it converges is not known.
+Its detailed routing was stopped at its start once, and make then ran the
+route stage from the saved global-route database (the stage's hash
+unchanged). It converged (runs/route_tic_top_f17_try6.txt): 47,534
+violations after the first pass, 11,935, 6,123 and 291 after the next
+three, 56 after the eighth and 13 after the last of its 64 passes. The
+three antenna rounds repaired 253, 20 and 5 nets with 406, 38 and 20
+diodes, and the stage ended after 9,551 s with 43 router violations, all
+Metal5 shorts over the memory column (x 2,800 to 3,400 um), for the ECO
+stages, which route again the nets at their input's violations, and 3 nets
+over the antenna ratio, for the ECO's antenna rounds. None lies in the band
+above the partitions. Against the fifth try, whose guides came from the
+incremental route on the grid from 0 0, only the full route on the stage's
+origin changed; so the gcell row that lay 2.7 um over the partitions'
+north edge is taken as the cause of the stall, as far as one try each
+shows it. The exchange's placement was not changed.

@@ -388,11 +388,11 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - not measured
    * - F17
      - `tic_top`
-     - sixth try: the antenna session ends with every net routed again on the stage's grid origin, as runs F5 to F10 did through their fallback; global routing ended (2,259 s; 22 gcells over capacity, all in the memory column; 259 nets over the antenna ratio for the route stage); stopped at the start of detailed routing (design_fixes.rst, run F17, top)
+     - sixth try: the antenna session ends with every net routed again on the stage's grid origin, as runs F5 to F10 did through their fallback; global routing ended (2,259 s; 22 gcells over capacity, all in the memory column; 259 nets over the antenna ratio for the route stage); detailed routing, stopped at its start and run again by make from the saved global-route database: 64 passes to 13 violations, three antenna rounds, 9,551 s (design_fixes.rst, run F17, top; route_tic_top_f17_try6.txt)
      - -0.545 (global route)
      - -4.224
      - -0.900 (global route)
      - 0 (first route)
-     - not reached
+     - 43 router violations, Metal5 shorts over the memory column
      - 14,260
      - not measured

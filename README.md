@@ -18,24 +18,18 @@ and the core reset reached the register port's acknowledge as data in
 `clk_reg`. On the fixed RTL the partition `tic_quad` is **signed off**: run
 F17 gives SIGNOFF PASS with 29 checks (runs/signoff_tic_quad_f17.txt,
 recorded in runs/signoff.csv), and its committed views are run F17's. The
-top's layout on the fixed RTL, run F17 of `tic_top`, has passed global
-routing but not detailed routing. At global routing, antenna repair's
-reroute of its diodes' nets did not end in the session that had routed and
-repaired; in a session of its own, on the database written after repair,
-it ends in about 10 seconds with no violation left, and the flow now runs
-it so (flow/antenna.tcl). The fifth try's stage read setup -0.463 ns and
-hold -1.150 ns on global-route parasitics, for the ECO stages to repair.
-Detailed routing has not converged in two tries: the fifth try stood at
-9,957 violations after five passes, most of them shorts in the band above
-the partitions at the exchange's links near the quads' seams, against 12
-left after all passes in run R1, and was stopped. Runs F5 to F10 of the
-top had reached
-detailed routing on a full route after antenna repair on the stage's grid
-origin, whose gcell rows start at the partitions' north edge, and the flow
-now ends the antenna session so (sixth try: global routing ended with
-its 22 congested gcells all in the memory column, and detailed routing
-not yet run;
-runs/design_fixes.rst, run F17, top). Until the
+top's layout on the fixed RTL, run F17 of `tic_top`, has passed detailed
+routing. Antenna repair at global routing runs in a session of its own
+(flow/antenna.tcl), since in the session that had routed and repaired its
+reroute did not end, and that session ends by routing every net again on
+the stage's grid origin: on the incremental route's guides, whose gcell
+row at the partitions' north edge lay 2.7 um over them, detailed routing
+stalled in the band above the partitions (fifth try, 9,957 violations
+after five passes). On the sixth try's guides it went from 47,534
+violations to 13 in 64 passes and left 43 after three antenna rounds, all
+Metal5 shorts over the memory column, for the ECO stages
+(runs/route_tic_top_f17_try6.txt; runs/design_fixes.rst, run F17, top).
+Its ECO and fix stages, final stage and sign-off have not run yet. Until the
 top is signed off on the present RTL, the top's committed views (views/tic_top*), its picture and the top's
 figures below are those of run F15 on the former RTL, which gave SIGNOFF
 OPEN with 30 checks passed and only the gate-level `tool:` row open
@@ -87,8 +81,8 @@ and branch coverage, every drawn mutant caught), constraints by level and
 mode, the flow to GDS with its ECO and fix stages, the partition's sign-off
 on the present RTL (run F17), and the hand-off views of the partition.
 
-Not done: the top's layout on the present RTL (run F17 of `tic_top` has
-not yet converged in detailed routing), then its sign-off, the top's views, flat timing, the model check, the
+Not done: the top's layout on the present RTL after detailed routing (run
+F17 of `tic_top`: its ECO, fix and final stages), then its sign-off, the top's views, flat timing, the model check, the
 gate-level stand-in and the stricter antenna check on it. The run records
 are in runs/design_fixes.rst and the run table in runs/runs.rst.
 
