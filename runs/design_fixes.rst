@@ -408,3 +408,24 @@ incremental route on the grid from 0 0, only the full route on the stage's
 origin changed; so the gcell row that lay 2.7 um over the partitions'
 north edge is taken as the cause of the stall, as far as one try each
 shows it. The exchange's placement was not changed.
+
+make went on to the functional ECO (7,028 s). Its input read setup
+-2.322 ns (`u_estimator.memory_address[1]`, eight memory address and read
+registers under -1.7 ns) and hold -0.418 ns on the flow's extraction of the
+routed database. Its first round added or resized 221 cells and routed
+600 nets again, and ended at setup -0.125 ns and hold -0.055 ns with 25
+router violations; its second round, on its own extraction, changed 35
+cells and 135 nets:
+
+.. code-block:: text
+
+   8_eco_func: 40 router violations
+   8_eco_func: worst slack max -0.083 tns max -0.142 worst slack min 0.024 tns min 0.000
+
+The two endpoints left under zero are in the estimator's CORDIC
+(`u_estimator.u_result.u_cordic.x_low_result[12]` -0.083 ns,
+`x_low_carry` -0.06 ns), and the 40 router violations are Metal5 shorts
+over the memory column (x 3,000 to 3,400 um), both for the scan ECO and
+the fix stage. No net is over the antenna ratio. The scan ECO had started
+when this record was written; the fix stage, the final stage and the
+top's sign-off had not.

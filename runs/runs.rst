@@ -396,3 +396,13 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - 43 router violations, Metal5 shorts over the memory column
      - 14,260
      - not measured
+   * - F17
+     - `tic_top`
+     - sixth try, functional ECO by make (7,028 s, two rounds: 221 then 35 cells added or resized); the scan ECO started, the fix and final stages and sign-off not reached (design_fixes.rst, run F17, top)
+     - -0.083 (stage)
+     - -0.142
+     - +0.024 (stage)
+     - not measured
+     - 40 router violations, Metal5 shorts over the memory column
+     - 14,260
+     - not measured
