@@ -426,6 +426,17 @@ The two endpoints left under zero are in the estimator's CORDIC
 (`u_estimator.u_result.u_cordic.x_low_result[12]` -0.083 ns,
 `x_low_carry` -0.06 ns), and the 40 router violations are Metal5 shorts
 over the memory column (x 3,000 to 3,400 um), both for the scan ECO and
-the fix stage. No net is over the antenna ratio. The scan ECO had started
-when this record was written; the fix stage, the final stage and the
-top's sign-off had not.
+the fix stage. No net is over the antenna ratio.
+
+The scan ECO (2,882 s) found scan mode at setup +0.244 ns and hold
++0.002 ns, added or resized 22 cells, routed 77 nets again, and ended at:
+
+.. code-block:: text
+
+   8_eco: 15 router violations
+   8_eco: worst slack max 0.248 tns max 0.000 worst slack min 0.048 tns min 0.000
+
+Its 15 router violations are Metal5 shorts over the memory column, and no
+net is over the antenna ratio. The fix stage had just started when this
+record was written and was stopped; the final stage and the top's
+sign-off have not run.

@@ -398,11 +398,21 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - not measured
    * - F17
      - `tic_top`
-     - sixth try, functional ECO by make (7,028 s, two rounds: 221 then 35 cells added or resized); the scan ECO started, the fix and final stages and sign-off not reached (design_fixes.rst, run F17, top)
+     - sixth try, functional ECO by make (7,028 s, two rounds: 221 then 35 cells added or resized); figures of the functional mode at the stage (design_fixes.rst, run F17, top)
      - -0.083 (stage)
      - -0.142
      - +0.024 (stage)
      - not measured
      - 40 router violations, Metal5 shorts over the memory column
+     - 14,260
+     - not measured
+   * - F17
+     - `tic_top`
+     - sixth try, scan ECO by make (2,882 s, 22 cells added or resized); figures of the scan mode at the stage; the fix stage started and was stopped, the final stage and sign-off not reached (design_fixes.rst, run F17, top)
+     - +0.248 (stage)
+     - 0.000
+     - +0.048 (stage)
+     - not measured
+     - 15 router violations, Metal5 shorts over the memory column
      - 14,260
      - not measured
