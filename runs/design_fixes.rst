@@ -437,6 +437,14 @@ The scan ECO (2,882 s) found scan mode at setup +0.244 ns and hold
    8_eco: worst slack max 0.248 tns max 0.000 worst slack min 0.048 tns min 0.000
 
 Its 15 router violations are Metal5 shorts over the memory column, and no
-net is over the antenna ratio. The fix stage had just started when this
-record was written and was stopped; the final stage and the top's
-sign-off have not run.
+net is over the antenna ratio. The fix stage and the final stage then
+ended by make:
+
+.. code-block:: text
+
+   8_eco_fix: 6 router violations
+   8_eco_fix: worst slack max 0.010 tns max 0.000 worst slack min 0.048 tns min 0.000
+   9_final: worst slack max 0.010 tns max 0.000 worst slack min 0.048 tns min 0.000
+
+The top's sign-off on this final database was started and stopped before
+its end, so it has no verdict yet.

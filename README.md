@@ -32,8 +32,9 @@ Metal5 shorts over the memory column, for the ECO stages
 Its functional ECO ended at setup -0.083 ns and hold +0.024 ns on the
 flow's extraction, with 40 router violations, all Metal5 shorts over the
 memory column; its scan ECO ended at setup +0.248 ns and hold +0.048 ns in
-scan mode with 15 such violations. Its fix stage, final stage and sign-off
-have not run to their end yet. Until the
+scan mode with 15 such violations. Its fix and final stages ended at setup
++0.010 ns and hold +0.048 ns on the flow's extraction with 6 router
+violations; its sign-off has not run to its end yet. Until the
 top is signed off on the present RTL, the top's committed views (views/tic_top*), its picture and the top's
 figures below are those of run F15 on the former RTL, which gave SIGNOFF
 OPEN with 30 checks passed and only the gate-level `tool:` row open
@@ -85,8 +86,8 @@ and branch coverage, every drawn mutant caught), constraints by level and
 mode, the flow to GDS with its ECO and fix stages, the partition's sign-off
 on the present RTL (run F17), and the hand-off views of the partition.
 
-Not done: the top's layout on the present RTL after its scan ECO (run F17
-of `tic_top`: its fix and final stages), then its sign-off, the top's views, flat timing, the model check, the
+Not done: the sign-off of the top's layout on the present RTL (run F17 of
+`tic_top`, through its final stage), the top's views, flat timing, the model check, the
 gate-level stand-in and the stricter antenna check on it. The run records
 are in runs/design_fixes.rst and the run table in runs/runs.rst.
 
