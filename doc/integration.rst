@@ -784,10 +784,11 @@ At power-up `rst_core_n` and `rst_adc_n` must be low together for at least
 their minimum length with every clock running, because the core side's
 copies of the quads' toggles follow only `rst_adc_n`. `rst_reg_n` has no
 order with the other two. A request may start in the first `clk_reg` cycle
-after `rst_reg_n` rises. Each reset input is bounded inside the block by a
-maximum delay of one core period (7.2727 ns) to its synchronizer. In `scan`,
-`test_mode` bypasses the synchronizers and the resets are tester inputs on
-`test_clk`.
+after `rst_reg_n` rises, but it is taken only after the port has left reset
+(interface specification, Register port). Each reset input is bounded inside
+the block by a maximum delay of one core period (7.2727 ns) to its
+synchronizer. In `scan`, `test_mode` bypasses the synchronizers and the
+resets are tester inputs on `test_clk`.
 
 Port budgets
 ------------

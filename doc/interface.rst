@@ -271,17 +271,20 @@ raises `reg_ack`, with `reg_rdata` valid for a read. The host then lowers
 to an unmapped address, which reads 0 and ignores a write.
 
 Outside a core reset, `reg_ack` rises on the sixth to eighth rising edge of
-`clk_reg` after `reg_req` rises, so within 8 `clk_reg` cycles (320 ns). The
-sixth or seventh edge is the rule, and a synchronizer that resolves late adds
-one. `reg_ack` falls on the second rising edge of `clk_reg` after `reg_req`
-falls. During a calibration the estimator's use of the coefficient bus
-delays a quad register access by at most one core cycle, which can move
+`clk_reg` after `reg_req` rises, so within 8 `clk_reg` cycles (320 ns),
+unless `reg_req` is already high when the port leaves reset (below). The
+sixth or seventh edge is the rule, and a synchronizer that resolves late
+adds one. `reg_ack` falls on the second rising edge of `clk_reg` after
+`reg_req` falls. During a calibration the estimator's use of the coefficient
+bus delays a quad register access by at most one core cycle, which can move
 `reg_ack` one edge later but not beyond the eighth.
 
 The core side performs an access in a fixed core cycle of the request. Edge 1
 is the first rising edge of `clk_core` after the second rising edge of
 `clk_reg` at which `reg_req` is high, and cycle `n` begins at edge `n`. All
-cycles come one later when the request synchronizer resolves late.
+cycles come one later when the request synchronizer resolves late. For a
+`reg_req` that is already high when the port leaves reset, edge 1 is counted
+from a later edge (below).
 
 .. list-table::
    :header-rows: 1
@@ -302,6 +305,19 @@ that SLIP_COUNT is read in cycle 4 and cleared in cycle 6. SLIP_COUNT
 counts a lost release in the cycle after the release ends, which begins with
 the fall of `dsp_valid` when the output was running. Whether a shadow write
 is dropped during a calibration is decided in cycle 4.
+
+The port leaves reset on the second rising edge of `clk_reg` after
+`rst_reg_n` rises, or on the third when its reset synchronizer resolves
+late, and registers `reg_req` from the next edge on. A request whose
+`reg_req` is already high at the edge on which the port leaves reset is
+taken as if `reg_req` had risen just after that edge. Its `reg_ack` then
+rises on the sixth to eighth rising edge of `clk_reg` after that edge, and
+its edge 1 is the first rising edge of `clk_core` after the second edge
+after it. A request whose `reg_req` rises in the first `clk_reg` cycle after
+`rst_reg_n` rises is one of these. Its core cycles and `reg_ack` come one
+`clk_reg` cycle later than the rules above give, or two when the reset
+synchronizer resolves late, so its `reg_ack` rises by the ninth rising edge
+of `clk_reg` after `reg_req` rises, or by the tenth.
 
 Register map
 ------------
@@ -525,7 +541,8 @@ that every register, pipeline and handshake that it clears has seen it.
        take effect; the datapath is not affected
      - 4 `clk_reg` cycles (160 ns)
 
-A request may start in the first `clk_reg` cycle after `rst_reg_n` rises. A
+A request may start in the first `clk_reg` cycle after `rst_reg_n` rises,
+but it is taken only after the port has left reset (Register port). A
 `reg_req` that is already high when `rst_reg_n` rises, and stays high, is
 served as a new request. A request made while the core domain is still
 leaving reset after `rst_core_n` rises is served like one made during the
