@@ -65,6 +65,24 @@ module tic_quad
 
   assign scan_out = '0;
 
+  // The core reset enters through a register of its own, so that the top's
+  // wire ends at one register and only this partition's own net reaches its
+  // units and clock-gate enables, with a whole cycle. The top's stage in
+  // front of it is one shorter, so the quad leaves reset in the same cycle
+  // as before. Test mode passes it by, like the top's synchronizer.
+  logic reset_entry;
+  logic rst_n;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_entry <= 1'b0;
+    end else begin
+      reset_entry <= 1'b1;
+    end
+  end
+
+  assign rst_n = test_mode ? core_rst_n : reset_entry;
+
   // write side in fwd_clk
   tic_quad_capture u_capture (
     .fwd_clk      (fwd_clk),
@@ -82,7 +100,7 @@ module tic_quad
 
   tic_quad_align u_align (
     .clk_core          (clk_core),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (rst_n),
     .adc_rst_n         (adc_rst_n),
     .frame_toggle      (frame_toggle),
     .error_toggle      (error_toggle),
@@ -103,8 +121,8 @@ module tic_quad
   // slot marks, indexed by the cycle that holds slot 0 after a release
   // the slot read in the release cycle is never valid, because the read count
   // restarts after it and its neighbours in the other quads are unrelated
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       commit_mark <= '0;
       valid <= '0;
     end else begin
@@ -140,8 +158,8 @@ module tic_quad
       negative[3][lane] <= buffer_word[lane][11];
     end
 
-    always_ff @(posedge clk_core or negedge core_rst_n) begin
-      if (!core_rst_n) begin
+    always_ff @(posedge clk_core or negedge rst_n) begin
+      if (!rst_n) begin
         parity_error[lane] <= 1'b0;
       end else begin
         parity_error[lane] <= ^buffer_word[lane];
@@ -181,8 +199,8 @@ module tic_quad
   assign xw_out = {valid[5], link_trimmed[HALF-1:0]};
   assign xe_out = {valid[5], link_trimmed[3:4-HALF]};
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       west_valid <= 1'b0;
       east_valid <= 1'b0;
     end else begin
@@ -205,7 +223,7 @@ module tic_quad
 
   tic_quad_registers u_registers (
     .clk_core          (clk_core),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (rst_n),
     .test_mode         (test_mode),
     .cfg_sel           (cfg_sel),
     .cfg_write         (cfg_write),

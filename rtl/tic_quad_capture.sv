@@ -62,8 +62,14 @@ module tic_quad_capture
 
   // A second clock toggle on the falling edge. When a rising edge meets
   // clk_core's edge, the falling edge, 45 to 55% of a period later, does not.
-  always_ff @(negedge fwd_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // In test mode the reset pin would have only half a test_clk cycle to
+  // release this register, so it takes no reset there and is set by the
+  // chain alone.
+  logic fall_rst_n;
+  assign fall_rst_n = rst_n | test_mode;
+
+  always_ff @(negedge fwd_clk or negedge fall_rst_n) begin
+    if (!fall_rst_n) begin
       fall_toggle <= 1'b0;
     end else begin
       fall_toggle <= !fall_toggle;

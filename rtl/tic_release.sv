@@ -5,6 +5,7 @@ module tic_release (
   input  logic [3:0]  eb_frame,
   input  logic [3:0]  eb_slip,
   output logic        eb_release,
+  output logic [3:0]  quad_release,
   output logic        aligned,
   output logic        output_enable,
   output logic        slip,
@@ -65,6 +66,18 @@ module tic_release (
         aligned <= 1'b0;
       end else if (eb_release) begin
         aligned <= 1'b1;
+      end
+    end
+  end
+
+  // Each quad takes the release from a copy of its own, loaded in the same
+  // cycle as eb_release, so that no one register drives all four quads.
+  for (genvar quad = 0; quad < 4; quad++) begin : g_quad_release
+    (* keep *) always_ff @(posedge clk_core or negedge rst_n) begin
+      if (!rst_n) begin
+        quad_release[quad] <= 1'b0;
+      end else begin
+        quad_release[quad] <= collecting & round_complete;
       end
     end
   end

@@ -57,21 +57,25 @@ module tic_top
     .rst_sync_n (reg_rst_sync_n)
   );
 
-  // One pipeline of two stages feeds core_rst_n of all four quads, so they
-  // leave reset in the same cycle. Test mode passes it by, like the
-  // synchronizer in front of it.
-  logic [1:0] quad_reset_pipe;
-  logic       quad_rst_n;
+  // Each quad takes the core reset from a register of its own, and the quad
+  // registers it once more on entry (tic_quad), so that no reset net spans
+  // the die to many endpoints. All four leave reset in the same cycle, the
+  // second after the synchronizer. Test mode passes them by, like the
+  // synchronizer in front of them.
+  logic [3:0] quad_reset_branch;
+  logic [3:0] quad_rst_n;
 
-  always_ff @(posedge clk_core or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      quad_reset_pipe <= 2'b00;
-    end else begin
-      quad_reset_pipe <= {quad_reset_pipe[0], 1'b1};
+  for (genvar quad = 0; quad < 4; quad++) begin : g_quad_reset
+    (* keep *) always_ff @(posedge clk_core or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        quad_reset_branch[quad] <= 1'b0;
+      end else begin
+        quad_reset_branch[quad] <= 1'b1;
+      end
     end
-  end
 
-  assign quad_rst_n = test_mode ? core_rst_sync_n : quad_reset_pipe[1];
+    assign quad_rst_n[quad] = test_mode ? core_rst_sync_n : quad_reset_branch[quad];
+  end
 
   // The top's own units each take the core reset from a register of their
   // own, so that no reset net spans the die. All of them leave reset in the
@@ -117,13 +121,14 @@ module tic_top
   logic [3:0]                eb_frame;
   logic [3:0]                eb_slip;
   logic                      eb_release;
+  logic [3:0]                quad_release;
 
   tic_quad u_quad0 (
     .fwd_clk    (fwd_clk0),
     .adc_frame  (adc0_frame),
     .adc_data   (adc0_data),
     .clk_core   (clk_core),
-    .core_rst_n (quad_rst_n),
+    .core_rst_n (quad_rst_n[0]),
     .adc_rst_n  (rst_adc_n),
     .xw_out     (xw_out[0]),
     .xw_in      (xw_in[0]),
@@ -141,7 +146,7 @@ module tic_top
     .eb_ready   (eb_ready[0]),
     .eb_frame   (eb_frame[0]),
     .eb_slip    (eb_slip[0]),
-    .eb_release (eb_release),
+    .eb_release (quad_release[0]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[3:0]),
@@ -153,7 +158,7 @@ module tic_top
     .adc_frame  (adc1_frame),
     .adc_data   (adc1_data),
     .clk_core   (clk_core),
-    .core_rst_n (quad_rst_n),
+    .core_rst_n (quad_rst_n[1]),
     .adc_rst_n  (rst_adc_n),
     .xw_out     (xw_out[1]),
     .xw_in      (xw_in[1]),
@@ -171,7 +176,7 @@ module tic_top
     .eb_ready   (eb_ready[1]),
     .eb_frame   (eb_frame[1]),
     .eb_slip    (eb_slip[1]),
-    .eb_release (eb_release),
+    .eb_release (quad_release[1]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[7:4]),
@@ -183,7 +188,7 @@ module tic_top
     .adc_frame  (adc2_frame),
     .adc_data   (adc2_data),
     .clk_core   (clk_core),
-    .core_rst_n (quad_rst_n),
+    .core_rst_n (quad_rst_n[2]),
     .adc_rst_n  (rst_adc_n),
     .xw_out     (xw_out[2]),
     .xw_in      (xw_in[2]),
@@ -201,7 +206,7 @@ module tic_top
     .eb_ready   (eb_ready[2]),
     .eb_frame   (eb_frame[2]),
     .eb_slip    (eb_slip[2]),
-    .eb_release (eb_release),
+    .eb_release (quad_release[2]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[11:8]),
@@ -213,7 +218,7 @@ module tic_top
     .adc_frame  (adc3_frame),
     .adc_data   (adc3_data),
     .clk_core   (clk_core),
-    .core_rst_n (quad_rst_n),
+    .core_rst_n (quad_rst_n[3]),
     .adc_rst_n  (rst_adc_n),
     .xw_out     (xw_out[3]),
     .xw_in      (xw_in[3]),
@@ -231,7 +236,7 @@ module tic_top
     .eb_ready   (eb_ready[3]),
     .eb_frame   (eb_frame[3]),
     .eb_slip    (eb_slip[3]),
-    .eb_release (eb_release),
+    .eb_release (quad_release[3]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[15:12]),
@@ -264,6 +269,7 @@ module tic_top
     .eb_frame         (eb_frame),
     .eb_slip          (eb_slip),
     .eb_release       (eb_release),
+    .quad_release     (quad_release),
     .aligned          (aligned),
     .output_enable    (output_enable),
     .slip             (slip),
