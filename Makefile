@@ -199,7 +199,7 @@ $(BUILD)/9_final.odb: $(BUILD)/9_final.gds
 	@test -f $@
 
 # partition views for the top, one session per corner
-$(QUAD)/abstract.hash: $(QUAD)/$(ABSTRACT_STAGE).odb flow/abstract.tcl flow/lib.tcl flow/common.tcl constraints/tic_quad.func.sdc FORCE
+$(QUAD)/abstract.hash: $(QUAD)/$(ABSTRACT_STAGE).odb flow/abstract.tcl flow/lib.tcl flow/model.tcl flow/common.tcl constraints/tic_quad.func.sdc constraints/tic_quad.scan.sdc FORCE
 	$(call hash,$(ABSTRACT_STAGE))
 
 ifeq ($(LEVEL),tic_quad)
@@ -208,7 +208,9 @@ $(QUAD)/tic_quad.lef: $(QUAD)/abstract.hash
 
 $(QUAD)/tic_quad_%.lib: $(QUAD)/abstract.hash
 	@echo "tic_quad: timing view $*"
-	@CORNER=$* $(OPENROAD) flow/lib.tcl > $(QUAD)/lib_$*.log 2>&1 || { tail -20 $(QUAD)/lib_$*.log; exit 1; }
+	@CORNER=$* MODE=func $(OPENROAD) flow/lib.tcl > $(QUAD)/lib_func_$*.log 2>&1 || { tail -20 $(QUAD)/lib_func_$*.log; exit 1; }
+	@CORNER=$* MODE=scan $(OPENROAD) flow/lib.tcl > $(QUAD)/lib_scan_$*.log 2>&1 || { tail -20 $(QUAD)/lib_scan_$*.log; exit 1; }
+	@grep -h '^views\|^lib' $(QUAD)/lib_func_$*.log $(QUAD)/lib_scan_$*.log
 endif
 
 ifeq ($(LEVEL)$(QUAD_VIEW_DIR),tic_top$(QUAD))

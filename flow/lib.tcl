@@ -1,38 +1,42 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/model.tcl
 set stage $::env(ABSTRACT_STAGE)
+set mode $::env(MODE)
 read_stage $stage
-
-# A driving cell on the clock port would be counted into every arc, so the
-# view is written from a copy of the constraints without one.
-set copy $out/tic_quad_$corner_name.sdc
-set source [open $::env(SDC)]
-set target [open $copy w]
-while {[gets $source line] >= 0} {
-  if {![string match *set_driving_cell* $line]} {
-    puts $target $line
-  }
-}
-close $source
-close $target
 set routed [expr {$stage eq "9_final"}]
 set_parasitics
+
+# one session for each mode and corner, since with several corners loaded the
+# fast view takes the slow delays
+set ::clock_tree_built $routed
+model_constraints constraints/tic_quad.$mode.sdc $out/tic_quad.$mode.$corner_name.sdc $routed
+if {$mode eq "scan"} {
+  shift_checks
+}
+
+bound_input_slews
+
 if {$routed} {
-  set ::clock_tree_built 1
-  read_constraints $copy
-  set_propagated_clock [all_clocks]
   # the corner's own parasitics: slow_1p08V_125C reads 9_final_slow.spef
   read_spef $out/9_final_[lindex [split $corner_name _] 0].spef
 } else {
-  read_constraints $copy
   estimate_parasitics -placement
 }
 
-set view $out/tic_quad_$corner_name.lib
-write_timing_model -library_name tic_quad_$corner_name -cell_name tic_quad $view
+set view $out/tic_quad_${mode}_$corner_name.lib
+write_timing_model -library_name tic_quad_${mode}_$corner_name -cell_name tic_quad $view
+derate_checks $view
+if {$mode eq "func"} {
+  exit
+}
+
+set merged $out/tic_quad_$corner_name.lib
+merge_views $out/tic_quad_func_$corner_name.lib $view $merged tic_quad_$corner_name
+sort_timing_groups $merged
 
 # The model gives each clock pin its tree delay as a clock tree path, which
 # the top's tree builder balances against. A zero means the tree was missed.
-set text [read [open $view]]
+set text [read [open $merged]]
 foreach clock {clk_core fwd_clk} {
   set start [string first "pin(\"$clock\")" $text]
   set pin [string range $text $start [expr {$start + 2000}]]

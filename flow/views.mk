@@ -24,7 +24,7 @@ VIEW_INPUTS = $(VIEWS_TOP)/9_final.odb $(VIEWS_TOP)/9_final.gds $(VIEWS_TOP)/9_f
   $(VIEWS_SIGNOFF)/layout/final.v $(VIEWS_QUAD_SIGNOFF)/layout/final.v \
   $(foreach corner,$(CORNERS),$(VIEWS_SIGNOFF)/parasitics/$(corner).spef $(VIEWS_QUAD_SIGNOFF)/parasitics/$(corner).spef) \
   constraints/tic_top.func.sdc constraints/tic_top.scan.sdc constraints/tic_quad.scan.sdc \
-  flow/views.mk flow/views_lef.tcl flow/views_lib.tcl flow/common.tcl flow/tic_top.tcl
+  flow/views.mk flow/views_lef.tcl flow/views_lib.tcl flow/model.tcl flow/common.tcl flow/tic_top.tcl
 
 .PHONY: views model-check model-check-selftest
 

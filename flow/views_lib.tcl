@@ -34,6 +34,7 @@ if {$flat} {
 }
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/model.tcl
 set_thread_count 3
 set stage_dir $out
 set views $::env(VIEWS_DIR)
@@ -97,67 +98,6 @@ if {$step eq "slews"} {
   exit
 }
 
-# A driving cell on a clock port would be counted into every arc, so a model
-# is written from a copy of the constraints without one. A model also relates
-# every arc to all pins of the arc's clock with one value, the worst over all
-# of them. A clock on several pins is therefore split into one clock for each
-# pin, so that each arc is related to the pin whose tree it passes.
-proc model_constraints {sdc copy} {
-  set source [open $sdc]
-  set target [open $copy w]
-  set split 0
-  while {[gets $source line] >= 0} {
-    if {[string match *set_driving_cell* $line]} {
-      continue
-    }
-    if {[regexp {^create_clock -name (\S+) (.*)\[get_ports \{([^\}]+)\}\]\s*$} $line -> clock options ports] &&
-        [llength $ports] > 1} {
-      puts $target "create_clock -name $clock $options\[get_ports [lindex $ports 0]\]"
-      foreach port [lrange $ports 1 end] {
-        puts $target "create_clock -name ${clock}_$port $options\[get_ports $port\]"
-      }
-      incr split
-      continue
-    }
-    puts $target $line
-  }
-  close $source
-  close $target
-  if {$::mode eq "scan" && $split != 1} {
-    error "views: $sdc holds $split clocks on several pins, one was expected"
-  }
-  read_constraints $copy
-  set_propagated_clock [all_clocks]
-}
-
-# Shift holds scan_en at 1, so a scan flop loads SCD and never captures D.
-# The kit's D checks apply only with SCE at 0, a condition the timer ignores,
-# so they are set aside on every scan flop whose SCE is held at 1, as flat
-# timing does. A scan flop with SCE at any other value stops the session.
-proc shift_checks {} {
-  set held {}
-  set loose {}
-  foreach pin [get_pins -hierarchical */SCE] {
-    set flop [get_cells -of_objects $pin]
-    if {[llength [get_pins -quiet [get_full_name $flop]/D]] == 0} {
-      continue
-    }
-    if {[sta::pin_sim_logic_value $pin] eq "1"} {
-      lappend held $flop
-    } else {
-      lappend loose [get_full_name $pin]
-    }
-  }
-  if {[llength $loose] > 0} {
-    error "views: SCE is not held at 1 in shift on [llength $loose] scan flops, first [lindex $loose 0]"
-  }
-  if {[llength $held] == 0} {
-    error "views: no scan flop found"
-  }
-  set_disable_timing -from CLK -to D $held
-  puts "views: D checks set aside on [llength $held] scan flops in shift"
-}
-
 # Every driver with a load must have parasitics. The tree builder's dummy
 # loads and a few cells drive no net, so the extractor leaves them out. A
 # partition's parasitics are read once for each instance.
@@ -212,159 +152,6 @@ proc read_parasitics {spef {partition_spef ""} {partitions {}}} {
   puts "views: $read read, $unannotated drivers without parasitics and without loads"
 }
 
-# Worst setup and hold value of each input, transition, clock pin and edge,
-# as {pin rise|fall clock_pin setup_rising ..} in ns, the way the model writer
-# finds them: data delay from the pin less the capturing clock's latency, and
-# the check itself. The ends of one search are read before the next search
-# deletes them.
-proc record_ends {values_name name transition side ends} {
-  upvar $values_name values
-  set clocks {}
-  foreach end $ends {
-    set edge [$end target_clk_edge]
-    if {[$end is_unconstrained] || $edge eq "NULL" || $edge eq ""} {
-      continue
-    }
-    if {[$end is_path_delay]} {
-      lappend clocks bound
-    }
-    lappend clocks [get_name [$edge clock]]
-    set path [$end path]
-    set data [expr {[$path arrival] - [[$path start_path] arrival]}]
-    set clock [$end target_clk_delay]
-    set value [expr {(($side eq "max" ? $data - $clock : $clock - $data) + [$end margin]) * 1e9}]
-    set type [expr {$side eq "max" ? "setup" : "hold"}]_[expr {[$edge transition] eq "^" ? "rising" : "falling"}]
-    foreach source [[$edge clock] sources] {
-      set key [list $name $transition [get_full_name $source] $type]
-      if {![dict exists $values $key] || [dict get $values $key] < $value} {
-        dict set values $key $value
-      }
-    }
-  }
-  return [lsort -unique $clocks]
-}
-
-# A search keeps the worst end of each pin and path group. A partition pin
-# checked against both edges of its clock, or a pin under a bound
-# (set_max_delay), whose ends all share one group, would show one capturing
-# edge only. Every port is therefore timed again for each edge of the clocks
-# that it reaches, and of every clock when it is bound. The resets have no
-# input delay, so they start from the default arrival, as in the model writer.
-proc check_values {} {
-  sta::set_use_default_arrival_clock 1
-  set values {}
-  foreach port [all_inputs] {
-    if {[sta::is_clock_src [sta::get_port_pin $port]]} {
-      continue
-    }
-    set name [get_full_name $port]
-    foreach transition {rise fall} {
-      foreach side {max min} {
-        set options [list -${transition}_from $port -path_delay $side -group_path_count 100000000 -endpoint_path_count 1]
-        set clocks [record_ends values $name $transition $side [find_timing_paths {*}$options]]
-        if {"bound" in $clocks} {
-          set clocks [lmap clock [all_clocks] {get_name $clock}]
-        }
-        foreach clock $clocks {
-          foreach edge {rise fall} {
-            record_ends values $name $transition $side [find_timing_paths {*}$options -${edge}_to [get_clocks $clock]]
-          }
-        }
-      }
-    }
-  }
-  return $values
-}
-
-# The model writer sets the derates aside, so its setup and hold values carry
-# none, and a chip never derates a check value. Every value is therefore timed
-# again here with the derates and replaced. The same values timed without the
-# derates must equal the writer's own, or the model is left unwritten.
-proc derate_checks {view} {
-  set derated [check_values]
-  unset_timing_derate
-  set plain [check_values]
-
-  set file [open $view]
-  set lines [split [read $file] \n]
-  close $file
-  set written {}
-  set pin ""
-  set type ""
-  set largest {0.0 -}
-  set changed [lmap line $lines {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-      set related ""
-      set type ""
-    }
-    regexp {^\s*related_pin : "([^"]+)";} $line -> related
-    regexp {^\s*timing_type : (\w+);} $line -> type
-    regexp {^\s*(rise|fall)_constraint\(} $line -> transition
-    if {[regexp {^(setup|hold)_} $type] && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head value tail]} {
-      set key [list $pin $transition $related $type]
-      if {![dict exists $plain $key] || ![dict exists $derated $key] || abs([dict get $plain $key] - $value) > 0.001} {
-        error "views: $view gives $key as $value ns, timed again\
-          [expr {[dict exists $plain $key] ? [format %.5f [dict get $plain $key]] : "not found"}]"
-      }
-      set change [expr {[dict get $derated $key] - $value}]
-      if {$change > [lindex $largest 0]} {
-        set largest [list $change $key]
-      }
-      lappend written $key
-      set line [format %s%.5f%s $head [dict get $derated $key] $tail]
-    }
-    set line
-  }]
-  if {[llength $written] != [dict size $plain]} {
-    error "views: $view holds [llength $written] setup and hold values, timed again [dict size $plain]"
-  }
-  set file [open $view w]
-  puts -nonewline $file [join $changed \n]
-  close $file
-  puts [format "views: %d setup and hold values derated, largest change %+.3f ns at %s" \
-    [llength $written] {*}$largest]
-}
-
-# The model writer lists a pin's timing groups in the order that sta's
-# threads found them: two builds of run F15's scan model from the same
-# parasitics differed only in that order. Each run of consecutive timing
-# groups is sorted by its text, so that a rebuilt model equals the committed
-# one byte for byte.
-proc sort_timing_groups {view} {
-  set file [open $view]
-  set lines [split [read $file] \n]
-  close $file
-  set result {}
-  set groups {}
-  set group {}
-  set depth 0
-  foreach line $lines {
-    if {$depth == 0 && [regexp {^\s*timing\(\) \{$} $line]} {
-      set depth 1
-      set group [list $line]
-      continue
-    }
-    if {$depth > 0} {
-      lappend group $line
-      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
-      if {$depth == 0} {
-        lappend groups [join $group \n]
-      }
-      continue
-    }
-    if {[llength $groups]} {
-      lappend result {*}[lsort $groups]
-      set groups {}
-    }
-    lappend result $line
-  }
-  if {$depth != 0 || [llength $groups]} {
-    error "views: $view ends inside a timing group"
-  }
-  set file [open $view w]
-  puts -nonewline $file [join $result \n]
-  close $file
-}
 
 # every clock pin must carry its tree delay, or the tree was missed
 proc tree_delays {view clocks} {
@@ -385,10 +172,11 @@ proc tree_delays {view clocks} {
 
 # scan view of the partition
 # Only one corner is loaded, since with several the fast view takes the slow
-# delays. No input slews are set, as for the partition's functional views.
+# delays. Its input slews are those of the partition's own views.
 if {$step eq "partition"} {
   model_constraints constraints/tic_quad.scan.sdc $out/tic_quad.scan.$corner_name.sdc
   shift_checks
+  bound_input_slews
   read_parasitics $::env(SPEF)
   set name tic_quad_scan_$corner_name
   set view $views/$name.lib
