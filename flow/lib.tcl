@@ -23,7 +23,9 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-set view $out/tic_quad_${mode}_$corner_name.lib
+# the views of each mode stand apart from the merged ones
+file mkdir $out/modes
+set view $out/modes/tic_quad_${mode}_$corner_name.lib
 write_timing_model -library_name tic_quad_${mode}_$corner_name -cell_name tic_quad $view
 derate_checks $view
 if {$mode eq "func"} {
@@ -31,7 +33,7 @@ if {$mode eq "func"} {
 }
 
 set merged $out/tic_quad_$corner_name.lib
-merge_views $out/tic_quad_func_$corner_name.lib $view $merged tic_quad_$corner_name
+merge_views $out/modes/tic_quad_func_$corner_name.lib $view $merged tic_quad_$corner_name
 sort_timing_groups $merged
 
 # The model gives each clock pin its tree delay as a clock tree path, which
