@@ -9,19 +9,22 @@ the merged GDS. The ports, registers and behaviour are stated in the
 interface specification, and this document gives what the chip's layout and
 timing need on top of it.
 
-Both levels are laid out and signed off on the present RTL in run F17,
-whose two fixes since release 1.0 are listed in the plan (RTL freeze, later
-changes) and change none of the ports, pins or budgets. The partition gives
-SIGNOFF PASS with 29 checks. The top gives SIGNOFF OPEN with 30 checks
-passed (signoff 1.6d), the same verdict as run F15 on the former RTL. The
-one open check is gate-level simulation, a `tool:` row of the sign-off
-pending list, for which the project's own gate-level simulation stands in.
-The fix stage of the top ran twice in run F17. Its first form left three
-Metal5 shorts against the memory grid and six read registers with a clock
-slew of 0.242 ns at typical against 0.15 ns, which sign-off failed. The
-stage now gives such nets new guides round the macros and moves a slow
-clock leaf to its registers (Forwarded clock watch and core state crossing,
-Run F17, top).
+The block delivered here is run F17, the last top laid out and signed
+off. The partition gave SIGNOFF PASS with 29 checks and the top SIGNOFF
+OPEN with 30 checks passed (signoff 1.6d), the one open check being
+gate-level simulation, a `tool:` row of the sign-off pending list, for
+which the project's own gate-level simulation stands in. Run F17 carries
+the two fixes since release 1.0 (plan, RTL freeze, later changes), but it
+fails flat timing at slow in two places (Known limits and open items).
+
+The present RTL mends both: each partition registers `core_rst_n` on entry
+and takes it, and `eb_release`, from top registers of its own, and
+`fall_toggle` takes no reset in test mode. No port, pin, budget or cycle of
+the interface specification changes. On this RTL the partition is laid out
+and signed off in run F18 (SIGNOFF PASS, 29 checks), and its views under
+views/ are run F18's. The top of run F18 is not yet routed, so the top's
+views under views/ and the figures of this document are run F17's, on the
+former partition, unless a table or sentence names another run.
 
 Release 1.0 is commit 9c8fa2b (tag `v1.0`) and is built on the former RTL,
 so it holds the two faults that the fixes remove. Its run R1, one `make
@@ -30,11 +33,9 @@ rebuilt both levels byte for byte equal to run F15's databases and gave the
 same verdicts, SIGNOFF PASS for the partition and SIGNOFF OPEN for the top
 with the same open check (Release 1.0).
 
-The views of both levels under views/ are run F17's. The top's timing
-models are written from sign-off's extraction of its final database. Its
-abstract was committed in run F8 and equals the one built from run F17.
-Figures below are run F17's unless a table or sentence names another run,
-and the open items are collected in the last section.
+The top's timing models are written from sign-off's extraction of its
+final database. Its abstract was committed in run F8 and equals the one
+built from run F17. The open items are collected in the last section.
 
 Views
 -----
@@ -1003,6 +1004,16 @@ of any cell. A model has two limits that the chip must know. Its
 clock-to-output arcs hold the latest arrival only, so hold at an output is
 timed with that value. Its supply pins appear as plain inputs with no arcs.
 
+The partition's Liberty views, which the top's own sign-off reads for both
+modes, hold each check arc at the larger of its `func` and `scan` values,
+from one session for each mode and corner, with the 5% derates in the
+values. They are timed at 0.5 ns of slew at every data input and with none
+for hold, and each data input carries 0.5 ns as its `max_transition`, so
+the top's repair and sign-off keep its wires within that slew. Chain
+inputs and test controls are timed at the kit's limit of 2.507 ns and have
+no bound of their own. Run F17's partition views were written in `func`
+alone, with no derate and no input slew.
+
 `make model-check` compares each model with flat timing of the routed
 hierarchy at the slow and fast corners of both modes, port group by port
 group, and allows 0.145 ns at any port, clock edge and transition, a figure
@@ -1061,7 +1072,8 @@ Known limits and open items
 
 The items below apply to run F17. Gate-level simulation is the only
 sign-off check among them. The two flat timing misses are the project's
-own check, and the remaining rows are limits of the checks, which the chip
+own check, mended in the present RTL and partition views but not yet
+measured on a top built from them, and the remaining rows are limits of the checks, which the chip
 must allow for. Elsewhere flat timing of run F17 passes: the `clk_core`
 skew across the block is 0.684 ns at slow against the limit of 0.8 ns and
 0.393 ns at fast, every lane's arrival spread is within 0.295 ns at slow
@@ -1105,7 +1117,10 @@ against 0.35 ns, and no hold is missed (worst hold slack +0.152 ns in
        fanout buffers. The top's sign-off passes these paths, because it
        times the partitions by their Liberty views, so the chip must not
        rely on the views alone there. At fast the worst setup slack is
-       +0.858 ns
+       +0.858 ns. The present RTL gives each partition a reset register on
+       entry and one at the top, and the partition views of run F18 carry
+       the `scan` bypass value (2.599 ns at slow) and the derates. Not yet
+       measured on a routed top
      - flat timing, `make flat-timing`
    * - reset recovery of `fall_toggle`, `scan` at slow
      - flat timing misses recovery by 3.09 to 3.68 ns at `RESET_B` of
@@ -1118,7 +1133,9 @@ against 0.35 ns, and no hold is missed (worst hold slack +0.152 ns in
        was recovered on a rising edge with 16 ns of slack, as the
        partition's other ones still are. Sign-off passes the path through
        the partitions' Liberty views, so the chip must not rely on the views
-       alone there. At fast the worst setup slack in `scan` is +0.417 ns
+       alone there. At fast the worst setup slack in `scan` is +0.417 ns.
+       In the present RTL `fall_toggle` takes no reset in test mode. Not
+       yet measured on a routed top
      - flat timing, `make flat-timing`
    * - antennas at partition and memory edges
      - the kit's antenna deck made stricter, so that a driver or diode

@@ -838,6 +838,19 @@ Later changes
      - the core reset's assertion reached `reg_ack` and the request level
        as data in `clk_reg` at any time, so the two could take different
        values at one edge and acknowledge an access twice or drop the next
+   * - `tic_top`, `tic_quad`, `tic_release`
+     - each quad registers `core_rst_n` on entry and takes it from a top
+       register of its own, one stage shorter at the top, so the quads
+       leave reset in the same cycle; each quad takes `eb_release` from a
+       copy of its own, loaded in the same cycle
+     - flat timing of run F17 missed setup by 0.316 ns at slow at the
+       register blocks' clock-gate enables, which one top register reached
+       through a top gate and the quad's input and fanout buffers
+   * - `tic_quad_capture`
+     - the falling-edge toggle takes no reset in test mode
+     - in `scan`, `rst_adc_n` reached its reset through the synchronizer's
+       bypass with half a `test_clk` cycle, and flat timing of run F17
+       missed its recovery by up to 3.68 ns at slow
 
 Each pair `q` has a 48-bit register `pair_word[q]` that holds the word of
 whichever of `u_memory_a<q>` and `u_memory_b<q>` is being read, or 0, and a

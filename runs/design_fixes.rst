@@ -568,3 +568,118 @@ model check passes too. Neither miss is fixed in run F17.
 Figures of flat timing that pass: `clk_core` skew across the block 0.684 ns
 at slow and 0.393 ns at fast (limit 0.8 ns), insertion from the block pin
 4.101 ns at slow, per-lane spread at most 0.295 ns at slow.
+
+Run F18
+-------
+
+Run F18 mends both flat-timing misses of run F17 and the reason that the
+partitions' views passed them.
+
+Causes and changes:
+
+- `func`: one top register, `quad_reset_pipe[1]`, drove `core_rst_n` of all
+  four partitions, and inside each the pin fanned out through an input
+  buffer and seven fanout buffers to every core register and to the
+  enables of the register blocks' clock gates, in one cycle. Each
+  partition now registers `core_rst_n` on entry (`reset_entry`), and the
+  top gives each partition a register of its own (`quad_reset_branch`),
+  one stage in front of it, so the partitions leave reset in the same
+  cycle as before. `test_mode` bypasses both, as it bypasses the
+  synchronizer. The one other net of the same kind, `eb_release`, now
+  comes to each partition from a copy of its own, loaded in the same
+  cycle.
+- `scan`: `fall_toggle`, the falling-edge register of the forwarded-clock
+  watch, took its asynchronous reset from `rst_adc_n` through the bypass,
+  so its recovery had half a `test_clk` cycle. It now takes no reset in
+  test mode (its reset is `rst_n | test_mode`) and is set by its chain. It
+  is the only falling-edge register with a reset.
+- Views: the partition's Liberty views were written in `func` only, where
+  `test_mode` holds the reset bypass off, so the top's `scan` sign-off,
+  which reads one view of a block per corner in both modes, had no arc of
+  `adc_rst_n` against the falling edge of `fwd_clk`. Their setup and hold
+  values also carried no derate, since the model writer sets the derates
+  aside, and were timed at no input slew. Each view is now merged from a
+  `func` and a `scan` session of its corner, with each check arc at the
+  larger value of the two modes. Its values are derated and timed at
+  0.5 ns of slew on every data input, and each data input carries that
+  slew as its `max_transition`, which binds the top's repair and sign-off.
+
+The testbench passes at both levels on the new RTL (sign-off's bench,
+coverage and mutants, `--only`), and the four-state check passes.
+
+Partition
+~~~~~~~~~
+
+The partition was built by make from synthesis (30,910 cells with
+buffers, 26,931 without). Its stages took 61 s (synthesis), 65 s (global
+placement), 53 s (placement), 116 s (clock tree), 125 s (global route),
+2,645 s (detailed route, no violation), 1,528 s (functional ECO, 38 cells
+added or resized) and 95 s (scan ECO). The flow's last report reads:
+
+.. code-block:: text
+
+   9_final: worst slack max 0.029 tns max 0.000 worst slack min 0.088 tns min 0.000
+
+The views of each corner, written in one session for each mode:
+
+.. code-block:: text
+
+   views: 681 setup and hold values derated, largest change +0.226 ns at {cfg_addr[5]} rise clk_core setup_rising
+   views: D checks set aside on 3120 scan flops in shift
+   views: build/tic_quad/tic_quad_slow_1p08V_125C.lib merged from func and scan, 21 values raised or added from scan, 145 inputs bounded to 0.5 ns
+
+The abstract differs from run F17's only in the antenna gate areas of 13
+pins. Sign-off (signoff 1.6d, whole run, --record) gives SIGNOFF PASS with
+29 checks (runs/signoff_tic_quad_f18.txt).
+
+.. list-table:: Partition view at slow, values in ns
+   :header-rows: 1
+
+   * - arc
+     - run F17
+     - run F18
+   * - `core_rst_n` setup, rising
+     - 2.371
+     - 2.599 (`scan` bypass)
+   * - `core_rst_n` hold, rising
+     - 0.042
+     - 0.435
+   * - `adc_rst_n` against `fwd_clk`, setup, rising
+     - 1.278
+     - 2.427 (`scan` bypass)
+   * - `adc_rst_n` against `fwd_clk`, falling edge
+     - no arc
+     - no arc (no reset in test mode)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run F17
+     - run F18
+   * - sign-off setup slack (ns)
+     - +0.090
+     - +0.096
+   * - sign-off hold slack (ns)
+     - +0.086
+     - +0.088
+   * - power at the workload (mW)
+     - 49.7
+     - 49.8
+   * - cell area (um2)
+     - 503,581
+     - 505,760
+
+Top
+~~~
+
+The top was started by make from synthesis on the partition's new views
+(14,689 cells with buffers). Placement read setup -0.29 ns, the clock tree
+stage 0.000 ns with hold +0.030 ns, and global routing (1,229 s) ended with
+no overflow at setup -0.048 ns and hold -0.245 ns, with 190 nets over the
+antenna ratio left for detailed routing. Detailed routing was stopped in
+its first pass (8,782 violations at 40%). The top of run F18 therefore has no routed
+database, no sign-off and no flat timing. Nothing was run on the top
+beyond global routing, and the `func` setup and `scan` recovery of the
+flat timing have not been measured on run F18. The last finished top is
+run F17, whose records stand above.

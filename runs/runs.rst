@@ -436,3 +436,23 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - sign-off routing, drc and lvs pass; the router's report still lists 5, at places the nets' wires no longer reach
      - 14,260
      - 524,832 (cells, sign-off)
+   * - F18
+     - `tic_quad`
+     - the RTL with the reset entry register and no test-mode reset on `fall_toggle`, built by make from synthesis; views merged from both modes, derated, at 0.5 ns input slew; SIGNOFF PASS, 29 checks (design_fixes.rst, run F18; signoff_tic_quad_f18.txt)
+     - +0.096 (sign-off)
+     - 0.000
+     - +0.088 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 26,931
+     - 505,760
+   * - F18
+     - `tic_top`
+     - built by make from synthesis on run F18's partition views; global route with no overflow (1,229 s); detailed routing stopped in its first pass; no sign-off (design_fixes.rst, run F18, top)
+     - -0.048 (global route)
+     - -0.053
+     - -0.245 (global route)
+     - 0
+     - not run
+     - 14,248
+     - not measured

@@ -9,31 +9,33 @@ in sample order. An estimator captures a calibration tone into eight SRAMs
 and computes every sub-ADC's offset, gain and skew. Each quad is handled by
 the hardened partition `tic_quad`, placed four times.
 
-![routed top level, run F17 (final database)](runs/tic_top_f17_final.png)
+![routed top level, run F17 (final database, the last finished top)](runs/tic_top_f17_final.png)
 
-**The top on the present RTL gives SIGNOFF OPEN, with flat timing still
-failing.** Two faults of the RTL of release 1.0 are fixed since (plan, RTL
-freeze, later changes): a forwarded clock whose rising edges stay at
-`clk_core`'s edge was taken for stopped, and the core reset reached the
-register port's acknowledge as data in `clk_reg`. On the fixed RTL the
-partition `tic_quad` gives SIGNOFF PASS with 29 checks in run F17
-(runs/signoff_tic_quad_f17.txt). The top, run F17 of `tic_top`, gives
-SIGNOFF OPEN with 30 checks passed and only the gate-level `tool:` row open
-(runs/signoff_tic_top_f17.txt, recorded in runs/signoff.csv), the same
-verdict as run F15 on the former RTL. The committed views of both levels are
-run F17's. The project's own flat timing across the hierarchy fails run
-F17's top at slow in two places that sign-off, which times the partitions
-through their Liberty views, passes (Open, below): clock-gate enables in two
-partitions at setup -0.316 ns in `func`, and the reset recovery of the
-forwarded-clock watch's falling-edge register at -3.680 ns in `scan`.
+**The present RTL is signed off at the partition, and its top is not yet
+laid out.** The partition `tic_quad` gives SIGNOFF PASS with 29 checks in
+run F18 (runs/signoff_tic_quad_f18.txt), and the committed partition views
+are run F18's. Run F18 of the top reached global routing with no overflow
+and has no routed database, so the top on the present RTL has neither
+sign-off nor flat timing. The last finished top is run F17 (commit
+077ff2e), on the RTL before the reset and view changes below: SIGNOFF OPEN
+with 30 checks passed and only the gate-level `tool:` row open
+(runs/signoff_tic_top_f17.txt), while the project's own flat timing failed
+it at slow in `func` setup (-0.316 ns, clock-gate enables behind the core
+reset) and in `scan` recovery (-3.680 ns, `fall_toggle`). The committed top
+views (views/tic_top*) are still run F17's, built on the former partition.
 
-The top's fix stage ran twice on run F17. Its first form left three Metal5
-shorts of two nets with the memory grid, which the incremental global route
-had kept on their old guides, and six read registers whose clock-pin slew
-was 0.242 ns at typical against 0.15 ns, hung on a leaf buffer in the next
-memory pair's gap; sign-off failed routing, lvs and clocks. The stage now
-gives such nets new guides round the macros in its second round and moves
-such a leaf to its registers (runs/design_fixes.rst, run F17, top).
+Since run F17, each partition registers `core_rst_n` on entry and takes it
+from a top register of its own, and takes `eb_release` from a copy of its
+own, so no reset or enable net spans the die to many endpoints in one
+cycle; the partitions leave reset in the same cycle as before.
+`fall_toggle` takes no reset in test mode, where the reset pin gave it half
+a `test_clk` cycle. The partition's Liberty views, which sign-off of the
+top reads in both modes, are now merged from both modes at the worse value
+of each check, carry the 5% derates in their check values, and are timed
+at 0.5 ns of input slew, which each data input's `max_transition` holds the
+top to. Run F17's views carried no arc of `scan` mode, no derate and no
+input slew, which is why the top's sign-off passed both misses
+(runs/design_fixes.rst, run F18).
 
 **Release 1.0 is commit 9c8fa2b (tag `v1.0`), with open items.** It rests on
 run R1, one `make signoff` from a clean checkout of that commit with an
@@ -43,9 +45,8 @@ byte equal to run F15's. It holds the two faults above.
 The items that are not met stand in signoff/pending with their figures:
 the gate-level `tool:` row, the top's starting utilization, the stricter
 antenna check, the gate-level run with the kit's cell models, and the
-testbench run `registers` at seed 3. The two flat-timing misses, which are
-the project's own check and no sign-off row, are listed with them (Open,
-below).
+testbench run `registers` at seed 3. The top's layout on the present RTL is
+listed with them (Open, below).
 
 ## Targets and results
 
@@ -54,25 +55,25 @@ below).
 | samples per core cycle | 16 | 16 | testbench, `test=workload` |
 | latency, each quad's own pin edge to output word | 24 cycles, all lanes of a slot in one word | 15.95 to 21.16 cycles, the most after a realignment, with all sixteen sub-ADCs of a slot in one word | testbench, every quad in all twelve runs at seeds 1 to 6 (runs/design_fixes.rst) |
 | every lane aligned, four forwarded clocks at different phases and duty cycles | required | passes | testbench, `test=phases` |
-| line and branch coverage, all runs | 90% | 100% and 100% at both levels | sign-off coverage, run F17 (partition) and the top's function check on the same RTL |
-| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at both levels | sign-off mutants, run F17 (partition) and the top's function check on the same RTL |
+| line and branch coverage, all runs | 90% | 100% and 100% at both levels | sign-off coverage, run F18 (partition) and the top's function check on the same RTL |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at both levels | sign-off mutants, run F18 (partition) and the top's function check on the same RTL |
 | partition utilization at the start of placement | 58% | 58.1% | floorplan check, run F17 |
 | top utilization at the start of placement | 52% | 55.9%, **missed** (listed in signoff/pending; the outline is the one frozen at the RTL freeze) | floorplan check, run F17 |
 | channels between partitions | at most 25 um | 20.16 um, no cells | floorplan check, run F17 |
-| partition setup and hold, routed, slow and fast corners, both modes | no violation | setup +0.090 ns, hold +0.086 ns | sign-off slack, run F17 |
-| partition, every sign-off check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off, run F17 |
+| partition setup and hold, routed, slow and fast corners, both modes | no violation | setup +0.096 ns, hold +0.088 ns | sign-off slack, run F18 |
+| partition, every sign-off check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off, run F18 |
 | partition static IR drop | 1.5% | 0.117% (1.4 mV), worst rail | sign-off ir, run F17 |
 | top static IR drop | 1.5% | 0.195% (2.3 mV), worst rail | sign-off ir, run F17 |
-| power at the workload, typical corner | none | partition 49.7 mW, top with partitions 234.65 mW | sign-off power, run F17 |
+| power at the workload, typical corner | none | partition 49.8 mW (run F18), top with partitions 234.65 mW (run F17) | sign-off power |
 | top routed | no overflow, no violation | sign-off routing, antenna, drc and lvs pass; the router's own report after the fix stage still lists 5 shorts at places where the nets' wires no longer run | sign-off, run F17; runs/design_fixes.rst |
 | top setup and hold, both modes | no violation | setup +0.010 ns, hold +0.017 ns over both modes and three corners; recovery and removal pass | sign-off slack, run F17 |
-| top setup and hold across the hierarchy | no violation | **missed** at slow: `func` setup -0.316 ns (12 clock-gate enables in two partitions), `scan` recovery -3.680 ns (`fall_toggle` in each partition); hold +0.017 ns | flat timing, run F17 (Open, below) |
+| top setup and hold across the hierarchy | no violation | **not measured** on the present RTL (the top of run F18 is not routed); run F17, on the former reset RTL, missed at slow: `func` setup -0.316 ns (12 clock-gate enables in two partitions), `scan` recovery -3.680 ns (`fall_toggle` in each partition) | flat timing, run F17 (Open, below) |
 | top, every sign-off check | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, gate-level simulation open as a `tool:` row | sign-off, run F17 |
 | per-lane arrival spread at the capture flops, both corners | 350 ps | all 16 lanes within, at most 0.295 ns at slow and 0.116 ns at fast | flat timing, run F17 |
 | `fwd_clk` insertion, `clk_core` insertion in a partition and from the pin | 2.7, 2.7, 4.6 ns | 1.015, 1.359, 4.101 ns at slow | flat timing, run F17 |
 | `clk_core` skew in a partition and across the block | 0.5, 0.8 ns | 0.233 ns; 0.684 ns at slow and 0.393 ns at fast | flat timing, run F17 |
-| partition cells (36,000 in the locked limits) | at most the limit | 26,918 without buffers, 30,874 with | synthesis, run F17 |
-| top's own cells (26,000 in the locked limits) | at most the limit | 14,260 without buffers, 14,698 with | synthesis, run F17 |
+| partition cells (36,000 in the locked limits) | at most the limit | 26,931 without buffers, 30,910 with | synthesis, run F18 |
+| top's own cells (26,000 in the locked limits) | at most the limit | 14,248 without buffers, 14,689 with | synthesis, run F18 |
 
 ## Status
 
@@ -80,28 +81,23 @@ Closed: the interface specification and plan, the design review table,
 the reference model and its vectors, the RTL of both levels, the testbench
 (12 runs, passing at both levels but for `registers` at seed 3, 100% line
 and branch coverage, every drawn mutant caught), constraints by level and
-mode, the flow to GDS with its ECO and fix stages, the sign-off of both
-levels on the present RTL (run F17; SIGNOFF OPEN at the top with only the
-gate-level `tool:` row), and the hand-off views of both levels.
+mode, the flow to GDS with its ECO and fix stages, the partition's sign-off
+on the present RTL (run F18, SIGNOFF PASS) and its views.
 
-Not done: the release of the present RTL. Its two misses in flat timing
-are open (below). The run records are in runs/design_fixes.rst and the run
-table in runs/runs.rst.
+Not done: the top's layout, sign-off, flat timing and views on the present
+RTL, and the release of the present RTL. The run records are in
+runs/design_fixes.rst and the run table in runs/runs.rst.
 
 Open, not a sign-off row:
-- Flat timing across the hierarchy (`make flat-timing`, sign-off's
-  parasitics of both levels) fails run F17 at slow in two of its four
-  sessions. In `func`, 12 enables of the register blocks' clock gates in
-  `u_quad3` and `u_quad2` miss setup, worst at lane 1's offset gate in
-  `u_quad3` (-0.316 ns). Their path starts at the top's `quad_reset_pipe[1]`, whose
-  top-level gate `_14238_` (`sg13g2_o21ai_1`) drives 0.143 pF at a slew of
-  2.135 ns to a repair buffer. In `scan`, the reset recovery of each
-  partition's `fall_toggle`, the falling-edge register of the
-  forwarded-clock watch that the RTL fix added, misses by 3.09 to 3.68 ns:
-  `rst_adc_n`, at 16 ns of input delay on `test_clk`, has half a cycle to
-  the falling edge, and the partition's hold delay cells on that input take
-  2.4 ns of it. Sign-off passes both through the partitions' Liberty views,
-  and the model check passes. Neither is fixed yet.
+- The top of run F18 was built by make from synthesis on the partition's
+  new views and reached global routing with no overflow (setup -0.048 ns,
+  hold -0.245 ns before the ECO stages); its detailed routing was stopped
+  in the first pass. The flat timing misses of run F17 (`func` setup
+  -0.316 ns at the clock-gate enables behind `core_rst_n`, `scan` recovery
+  -3.680 ns at `fall_toggle`) are mended in the RTL and in the partition's
+  views, but flat timing has not been run on a top with those changes. The
+  rows of the table above that name run F17 for the top are that run's, on
+  the former RTL.
 
 Open, each standing in signoff/pending:
 - The top's gate-level simulation is an open `tool:` row: the sign-off
@@ -201,9 +197,9 @@ each level's sign-off holds them equal to the built ones (`rebuilt`).
 | GDS | build/views/tic_top.gds (partitions and memories merged) |
 | netlist | build/views/tic_top.v, build/views/tic_quad.v |
 | parasitics | build/views/tic_top_CORNER.spef, build/views/tic_quad_CORNER.spef |
-| top abstract | build/views/tic_top.lef (committed as views/tic_top.lef, run F17) |
-| top timing | build/views/tic_top_CORNER.lib (`func`), build/views/tic_top_scan_CORNER.lib (`scan`), committed under views/ (run F17) |
-| partition abstract and timing | views/tic_quad.lef, views/tic_quad_CORNER.lib (committed) |
+| top abstract | build/views/tic_top.lef (committed as views/tic_top.lef, run F17, on the former RTL) |
+| top timing | build/views/tic_top_CORNER.lib (`func`), build/views/tic_top_scan_CORNER.lib (`scan`), committed under views/ (run F17, on the former RTL and partition) |
+| partition abstract and timing | views/tic_quad.lef, views/tic_quad_CORNER.lib (committed, run F18; each timing view serves both modes, at the worse value of each check) |
 | constraints | constraints/LEVEL.MODE.sdc for `func` and `scan` |
 
 ## Layout of the repository
