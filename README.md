@@ -102,8 +102,8 @@ Open, not a sign-off row:
 Open, each standing in signoff/pending:
 - The top's gate-level simulation is an open `tool:` row: the sign-off
   command's gate-level build never opens the estimator's two clock gates,
-  so four calibration tests hang (signoff 1.6d, every run from F4 to R1 and
-  run F17).
+  so four calibration tests hang (signoff 1.6d, every run from F4 to R1,
+  run F17, and run F18's synthesized top netlist).
   The command's own gate-level build passes the other eight tests. The
   project's own gate-level run stands in for it: scripts/gate_sim.sh, with
   cell models written from the kit's Liberty and the clock gates kept as
