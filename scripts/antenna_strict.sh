@@ -67,13 +67,20 @@ echo "antenna_strict: $gds read in $((SECONDS - start)) s"
 
 # every marker is a violation; gates are counted once, at their worst
 # cumulative ratio over all layers
-python3 - "$out/antenna.lyrdb" "$out/gates.txt" "$tolerated" << 'PYTHON'
+# A miss that signoff/pending lists under antenna_strict.TOP is OPEN, with
+# its figures, and a listed top that passes fails the check, so that the row
+# stands only while its miss does.
+pending=${PENDING:-signoff/pending}
+listed=0
+[ -f "$pending" ] && grep -q "^antenna_strict\.$top[[:space:]]" "$pending" && listed=1
+python3 - "$out/antenna.lyrdb" "$out/gates.txt" "$tolerated" "$listed" "$pending" "$top" << 'PYTHON'
 import re
 import sys
 import xml.etree.ElementTree as ET
 
 report, listing = sys.argv[1], sys.argv[2]
 tolerated = float(sys.argv[3])
+listed, pending, top = sys.argv[4] == "1", sys.argv[5], sys.argv[6]
 try:
     root = ET.parse(report).getroot()
 except (OSError, ET.ParseError) as error:
@@ -126,7 +133,14 @@ if kept:
     print(f"antenna_strict: {kept} gate shapes over 200 and tolerated, cumulative metal ratio at most {worst:.1f} against {tolerated:g}")
 if failing:
     worst = max(gates[key] for key in failing)
-    print(f"antenna_strict: FAIL {len(failing)} gate shapes over a limit, worst cumulative metal ratio {worst:.1f} (list in {listing})")
+    figures = f"{len(failing)} gate shapes over a limit, worst cumulative metal ratio {worst:.1f} (list in {listing})"
+    if listed:
+        print(f"antenna_strict: OPEN {figures}, listed in {pending} as antenna_strict.{top}")
+        sys.exit(0)
+    print(f"antenna_strict: FAIL {figures}")
+    sys.exit(1)
+if listed:
+    print(f"antenna_strict: FAIL no gate over a limit, but {pending} lists antenna_strict.{top} as a miss")
     sys.exit(1)
 print("antenna_strict: PASS no gate over a limit" + (f" beyond the {kept} tolerated" if kept else ""))
 PYTHON

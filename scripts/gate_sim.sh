@@ -283,8 +283,37 @@ if [ $selftest -eq 1 ]; then
   exit 1
 fi
 
-if [ $passed -eq $runs ]; then
+# A run that signoff/pending lists as a miss (bench.TEST.seedN, with the
+# Liberty models) is OPEN when its testbench reports a failure, and fails the
+# check when it passes, so that a row stands only while its miss does. A
+# crash, a timeout or a run with no verdict is never open.
+pending=${PENDING:-signoff/pending}
+listed() {
+  [ $models = liberty ] && [ -f "$pending" ] && grep -q "^bench\.$1\.seed$2[[:space:]]" "$pending"
+}
+open=0
+unlisted=0
+for netlist in $netlists; do
+  for test in $tests; do
+    for seed in $seeds; do
+      name=${netlist}_${test}_seed$seed
+      listed "$test" "$seed" || continue
+      if grep -q '^gate_sim: PASS' "$out/$name.verdict" 2> /dev/null; then
+        echo "gate_sim: FAIL $netlist $test seed $seed passes, but $pending lists bench.$test.seed$seed as a miss"
+        unlisted=$((unlisted + 1))
+      elif grep -q "^gate_sim: FAIL $netlist $test seed $seed, BENCH FAIL" "$out/$name.verdict" 2> /dev/null; then
+        echo "gate_sim: OPEN $netlist $test seed $seed, $(grep -m1 -E '^BENCH FAIL' "$out/$name.log") (listed in $pending as bench.$test.seed$seed)"
+        open=$((open + 1))
+      fi
+    done
+  done
+done
+if [ $passed -eq $runs ] && [ $unlisted -eq 0 ]; then
   echo "gate_sim: PASS $passed of $runs runs ($models models, seeds $seeds)"
+  exit 0
+fi
+if [ $((passed + open)) -eq $runs ] && [ $unlisted -eq 0 ]; then
+  echo "gate_sim: OPEN $passed of $runs runs pass, $open fail only as listed in $pending ($models models, seeds $seeds)"
   exit 0
 fi
 echo "gate_sim: FAIL $passed of $runs runs pass ($models models, seeds $seeds)"

@@ -23,11 +23,13 @@ step() {
   fi
 }
 
-# a whole sign-off run, recorded in runs/signoff.csv, whose last line is the verdict
+# a whole sign-off run, recorded in runs/signoff.csv, whose last line is the
+# verdict: SIGNOFF PASS, or SIGNOFF OPEN where all that failed stands in
+# signoff/pending (the summary then shows the step as open)
 signoff_level() {
   local level=$1
   signoff run "signoff/$level.toml" --record --out "build/signoff/$level" || true
-  tail -n 1 "$out/signoff_$level.log" | grep -q '^SIGNOFF PASS'
+  tail -n 1 "$out/signoff_$level.log" | grep -qE '^SIGNOFF (PASS|OPEN)'
 }
 
 # The top's stages up to the fix stage read the partition's committed views,
@@ -78,6 +80,10 @@ wait $flat $final_sims $antenna
 steps="synth_tic_quad flow_tic_quad signoff_tic_quad synth_tic_top gate_sim_synth route_tic_top flow_tic_top parasitics_tic_top
   views_extracted signoff_tic_top gate_sim_final antenna_strict floorplan_tic_quad floorplan_tic_top xcheck scan_shift
   views flat_timing model_check"
+# A step that ended well but printed an OPEN line (a miss that signoff/pending
+# lists, with its figures) is open, and its OPEN lines follow it. Only steps
+# that are ok or open leave make signoff with status 0.
+open_lines='^(SIGNOFF OPEN|OPEN |[a-z_]+: OPEN )'
 echo
 for name in $steps; do
   if [ -f "$out/$name.result" ]; then
@@ -88,9 +94,17 @@ for name in $steps; do
   case $name in
     signoff_*) outcome="$outcome: $(tail -n 1 "$out/$name.log")" ;;
   esac
+  if [ "${outcome%% *}" = ok ] && grep -qE "$open_lines" "$out/$name.log"; then
+    outcome="open${outcome#ok}"
+  fi
   printf '%-20s %s\n' "$name" "$outcome"
+  if [ "${outcome%% *}" = open ]; then
+    grep -E "$open_lines" "$out/$name.log" | grep -v '^SIGNOFF' | sed 's/^/    /'
+  fi
 done | tee "$out/summary.txt"
 status=0
-grep -qv '^\S*\s*ok' "$out/summary.txt" && status=1
+grep -E '^\S+ ' "$out/summary.txt" | grep -qvE '^\S+\s+(ok|open) ' && status=1
+opened=$(grep -cE '^\S+\s+open ' "$out/summary.txt")
+[ "$opened" -gt 0 ] && echo "$opened steps open on misses listed in signoff/pending" | tee -a "$out/summary.txt"
 echo "wall time $((SECONDS - begin)) s" | tee -a "$out/summary.txt"
 exit $status
