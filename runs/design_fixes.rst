@@ -673,13 +673,35 @@ pins. Sign-off (signoff 1.6d, whole run, --record) gives SIGNOFF PASS with
 Top
 ~~~
 
-The top was started by make from synthesis on the partition's new views
-(14,689 cells with buffers). Placement read setup -0.29 ns, the clock tree
-stage 0.000 ns with hold +0.030 ns, and global routing (1,229 s) ended with
-no overflow at setup -0.048 ns and hold -0.245 ns, with 190 nets over the
-antenna ratio left for detailed routing. Detailed routing was stopped in
-its first pass (8,782 violations at 40%). The top of run F18 therefore has no routed
-database, no sign-off and no flat timing. Nothing was run on the top
-beyond global routing, and the `func` setup and `scan` recovery of the
-flat timing have not been measured on run F18. The last finished top is
-run F17, whose records stand above.
+The top is built by make from synthesis on the partition's views of run
+F18 (14,689 cells with buffers). Placement reads setup -0.29 ns, the clock
+tree stage 0.000 ns with hold +0.030 ns, and global routing (1,234 s) ends
+with no overflow at setup -0.048 ns and hold -0.245 ns, with 190 nets over
+the antenna ratio left for detailed routing. These counts and slacks came out equal
+in two builds from an empty build folder on two machines.
+
+In the second build, detailed routing ran to its end by make (10,858 s):
+44,422 violations after its first pass, 26 after its tenth, 11 at the end
+of its 64 passes, then three rounds of antenna repair (186, 27 and 1 nets),
+each followed by detailed routing again. The stage ends with 31 router
+violations, all Metal5 shorts between four signal nets and VDD in one
+patch at x 3,291 to 3,337 um and y 267 to 272 um, and one net over the
+antenna ratio. The ECO stages take the nets at the router's violations off
+and route them again. The functional ECO by make starts from setup
+-1.141 ns (424 endpoints, the worst at the estimator's `slot` and
+`memory_address` registers) and hold -0.075 ns on its own extraction of
+the routed database. Its first round added or resized 265 cells and routed
+688 nets again, and its detailed routing stood at 7 violations when the
+run was stopped. The scan ECO, fix and final stages were not run.
+
+The partition, built again by make in the same build, equals run F18: its
+LEF and its three Liberty views are byte for byte the committed ones, and
+its whole sign-off run (signoff 1.6d, --record) gives SIGNOFF PASS with 29
+checks and the same figures (setup +0.095553 ns, hold +0.087853 ns,
+49.776 mW).
+
+The top of run F18 therefore has no final database, no sign-off and no
+flat timing, and the `func` setup and `scan` recovery across the hierarchy
+have not been measured on the present RTL. The last finished top is
+run F17, whose records stand above. runs/signoff.csv holds no top figures
+until a finished top is signed off with `--record`.

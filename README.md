@@ -9,38 +9,45 @@ in sample order. An estimator captures a calibration tone into eight SRAMs
 and computes every sub-ADC's offset, gain and skew. Each quad is handled by
 the hardened partition `tic_quad`, placed four times.
 
-![routed top level, run F17 (final database, the last finished top)](runs/tic_top_f17_final.png)
+![routed top level of run F17, on the former RTL, the last top laid out](runs/tic_top_f17_final.png)
 
-**The present RTL is signed off at the partition, and its top is not yet
-laid out.** The partition `tic_quad` gives SIGNOFF PASS with 29 checks in
-run F18 (runs/signoff_tic_quad_f18.txt), and the committed partition views
-are run F18's. Run F18 of the top reached global routing with no overflow
-and has no routed database, so the top on the present RTL has neither
-sign-off nor flat timing. The last finished top is run F17 (commit
-077ff2e), on the RTL before the reset and view changes below: SIGNOFF OPEN
-with 30 checks passed and only the gate-level `tool:` row open
-(runs/signoff_tic_top_f17.txt), while the project's own flat timing failed
-it at slow in `func` setup (-0.316 ns, clock-gate enables behind the core
-reset) and in `scan` recovery (-3.680 ns, `fall_toggle`). The committed top
-views (views/tic_top*) are still run F17's, built on the former partition.
+**The partition is signed off on the present RTL; the top is not yet laid
+out on it.**
 
-Since run F17, each partition registers `core_rst_n` on entry and takes it
-from a top register of its own, and takes `eb_release` from a copy of its
-own, so no reset or enable net spans the die to many endpoints in one
-cycle; the partitions leave reset in the same cycle as before.
-`fall_toggle` takes no reset in test mode, where the reset pin gave it half
-a `test_clk` cycle. The partition's Liberty views, which sign-off of the
-top reads in both modes, are now merged from both modes at the worse value
-of each check, carry the 5% derates in their check values, and are timed
-at 0.5 ns of input slew, which each data input's `max_transition` holds the
-top to. Run F17's views carried no arc of `scan` mode, no derate and no
-input slew, which is why the top's sign-off passed both misses
-(runs/design_fixes.rst, run F18).
+- `tic_quad` gives SIGNOFF PASS with 29 checks (run F18,
+  runs/signoff_tic_quad_f18.txt). The committed partition views
+  (views/tic_quad*) are run F18's.
+- `tic_top` has no final database on the present RTL, and so no sign-off,
+  flat timing, model check, gate-level run of its routed netlist or views.
+  runs/signoff.csv holds the partition's figures only. Run F18 of the top,
+  built by make from a clean build folder, ends global routing with no
+  overflow and detailed routing with 31 router violations, which its ECO
+  stages route again. It was stopped in its functional ECO, and its scan
+  ECO, fix and final stages were not run.
+- The committed top views (views/tic_top*) are run F17's, on the former RTL
+  and partition. The top's sign-off holds them equal to the views that
+  `make signoff` rebuilds (`rebuilt`), so that check fails until a finished
+  top on the present RTL replaces them.
+- Run F17 (commit 077ff2e), on the former RTL, is the last top laid out:
+  SIGNOFF OPEN with 30 checks passed and only the gate-level `tool:` row
+  open (runs/signoff_tic_top_f17.txt). The project's flat timing failed it
+  at slow in `func` setup (-0.316 ns, clock-gate enables behind the core
+  reset) and in `scan` recovery (-3.680 ns, `fall_toggle`).
+
+In the present RTL each partition registers `core_rst_n` on entry and
+takes it from a top register of its own, and takes `eb_release` from a
+copy of its own, so no reset or enable net spans the die to many endpoints
+in one cycle. `fall_toggle` takes no reset in test mode. The partition's
+Liberty views, which the top's sign-off reads in both modes, are merged
+from both modes at the worse value of each check, carry the 5% derates in
+their check values, and are timed at 0.5 ns of input slew, which each data
+input's `max_transition` holds the top to (runs/design_fixes.rst, run F18).
 
 **Release 1.0 is commit 9c8fa2b (tag `v1.0`), with open items.** It rests on
 run R1, one `make signoff` from a clean checkout of that commit with an
 empty build folder (runs/release.rst), whose databases came out byte for
-byte equal to run F15's. It holds the two faults above.
+byte equal to run F15's. Its RTL and partition views have the two faults
+behind run F17's flat-timing misses.
 
 The items that are not met stand in signoff/pending with their figures:
 the gate-level `tool:` row, the top's starting utilization, the stricter
@@ -67,7 +74,7 @@ listed with them (Open, below).
 | power at the workload, typical corner | none | partition 49.8 mW (run F18), top with partitions 234.65 mW (run F17) | sign-off power |
 | top routed | no overflow, no violation | sign-off routing, antenna, drc and lvs pass; the router's own report after the fix stage still lists 5 shorts at places where the nets' wires no longer run | sign-off, run F17; runs/design_fixes.rst |
 | top setup and hold, both modes | no violation | setup +0.010 ns, hold +0.017 ns over both modes and three corners; recovery and removal pass | sign-off slack, run F17 |
-| top setup and hold across the hierarchy | no violation | **not measured** on the present RTL (the top of run F18 is not routed); run F17, on the former reset RTL, missed at slow: `func` setup -0.316 ns (12 clock-gate enables in two partitions), `scan` recovery -3.680 ns (`fall_toggle` in each partition) | flat timing, run F17 (Open, below) |
+| top setup and hold across the hierarchy | no violation | **not measured** on the present RTL (the top of run F18 has no final database); run F17, on the former reset RTL, missed at slow: `func` setup -0.316 ns (12 clock-gate enables in two partitions), `scan` recovery -3.680 ns (`fall_toggle` in each partition) | flat timing, run F17 (Open, below) |
 | top, every sign-off check | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, gate-level simulation open as a `tool:` row | sign-off, run F17 |
 | per-lane arrival spread at the capture flops, both corners | 350 ps | all 16 lanes within, at most 0.295 ns at slow and 0.116 ns at fast | flat timing, run F17 |
 | `fwd_clk` insertion, `clk_core` insertion in a partition and from the pin | 2.7, 2.7, 4.6 ns | 1.015, 1.359, 4.101 ns at slow | flat timing, run F17 |
@@ -81,29 +88,45 @@ Closed: the interface specification and plan, the design review table,
 the reference model and its vectors, the RTL of both levels, the testbench
 (12 runs, passing at both levels but for `registers` at seed 3, 100% line
 and branch coverage, every drawn mutant caught), constraints by level and
-mode, the flow to GDS with its ECO and fix stages, the partition's sign-off
-on the present RTL (run F18, SIGNOFF PASS) and its views.
+mode, the partition's flow to GDS and its sign-off on the present RTL (run
+F18, SIGNOFF PASS) and its views.
 
-Not done: the top's layout, sign-off, flat timing and views on the present
-RTL, and the release of the present RTL. The run records are in
-runs/design_fixes.rst and the run table in runs/runs.rst.
+Not done: the top's layout, sign-off, flat timing, model check, gate-level
+run of its routed netlist, stricter antenna check and views on the present
+RTL, and the release of the present RTL. The top's ECO, fix and final
+stages have not been seen to end on the present RTL. The run records are
+in runs/design_fixes.rst and the run table in runs/runs.rst.
+
+`make signoff` from a clean checkout of the present RTL has not been run
+to its end here. Its steps, as far as they were run one by one from an
+empty build folder: both syntheses and the partition's flow end, the
+partition's sign-off gives SIGNOFF PASS with the figures of
+runs/signoff.csv, and the gate-level stand-in on the synthesized netlists
+is open only on `registers` at seed 3. The top's steps after its
+routing are not known to end, and every step that reads the top's final
+database (its sign-off, views, flat timing, model check, gate-level run of
+the routed netlist and stricter antenna check) fails while there is none.
 
 Open, not a sign-off row:
-- The top of run F18 was built by make from synthesis on the partition's
-  new views and reached global routing with no overflow (setup -0.048 ns,
-  hold -0.245 ns before the ECO stages); its detailed routing was stopped
-  in the first pass. The flat timing misses of run F17 (`func` setup
-  -0.316 ns at the clock-gate enables behind `core_rst_n`, `scan` recovery
-  -3.680 ns at `fall_toggle`) are mended in the RTL and in the partition's
-  views, but flat timing has not been run on a top with those changes. The
-  rows of the table above that name run F17 for the top are that run's, on
-  the former RTL.
+- The top of run F18, built by make from an empty build folder on the
+  partition's views, ends global routing with no overflow (setup
+  -0.048 ns, hold -0.245 ns) and detailed routing with 31 router
+  violations, all Metal5 shorts in one patch, and one net over the
+  antenna ratio (10,858 s). Its functional ECO starts from setup
+  -1.141 ns on the routed parasitics (the estimator's `slot` and
+  `memory_address` registers) and hold -0.075 ns, and was stopped in its
+  first round, so the scan ECO, fix and final stages have not been run. Flat timing has not been run on a
+  top with the present RTL, so its `func` setup and `scan` recovery across
+  the hierarchy, which run F17 missed at slow (-0.316 ns at the clock-gate
+  enables behind `core_rst_n`, -3.680 ns at `fall_toggle`), are not
+  measured. The rows of the table above that name run F17 for the top are
+  that run's, on the former RTL.
 
 Open, each standing in signoff/pending:
 - The top's gate-level simulation is an open `tool:` row: the sign-off
   command's gate-level build never opens the estimator's two clock gates,
   so four calibration tests hang (signoff 1.6d, every run from F4 to R1,
-  run F17, and run F18's synthesized top netlist).
+  run F17, and twice on run F18's synthesized top netlist).
   The command's own gate-level build passes the other eight tests. The
   project's own gate-level run stands in for it: scripts/gate_sim.sh, with
   cell models written from the kit's Liberty and the clock gates kept as
@@ -169,11 +192,11 @@ The test command is `make ci`. `.ci/run` installs what it can and calls it.
 | command | does |
 |---|---|
 | `make ci` | sign-off lock, design, testbench, coverage and mutants at both levels; both levels through placement with the early sign-off; the floorplan check, the scan shift simulation, the four-state reset check and the gate-level stand-in's twelve runs on the synthesized netlists at seed 1, each with its bad-input self-test, and the flat timing script's self-test |
-| `make signoff` | rebuilds `tic_quad` and `tic_top` to GDS side by side (the top's stages up to the fix stage against the partition's committed views, its final stage after the partition's), runs `signoff run --record` on each level, the gate-level stand-in on both netlists, the other own checks, the hand-off views (first from sign-off's extraction, then from the whole run) and the model check, side by side where they can, and writes build/signoff_summary/summary.txt with the wall time |
+| `make signoff` | rebuilds `tic_quad` and `tic_top` to GDS side by side (the top's stages up to the fix stage against the partition's committed views, its final stage after the partition's), runs `signoff run --record` on each level, the gate-level stand-in on both netlists, the other own checks, the hand-off views (first from sign-off's extraction, then from the whole run) and the model check, side by side where they can, and writes build/signoff_summary/summary.txt with the wall time. Each step is ok, open or FAIL: open where the step fails only on misses that signoff/pending lists (SIGNOFF OPEN, or the own checks' OPEN lines, which the summary repeats with their figures). It exits with status 0 only when no step fails |
 | `make quad`, `make top` | the flow to GDS (build/LEVEL/9_final.gds, .odb, .def, .v, .spef and the picture); for the partition also its LEF and one Liberty view per corner. The top is placed and routed against the partition's views under views/, which the partition's sign-off holds equal to the rebuilt ones |
 | `make top-place` | both levels through placement, with the partition's views from its placement |
-| `make scan-shift`, `make flat-timing`, `make gate-sim` | the own checks on the built levels: a pattern through every scan chain, flat timing across the hierarchy with lane spread, clock insertion and skew, and the testbench's twelve runs on the top's synthesized and routed netlists from three random starts (the stand-in for sign-off's gate-level simulation; `MODELS=kit` takes the kit's Verilog models, and `PROBE=1` then adds the diagnostics of their reset path, which judge nothing) |
-| `make antenna-strict` | the kit's antenna deck made stricter at partition and memory edges, on the top's merged layout, tolerating cumulative metal ratios up to 220 (an own check; fails on runs R1 and F17, see Open) |
+| `make scan-shift`, `make flat-timing`, `make gate-sim` | the own checks on the built levels: a pattern through every scan chain, flat timing across the hierarchy with lane spread, clock insertion and skew, and the testbench's twelve runs on the top's synthesized and routed netlists from three random starts (the stand-in for sign-off's gate-level simulation; `MODELS=kit` takes the kit's Verilog models, and `PROBE=1` then adds the diagnostics of their reset path, which judge nothing). A run that signoff/pending lists as `bench.TEST.seedN` is OPEN where the testbench fails it, and fails the check where it passes; a crash or timeout always fails |
+| `make antenna-strict` | the kit's antenna deck made stricter at partition and memory edges, on the top's merged layout, tolerating cumulative metal ratios up to 220 (an own check; runs R1 and F17 fail it, see Open). With the row `antenna_strict.tic_top` in signoff/pending its failure is printed as OPEN with its figures, and a pass fails the check until the row goes |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make xcheck` | four-state Icarus simulation of the synthesized levels: every control output known after reset |
 | `make pictures` | scales the routed pictures into runs/ |
