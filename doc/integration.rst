@@ -22,8 +22,8 @@ and takes it, and `eb_release`, from top registers of its own, and
 `fall_toggle` takes no reset in test mode. No port, pin, budget or cycle of
 the interface specification changes. On this RTL the partition is laid out
 and signed off in run F18 (SIGNOFF PASS, 29 checks), and its views under
-views/ are run F18's. The top of run F18 is routed but has not been
-through its ECO, fix and final stages, so it has no sign-off, and the top's
+views/ are run F18's. The top of run F18 is routed and through its ECO
+stages, but its fix stage stops with an error, so it has no sign-off, and the top's
 views under views/ and the figures of this document are run F17's, on the
 former partition, unless a table or sentence names another run.
 

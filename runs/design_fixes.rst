@@ -691,8 +691,16 @@ and route them again. The functional ECO by make starts from setup
 -1.141 ns (424 endpoints, the worst at the estimator's `slot` and
 `memory_address` registers) and hold -0.075 ns on its own extraction of
 the routed database. Its first round added or resized 265 cells and routed
-688 nets again, and its detailed routing stood at 7 violations when the
-run was stopped. The scan ECO, fix and final stages were not run.
+688 nets again and ended at setup -0.538 ns; its second round, 30 cells
+and 149 nets, ended at setup -0.659 ns (tns -0.919 ns), hold +0.052 ns and
+35 router violations (8,700 s in all). The scan ECO (1,068 s) ended at
+setup +0.157 ns and hold +0.052 ns in `scan`, with 5 router violations.
+The fix stage's first round ended at setup -0.651 ns, the worst end
+`u_estimator.u_dft.real_product[23]`, which useful skew left (8 buffers
+wanted). Its second round stopped with an error, `8_eco_fix: a pin of
+net6782 lies in a gcell over a macro`, raised where the stage writes new
+guides round the macros for a net at a router violation. That error stops
+`make signoff`'s top steps, and no final stage ran.
 
 The partition, built again by make in the same build, equals run F18: its
 LEF and its three Liberty views are byte for byte the committed ones, and

@@ -448,7 +448,7 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - 505,760
    * - F18
      - `tic_top`
-     - built by make from synthesis on run F18's partition views, twice from an empty build folder with equal figures up to global routing (no overflow, 1,229 and 1,234 s); in the second build detailed routing by make (10,858 s, 31 Metal5 shorts in one patch, 1 net over the antenna ratio) and a functional ECO by make from setup -1.141 ns and hold -0.075 ns on the routed parasitics, stopped in its first round (265 cells added or resized, 7 router violations in its detailed routing); no sign-off (design_fixes.rst, run F18, top)
+     - built by make from synthesis on run F18's partition views, twice from an empty build folder with equal figures up to global routing (no overflow, 1,229 and 1,234 s); in the second build detailed routing by make (10,858 s, 31 Metal5 shorts in one patch, 1 net over the antenna ratio) and functional ECO by make (8,700 s, setup -1.141 to -0.659 ns, hold -0.075 to +0.052 ns, 35 router violations), scan ECO (1,068 s, 5 router violations); the fix stage stops with an error in its second round (a pin of net6782 in a gcell over a macro), so no final stage; no sign-off (design_fixes.rst, run F18, top)
      - -0.048 (global route)
      - -0.053
      - -0.245 (global route)

@@ -22,8 +22,12 @@ out on it.**
   runs/signoff.csv holds the partition's figures only. Run F18 of the top,
   built by make from a clean build folder, ends global routing with no
   overflow and detailed routing with 31 router violations, which its ECO
-  stages route again. It was stopped in its functional ECO, and its scan
-  ECO, fix and final stages were not run.
+  stages route again. Its functional ECO ends at setup -0.659 ns and hold
+  +0.052 ns, its scan ECO at +0.157 ns and +0.052 ns in `scan`. Its fix
+  stage stops with an error in its second round (`a pin of net6782 lies in
+  a gcell over a macro`, where the stage writes new guides for a net at a
+  router violation), so the top's steps of `make signoff` fail there and
+  no final stage runs.
 - The committed top views (views/tic_top*) are run F17's, on the former RTL
   and partition. The top's sign-off holds them equal to the views that
   `make signoff` rebuilds (`rebuilt`), so that check fails until a finished
@@ -93,8 +97,8 @@ F18, SIGNOFF PASS) and its views.
 
 Not done: the top's layout, sign-off, flat timing, model check, gate-level
 run of its routed netlist, stricter antenna check and views on the present
-RTL, and the release of the present RTL. The top's ECO, fix and final
-stages have not been seen to end on the present RTL. The run records are
+RTL, and the release of the present RTL. The top's fix stage stops with an
+error on the present RTL (Open, below), so no final stage runs. The run records are
 in runs/design_fixes.rst and the run table in runs/runs.rst.
 
 `make signoff` from a clean checkout of the present RTL has not been run
@@ -102,8 +106,8 @@ to its end here. Its steps, as far as they were run one by one from an
 empty build folder: both syntheses and the partition's flow end, the
 partition's sign-off gives SIGNOFF PASS with the figures of
 runs/signoff.csv, and the gate-level stand-in on the synthesized netlists
-is open only on `registers` at seed 3. The top's steps after its
-routing are not known to end, and every step that reads the top's final
+is open only on `registers` at seed 3. The top's fix stage stops
+with an error, and every step that reads the top's final
 database (its sign-off, views, flat timing, model check, gate-level run of
 the routed netlist and stricter antenna check) fails while there is none.
 
@@ -112,10 +116,13 @@ Open, not a sign-off row:
   partition's views, ends global routing with no overflow (setup
   -0.048 ns, hold -0.245 ns) and detailed routing with 31 router
   violations, all Metal5 shorts in one patch, and one net over the
-  antenna ratio (10,858 s). Its functional ECO starts from setup
-  -1.141 ns on the routed parasitics (the estimator's `slot` and
-  `memory_address` registers) and hold -0.075 ns, and was stopped in its
-  first round, so the scan ECO, fix and final stages have not been run. Flat timing has not been run on a
+  antenna ratio (10,858 s). Its functional ECO (8,700 s, two
+  rounds) takes setup from -1.141 ns (the estimator's `slot` and
+  `memory_address` registers) to -0.659 ns and hold from -0.075 to
+  +0.052 ns, with 35 router violations; its scan ECO (1,068 s) ends with 5.
+  The fix stage's first round ends at -0.651 ns
+  (`u_estimator.u_dft.real_product[23]`), and its second round stops with
+  the error above, so no final database exists. Flat timing has not been run on a
   top with the present RTL, so its `func` setup and `scan` recovery across
   the hierarchy, which run F17 missed at slow (-0.316 ns at the clock-gate
   enables behind `core_rst_n`, -3.680 ns at `fall_toggle`), are not
