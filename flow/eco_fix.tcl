@@ -354,6 +354,57 @@ proc size_electrical {} {
 
 # A memory pin that its driver cannot reach with a sharp edge gets a buffer
 # of its own beside it, which takes the pin off the long wire.
+# A gate on a failing setup path that still has drive 1 once sizing is done
+# (the kit's xor2 and xnor2 come in one size only) and drives a long wire
+# takes a buffer beside its output, which drives the wire and the loads in
+# its place. In run F18 the top's worst path ended in an sg13g2_xor2_1 that
+# drove 0.176 pF of wire over 490 um to its one load, at 2.25 ns of slew and
+# 1.79 ns of delay at slow. The new nets have no parasitics until the round
+# is routed and extracted, so the round's own timing shows the gain.
+set long_wire_cap 0.05
+set long_wire_buffer sg13g2_buf_4
+proc buffer_long_wires {margin} {
+  global stage block dbu long_wire_cap long_wire_buffer round
+  set scene [sta::find_scene slow]
+  set drivers {}
+  foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[clocked $cell] || ![regexp {_1$} [get_property $cell ref_name]]} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set wire [expr {[$net wire_capacitance $scene max] * 1e12}]
+      if {$wire > $long_wire_cap} {
+        dict set drivers [get_full_name $pin] [list $pin [get_full_name $cell] [get_property $pin lib_pin_name] \
+          $wire [get_property $end slack]]
+      }
+    }
+  }
+  set index 0
+  foreach name [dict keys $drivers] {
+    lassign [dict get $drivers $name] pin cell_name pin_name wire slack
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set box [[[$block findInst $cell_name] findITerm $pin_name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $long_wire_buffer -net $net -load_pins $loads -location [list $x $y] \
+      -buffer_name long_wire${round}_$index -net_name long_wire${round}_${index}_net
+    puts [format "%s: long wire: %s drives %.4f pF of wire on a path at %.3f ns, a buffer at (%.2f, %.2f) drives its %d loads" \
+      $stage $name $wire $slack $x $y [llength $loads]]
+    incr index
+  }
+  puts "$stage: long wire: $index buffers"
+}
+
 proc buffer_memory_pin {pin why} {
   global stage block sram dbu
   set cell [get_cells -of_objects $pin]
@@ -374,12 +425,13 @@ proc buffer_memory_pin {pin why} {
 # memory grid's straps, and shorted those straps in both rounds of the stage
 # on the same guides; in a trial session the incremental global route gave
 # them no new guides after their pins were reconnected or their driver
-# resized (0 nets to reroute). In the second round such a net takes new
-# guides: a
-# shortest path over the global-routing grid that keeps out of every gcell
-# that a memory or a partition touches, on Metal2 to Metal4 (Metal1 too at
-# the pins). The path joins the pins one at a time, each to the nearest
-# point of the tree built so far.
+# resized (0 nets to reroute), and in run F18 the functional and scan ECOs
+# left such nets at the same Metal5 shorts. In each round of this stage such
+# a net takes new guides: a shortest path over the global-routing grid that
+# keeps out of every gcell that a memory or a partition touches, save those
+# of its own pins, on Metal2 to Metal4 (Metal1 too at the pins). The path
+# joins the pins one at a time, each to the nearest point of the tree built
+# so far; where none is found the net keeps its old guides.
 proc maze_guides {name} {
   global block gcell_size stage origin
   set dbu [$block getDbUnitsPerMicron]
@@ -407,12 +459,15 @@ proc maze_guides {name} {
     set box [$iterm getBBox]
     set c [expr {(([$box xMin] + [$box xMax]) / 2 - $x0) / $step}]
     set r [expr {int(floor((([$box yMin] + [$box yMax]) / 2 - $y0) / double($step)))}]
-    if {[dict exists $blocked $c,$r]} {
-      error "$stage: a pin of $name lies in a gcell over a macro"
-    }
     lappend pins [list $c $r]
   }
   set pins [lsort -unique $pins]
+  # A memory's or a partition's own pin lies on its edge, inside its outline,
+  # so the gcell of such a pin is open to this net as an end of its path; in
+  # run F18 net6782 joined three memories' A_ADDR[5] pins.
+  foreach pin $pins {
+    dict unset blocked [join $pin ,]
+  }
   # the tree, as a set of gcells
   set tree [dict create [join [lindex $pins 0] ,] 1]
   set path_cells [list [lindex $pins 0]]
@@ -449,7 +504,8 @@ proc maze_guides {name} {
       set front $next
     }
     if {$found eq ""} {
-      error "$stage: no path for $name round the macros"
+      puts "$stage: no path for $name round the macros, its old guides stay"
+      return
     }
     for {set key $found} {$key ne ""} {set key [dict get $parent $key]} {
       dict set tree $key 1
@@ -588,7 +644,8 @@ proc move_slow_clock_leaves {} {
 set violated [violated_nets $out/${input}_drc.rpt]
 puts "$stage: [llength $violated] nets at the input's router violations: $violated"
 set iterations [expr {[info exists route_iterations] ? $route_iterations : 64}]
-for {set round 1} {$round <= 2} {incr round} {
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
   set net_before {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -630,6 +687,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set moved [move_memory_repeaters]
   puts "$stage: round $round: [llength $moved] memory-bus repeaters moved into their loads' gap"
   size_setup_paths $eco_setup_margin
+  buffer_long_wires $eco_setup_margin
   skew_setup_ends $eco_setup_margin
   size_electrical
   repair_timing -hold -hold_margin 0.02
@@ -679,11 +737,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   foreach name $violated {
     if {[dict get $net_before $name] eq [net_pins [$block findNet $name]]} {
-      if {$round == 1} {
-        puts "$stage: $name at a router violation kept its pins and is routed again on its old guides"
-      } else {
-        maze_guides $name
-      }
+      maze_guides $name
     }
   }
   puts "$stage: round $round: [llength $changed] cells added, resized or moved, $rerouted nets rerouted"
@@ -706,7 +760,7 @@ for {set round 1} {$round <= 2} {incr round} {
 
   set slack [lindex [exec head -1 $out/${stage}_timing.rpt] end]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  if {$round == 2 || ($slack >= 0 && $electrical == 0 && [llength $violated] == 0)} {
+  if {$round == $rounds || ($slack >= 0 && $electrical == 0 && [llength $violated] == 0)} {
     break
   }
   puts "$stage: round $round ends at setup $slack ns with $electrical slew and capacitance misses"
