@@ -383,6 +383,28 @@ verdict "worst setup slack" $setup 0.0 ns 0
 verdict "worst hold slack" $hold 0.0 ns 0
 verdict "setup violating endpoints" [sta::endpoint_violation_count max] 0 ""
 verdict "hold violating endpoints" [sta::endpoint_violation_count min] 0 ""
+# The two kinds of path that flat timing failed on the former reset RTL
+# (run F17): the enables of the partitions' register clock gates behind
+# core_rst_n (func setup at slow) and the asynchronous reset of fall_toggle
+# (scan recovery at slow). Each session names their worst path here; the
+# verdicts above judge them with every other path.
+proc named_paths {what pins} {
+  global run
+  if {[llength $pins] == 0} {
+    stop "no pins found for $what"
+  }
+  set paths [find_timing_paths -to $pins -path_delay max]
+  if {[llength $paths] == 0} {
+    puts "NOTE $run: $what, [llength $pins] pins: no timed path"
+    return
+  }
+  set path [lindex $paths 0]
+  puts [format "NOTE %s: %s, %d pins: worst slack %.3f ns, %s to %s" $run $what [llength $pins] \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+named_paths "partition clock-gate enables" [get_pins u_quad*/*u_cell/GATE]
+named_paths "fall_toggle reset" [get_pins u_quad*/fall_toggle/RESET_B]
+
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $out/setup.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $out/setup.txt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $out/hold.txt
