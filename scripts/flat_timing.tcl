@@ -445,6 +445,25 @@ proc latency {pin side port} {
   return $best
 }
 
+# The clock's late arrival at each register that sign-off's port delays
+# count from, for the port budgets of the integration notes; judges nothing.
+if {[info exists signoff_pins]} {
+  foreach name $signoff_pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      stop "sign-off's reference pin $name is not one pin here"
+    }
+    set late {}
+    foreach arrival [arrivals $pin max] {
+      lassign $arrival transition clock_path source start delay
+      if {$transition eq "rise" && $clock_path} {
+        lappend late [format "%s %.3f ns" $start $delay]
+      }
+    }
+    puts "NOTE $run: clock arrival at sign-off's reference pin $name: [join [lsort -unique $late] {, }]"
+  }
+}
+
 proc data_delays {pin side port} {
   set delays {}
   foreach arrival [arrivals $pin $side] {
