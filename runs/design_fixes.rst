@@ -695,12 +695,46 @@ the routed database. Its first round added or resized 265 cells and routed
 and 149 nets, ended at setup -0.659 ns (tns -0.919 ns), hold +0.052 ns and
 35 router violations (8,700 s in all). The scan ECO (1,068 s) ended at
 setup +0.157 ns and hold +0.052 ns in `scan`, with 5 router violations.
-The fix stage's first round ended at setup -0.651 ns, the worst end
-`u_estimator.u_dft.real_product[23]`, which useful skew left (8 buffers
-wanted). Its second round stopped with an error, `8_eco_fix: a pin of
-net6782 lies in a gcell over a macro`, raised where the stage writes new
-guides round the macros for a net at a router violation. That error stops
-`make signoff`'s top steps, and no final stage ran.
+The fix stage, as it then stood, ended its first round at setup
+-0.651 ns, the worst end `u_estimator.u_dft.real_product[23]`, and
+stopped in its second round with the error `8_eco_fix: a pin of net6782
+lies in a gcell over a macro`, raised where the stage writes new guides
+round the macros for a net at a router violation. net6782 joins three
+memories' `A_ADDR[5]` pins, which lie on the memories' edges and so inside
+gcells that the memories touch.
+
+The worst path ended in `_16827_`, an `sg13g2_xor2_1` (the kit's only
+xor2), which drove 0.171 pF of wire over 490 um to its one load, the
+`sg13g2_nor2_2` ahead of the register, at 2.25 ns of slew and 1.79 ns of
+delay at slow; sizing had no larger cell, and useful skew wanted eight
+buffers. The stage now opens the gcells of a net's own pins to its new
+guides, gives those guides from its first round to every net at the input's
+router violations (the functional and scan ECOs had left net6782 at the
+same Metal5 shorts), keeps a net's old guides where no path is found, and
+puts an `sg13g2_buf_4` beside a gate of drive 1 on a failing setup path
+that drives more than 0.05 pF of wire. It runs up to three rounds.
+
+Run again by make from the scan ECO's database (1,779 s), the stage ran
+two rounds:
+
+.. code-block:: text
+
+   8_eco_fix_before: worst slack max -0.659 tns max -0.919 worst slack min 0.052 tns min 0.000
+   8_eco_fix: long wire: _16827_/X drives 0.1707 pF of wire on a path at -0.662 ns, a buffer at (2479.11, 1271.94) drives its 1 loads
+   8_eco_fix: long wire: _13857_/Y drives 0.0892 pF of wire on a path at -0.055 ns, a buffer at (2544.72, 1290.87) drives its 1 loads
+   8_eco_fix: net6782 takes 133 gcells of new guides round the macros
+   8_eco_fix: round 1: 49 cells added, resized or moved, 146 nets rerouted
+   8_eco_fix: 0 router violations
+   8_eco_fix: worst slack max -0.103 tns max -0.186 worst slack min 0.052 tns min 0.000
+   8_eco_fix: skew: u_estimator.u_result.u_divider.low_borrow at -0.103 ns, 2 buffers ahead of its clock pin (1.937 ns launched, 0.187 ns hold)
+   8_eco_fix: skew: u_estimator.u_result.u_divider.low_difference[13] at -0.083 ns, 2 buffers ahead of its clock pin (6.002 ns launched, 0.195 ns hold)
+   8_eco_fix: round 2: 5 cells added, resized or moved, 40 nets rerouted
+   8_eco_fix: 0 router violations
+   8_eco_fix: worst slack max 0.059 tns max 0.000 worst slack min 0.052 tns min 0.000
+   8_eco_fix_scan: worst slack max 0.162 tns max 0.000 worst slack min 0.052 tns min 0.000
+
+The bypass of detoured clock delay cells and the move of slow clock leaves,
+written for run F17, found nothing to change. The final stage took 81 s.
 
 The partition, built again by make in the same build, equals run F18: its
 LEF and its three Liberty views are byte for byte the committed ones, and
@@ -708,8 +742,65 @@ its whole sign-off run (signoff 1.6d, --record) gives SIGNOFF PASS with 29
 checks and the same figures (setup +0.095553 ns, hold +0.087853 ns,
 49.776 mW).
 
-The top of run F18 therefore has no final database, no sign-off and no
-flat timing, and the `func` setup and `scan` recovery across the hierarchy
-have not been measured on the present RTL. The last finished top is
-run F17, whose records stand above. runs/signoff.csv holds no top figures
-until a finished top is signed off with `--record`.
+The top's steps of `make signoff` then ran one by one on this build. The
+views from sign-off's extraction alone (`--only parasitics`) were copied to
+views/ and the whole sign-off run (signoff 1.6d, --record, 105 minutes, of
+them 6,298 s for drc) gave SIGNOFF OPEN with 30 checks passed, the
+gate-level `tool:` row the only open check (runs/signoff_tic_top_f18.txt,
+runs/signoff.csv). The views built again from the whole run equal the
+committed ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run F18, top
+   * - sign-off setup and hold, both modes, three corners
+     - +0.059 ns, +0.052 ns
+   * - power at the workload, typical corner
+     - 236.2 mW, the partitions 4 x 49.78 mW
+   * - static drop, worst rail
+     - 0.195% (2.34 mV), `VSS`
+   * - cells and macros over the core (sign-off)
+     - 85.1%
+   * - utilization at the start of placement (floorplan check)
+     - 56.0% against 52%, the listed miss
+   * - flat timing, `func` at slow
+     - pass, setup +0.059 ns, hold +0.188 ns
+   * - flat timing, `func` at fast
+     - pass, setup +0.864 ns, hold +0.052 ns
+   * - flat timing, `scan` at slow
+     - pass, setup +3.681 ns, hold +0.188 ns
+   * - flat timing, `scan` at fast
+     - pass, setup +4.034 ns, hold +0.052 ns
+   * - `clk_core` skew across the block, slow and fast
+     - 0.762 ns and 0.396 ns (limit 0.8 ns)
+   * - per-lane spread, slow and fast
+     - at most 0.301 ns and 0.114 ns (limit 0.350 ns)
+   * - gate-level stand-in, final netlist, three seeds
+     - 35 of 36 runs pass, all but `registers` at seed 3 (listed)
+   * - stricter antenna check
+     - fails, 10 gate inputs at cumulative metal ratios of 220.3 to 272.5
+       (runs/antenna_strict_f18.txt), listed
+   * - scan shift simulation, four-state check, floorplan checks
+     - pass, the top's utilization open as listed
+
+The two kinds of path that flat timing failed in run F17, as named by
+each session of flat timing on run F18:
+
+.. code-block:: text
+
+   NOTE func slow_1p08V_125C: partition clock-gate enables, 56 pins: worst slack 2.087 ns, cfg_sel[2]/Q to u_quad2/u_registers.g_lane[1].u_gain_gate.u_cell/GATE
+   NOTE func slow_1p08V_125C: fall_toggle reset, 4 pins: worst slack 1.643 ns, u_quad3/u_capture.u_reset_sync.stage2/Q to u_quad3/fall_toggle/RESET_B
+   NOTE func fast_1p32V_m40C: partition clock-gate enables, 56 pins: worst slack 5.246 ns, cfg_sel[3]/Q to u_quad3/u_registers.g_lane[1].u_gain_gate.u_cell/GATE
+   NOTE func fast_1p32V_m40C: fall_toggle reset, 4 pins: worst slack 2.579 ns, u_quad3/u_capture.u_reset_sync.stage2/Q to u_quad3/fall_toggle/RESET_B
+   NOTE scan slow_1p08V_125C: partition clock-gate enables, 56 pins: worst slack 16.656 ns, rst_core_n to u_quad1/u_registers.g_lane[2].u_gain_gate.u_cell/GATE
+   NOTE scan slow_1p08V_125C: fall_toggle reset, 4 pins: no timed path
+   NOTE scan fast_1p32V_m40C: partition clock-gate enables, 56 pins: worst slack 21.092 ns, rst_core_n to u_quad3/u_registers.g_lane[0].u_skew_gate.u_cell/GATE
+   NOTE scan fast_1p32V_m40C: fall_toggle reset, 4 pins: no timed path
+
+In `func` at slow the clock-gate enables' worst path now starts at a top
+configuration register, and every path from `core_rst_n` to them has at least
+2.087 ns to spare, against -0.316 ns in run F17. In `scan`,
+`fall_toggle`'s reset is held off by `test_mode`, so the recovery check
+that failed by 3.680 ns in run F17 no longer exists.

@@ -448,11 +448,11 @@ trial_netlist.rst, first_pass.rst and closure.rst.
      - 505,760
    * - F18
      - `tic_top`
-     - built by make from synthesis on run F18's partition views, twice from an empty build folder with equal figures up to global routing (no overflow, 1,229 and 1,234 s); in the second build detailed routing by make (10,858 s, 31 Metal5 shorts in one patch, 1 net over the antenna ratio) and functional ECO by make (8,700 s, setup -1.141 to -0.659 ns, hold -0.075 to +0.052 ns, 35 router violations), scan ECO (1,068 s, 5 router violations); the fix stage stops with an error in its second round (a pin of net6782 in a gcell over a macro), so no final stage; no sign-off (design_fixes.rst, run F18, top)
-     - -0.048 (global route)
-     - -0.053
-     - -0.245 (global route)
+     - built by make from synthesis on run F18's partition views, twice from an empty build folder with equal figures up to global routing (no overflow, 1,229 and 1,234 s); in the second build detailed routing by make (10,858 s, 31 Metal5 shorts in one patch, 1 net over the antenna ratio), functional ECO (8,700 s, setup -1.141 to -0.659 ns, hold -0.075 to +0.052 ns, 35 router violations) and scan ECO (1,068 s, 5 router violations); the fix stage, changed after it stopped with an error in its second round, again by make from the scan ECO's database (1,779 s, two rounds, long-wire buffers and new guides round the macros, 0 router violations); final stage by make; sign-off (signoff 1.6d, --record): SIGNOFF OPEN, 30 checks passed, only the gate-level `tool:` row open; flat timing passes in both modes at slow and fast (design_fixes.rst, run F18, top; signoff_tic_top_f18.txt)
+     - +0.059 (sign-off)
+     - 0.000
+     - +0.052 (sign-off)
      - 0
-     - not run
+     - 0; sign-off routing, drc and lvs pass
      - 14,248
-     - not measured
+     - 525,889 (cells, sign-off)
