@@ -3,12 +3,22 @@
 # every arc to all pins of the arc's clock with one value, the worst over all
 # of them. A clock on several pins is therefore split into one clock for each
 # pin, so that each arc is related to the pin whose tree it passes.
-proc model_constraints {sdc copy {propagated 1}} {
+#
+# Read flat, with each partition as its own netlist, a partition pin is no
+# timing node, so a constraint that ends at one matches nothing; the
+# partition's own exceptions take its place (flow/partition_exceptions.tcl).
+proc model_constraints {sdc copy {propagated 1} {flat 0}} {
   set source [open $sdc]
   set target [open $copy w]
   set split 0
+  set dropped 0
   while {[gets $source line] >= 0} {
     if {[string match *set_driving_cell* $line]} {
+      continue
+    }
+    if {$flat && [regexp {^set_\w+ .*-to \[get_pins \{u_quad\*/[^\}]+\}\]\s*$} $line]} {
+      puts "views: left out, read flat: $line"
+      incr dropped
       continue
     }
     if {[regexp {^create_clock -name (\S+) (.*)\[get_ports \{([^\}]+)\}\]\s*$} $line -> clock options ports] &&
@@ -26,6 +36,9 @@ proc model_constraints {sdc copy {propagated 1}} {
   close $target
   if {$::mode eq "scan" && $split != 1} {
     error "views: $sdc holds $split clocks on several pins, one was expected"
+  }
+  if {$flat && $::mode eq "func" && $dropped != 2} {
+    error "views: $sdc holds $dropped constraints ending at partition pins, 2 were expected"
   }
   read_constraints $copy
   if {$propagated} {

@@ -24,7 +24,7 @@ VIEW_INPUTS = $(VIEWS_TOP)/9_final.odb $(VIEWS_TOP)/9_final.gds $(VIEWS_TOP)/9_f
   $(VIEWS_SIGNOFF)/layout/final.v $(VIEWS_QUAD_SIGNOFF)/layout/final.v \
   $(foreach corner,$(CORNERS),$(VIEWS_SIGNOFF)/parasitics/$(corner).spef $(VIEWS_QUAD_SIGNOFF)/parasitics/$(corner).spef) \
   constraints/tic_top.func.sdc constraints/tic_top.scan.sdc constraints/tic_quad.scan.sdc \
-  flow/views.mk flow/views_lef.tcl flow/views_lib.tcl flow/model.tcl flow/common.tcl flow/tic_top.tcl
+  flow/views.mk flow/views_lef.tcl flow/views_lib.tcl flow/partition_exceptions.tcl flow/model.tcl flow/common.tcl flow/tic_top.tcl
 
 .PHONY: views model-check model-check-selftest
 
@@ -57,11 +57,15 @@ $(SLEWS): $(VIEWS)/work/slews_%.txt: $(VIEWS)/inputs.hash
 	@$(VIEWS_ENV) STEP=slews CORNER=$* SPEF=$(VIEWS_SIGNOFF)/parasitics/$*.spef \
 	  $(OPENROAD) flow/views_lib.tcl > $(VIEWS)/work/slews_$*.log 2>&1 || { tail -20 $(VIEWS)/work/slews_$*.log; exit 1; }
 
-# one session for each mode and corner
+# One session for each mode and corner. The top's models are timed by sta
+# through the partitions' netlists and parasitics, from the netlists that the
+# sign-off runs wrote with them.
 $(FUNC_LIBS): $(VIEWS)/tic_top_%.lib: $(VIEWS)/work/slews_%.txt
 	@echo "views: timing model func $*"
 	@$(VIEWS_ENV) STEP=model MODE=func CORNER=$* SPEF=$(VIEWS_SIGNOFF)/parasitics/$*.spef \
-	  $(OPENROAD) flow/views_lib.tcl > $(VIEWS)/work/lib_func_$*.log 2>&1 || { tail -20 $(VIEWS)/work/lib_func_$*.log; exit 1; }
+	  NETLIST=$(VIEWS_SIGNOFF)/layout/final.v QUAD_NETLIST=$(VIEWS_QUAD_SIGNOFF)/layout/final.v \
+	  QUAD_SPEF=$(VIEWS_QUAD_SIGNOFF)/parasitics/$*.spef \
+	  sta -no_splash -threads 3 -exit flow/views_lib.tcl > $(VIEWS)/work/lib_func_$*.log 2>&1 || { tail -20 $(VIEWS)/work/lib_func_$*.log; exit 1; }
 	@grep '^views' $(VIEWS)/work/lib_func_$*.log
 
 # The partition's scan views come from its routed database and sign-off
@@ -73,8 +77,6 @@ $(QUAD_SCAN_LIBS): $(VIEWS)/tic_quad_scan_%.lib: $(VIEWS)/inputs.hash
 	  $(OPENROAD) flow/views_lib.tcl > $(VIEWS)/work/quad_scan_$*.log 2>&1 || { tail -20 $(VIEWS)/work/quad_scan_$*.log; exit 1; }
 	@grep '^views' $(VIEWS)/work/quad_scan_$*.log
 
-# The scan models are timed by sta through the partitions' netlists and
-# parasitics, from the netlists that the sign-off runs wrote with them.
 $(SCAN_LIBS): $(VIEWS)/tic_top_scan_%.lib: $(VIEWS)/work/slews_%.txt
 	@echo "views: timing model scan $*"
 	@$(VIEWS_ENV) STEP=model MODE=scan CORNER=$* SPEF=$(VIEWS_SIGNOFF)/parasitics/$*.spef \

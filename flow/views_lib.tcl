@@ -1,13 +1,18 @@
 set step $::env(STEP)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 
-# The top's scan model is written by sta from the partitions' netlists and
-# parasitics. A partition view holds one check value for each chain input,
-# whatever the slew there, and the top's wires bring 0.45 to 2.08 ns of slew
-# to those pins (run F12 at slow). openroad reads a partition only as a block.
-set flat [expr {$step eq "model" && $mode eq "scan"}]
+# The top's timing models are written by sta from the partitions' netlists
+# and parasitics, with the partition's path exceptions applied to each
+# instance as flat timing applies them. A partition view holds one check
+# value for each input, timed at the slew that bounds it, whatever the slew
+# there: the top's wires bring 0.45 to 2.08 ns of slew to the chain inputs
+# (run F12 at slow), and a func model written on run F18's partition views,
+# timed at 0.5 ns at every data input, read the converter pins' setup
+# 0.23 ns more pessimistic at slow than flat timing does. openroad reads a
+# partition only as a block.
+set flat [expr {$step eq "model"}]
 if {$flat != ([info commands ord::get_db] eq "")} {
-  error "views: the top's scan model is written by sta, every other view by openroad"
+  error "views: the top's timing models are written by sta, every other view by openroad"
 }
 
 # openroad's thread setting and logger tee for sta, with its warnings put in
@@ -43,14 +48,10 @@ set views $::env(VIEWS_DIR)
 set out $views/work
 file mkdir $out
 
-# The partition's scan exceptions would have to be applied to each instance,
-# as flat timing does. It has none, and the flat model stops if one appears.
 if {$flat} {
-  set file [open constraints/tic_quad.scan.sdc]
-  set text [read $file]
-  close $file
-  if {[regexp -line {^\s*(set_(false_path|multicycle_path|max_delay|min_delay|disable_timing)\M.*)$} $text -> line]} {
-    error "views: constraints/tic_quad.scan.sdc holds an exception that the flat scan model leaves out: $line"
+  source $::env(FLOW_DIR)/partition_exceptions.tcl
+  if {[catch {partition_exceptions constraints/tic_quad.$mode.sdc} partition_exceptions]} {
+    error "views: constraints/tic_quad.$mode.sdc: $partition_exceptions"
   }
   read_liberty $platform/lib/sg13g2_stdcell_$corner_name.lib
   read_liberty [memory_liberty $platform/lib/${sram}_$sram_corner_name.lib]
@@ -190,10 +191,22 @@ if {$step eq "partition"} {
 # The model is written from the driver's slew at each pin as an input
 # transition, because its check arcs do not follow the slew at the pin and
 # its clock-to-output arcs follow only the load.
-model_constraints constraints/tic_top.$mode.sdc $out/tic_top.$mode.$corner_name.sdc
+model_constraints constraints/tic_top.$mode.sdc $out/tic_top.$mode.$corner_name.sdc 1 $flat
 if {$mode eq "scan"} {
   shift_checks
 }
+foreach partition $partitions {
+  foreach exception $partition_exceptions {
+    lassign $exception command arguments
+    utl::teeStringBegin
+    set status [catch {apply_exception $partition $command $arguments} message]
+    set text [utl::teeStringEnd]
+    if {$status || [regexp -line {^\[(WARNING|ERROR) .*$|Warning.*$} $text message]} {
+      error "views: partition exception $command $arguments on $partition: $message"
+    }
+  }
+}
+puts "views: [llength $partition_exceptions] exceptions of the partition applied to each of [llength $partitions] instances, $mode at $corner_name"
 set file [open $slews]
 set count 0
 while {[gets $file line] >= 0} {

@@ -5,10 +5,8 @@ set out $::env(OUT)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set run "$mode $corner"
 
-# A port may differ by 2% of the core period (0.145 ns). The top's models
-# carry the 5% derate in their setup and hold values, but the partition's
-# functional views do not, so a converter pin still misses 5% of the clock
-# and data paths inside the partition, which stay under 3 ns.
+# A port may differ by 2% of the core period (0.145 ns), a figure that the
+# plan of the block derives.
 set tolerance 0.145
 
 # port groups by port or bus name, and the ports compared in no group
