@@ -747,8 +747,8 @@ views from sign-off's extraction alone (`--only parasitics`) were copied to
 views/ and the whole sign-off run (signoff 1.6d, --record, 105 minutes, of
 them 6,298 s for drc) gave SIGNOFF OPEN with 30 checks passed, the
 gate-level `tool:` row the only open check (runs/signoff_tic_top_f18.txt,
-runs/signoff.csv). The views built again from the whole run equal the
-committed ones.
+runs/signoff.csv). The views built again from the whole run equalled
+those from the extraction alone.
 
 .. list-table::
    :header-rows: 1
@@ -784,6 +784,24 @@ committed ones.
        (runs/antenna_strict_f18.txt), listed
    * - scan shift simulation, four-state check, floorplan checks
      - pass, the top's utilization open as listed
+   * - model check, four sessions
+     - pass, largest difference 0.089 ns (DSP and scan outputs at slow)
+
+The model check of the views so built failed in `func` at slow: the
+converter pins' setup in the top's `func` models read 0.226 to 0.231 ns
+earlier than flat timing (tolerance 0.145 ns), while every other group and
+session passed. Those models were written in openroad with each partition
+as its Liberty view, whose check values are timed at the 0.5 ns slew that
+bounds every data input; the converter pins see far less. The `func`
+models are now written like the `scan` models, by OpenSTA through the
+netlists and sign-off parasitics of both levels, with the partition's own
+exceptions applied to each instance as flat timing applies them. Built
+again (`make views VIEWS_RUN=F18`), they differ from flat timing by at
+most 0.012 ns at the converter pins and 0.089 ns anywhere, and the model
+check passes in all four sessions. The `scan` models and the partition's
+views came out unchanged. The new `func` models were committed after the
+whole sign-off run, which had judged the former ones; sign-off's `rebuilt`
+check, run again alone (`--only rebuilt`), passes on them.
 
 The two kinds of path that flat timing failed in run F17, as named by
 each session of flat timing on run F18:

@@ -9,34 +9,25 @@ in sample order. An estimator captures a calibration tone into eight SRAMs
 and computes every sub-ADC's offset, gain and skew. Each quad is handled by
 the hardened partition `tic_quad`, placed four times.
 
-![routed top level of run F17, on the former RTL, the last top laid out](runs/tic_top_f17_final.png)
+![routed top level of run F18](runs/tic_top_f18_final.png)
 
-**The partition is signed off on the present RTL; the top is not yet laid
-out on it.**
+**Both levels are laid out and signed off on the present RTL (run F18).**
 
-- `tic_quad` gives SIGNOFF PASS with 29 checks (run F18,
-  runs/signoff_tic_quad_f18.txt). The committed partition views
-  (views/tic_quad*) are run F18's.
-- `tic_top` has no final database on the present RTL, and so no sign-off,
-  flat timing, model check, gate-level run of its routed netlist or views.
-  runs/signoff.csv holds the partition's figures only. Run F18 of the top,
-  built by make from a clean build folder, ends global routing with no
-  overflow and detailed routing with 31 router violations, which its ECO
-  stages route again. Its functional ECO ends at setup -0.659 ns and hold
-  +0.052 ns, its scan ECO at +0.157 ns and +0.052 ns in `scan`. Its fix
-  stage stops with an error in its second round (`a pin of net6782 lies in
-  a gcell over a macro`, where the stage writes new guides for a net at a
-  router violation), so the top's steps of `make signoff` fail there and
-  no final stage runs.
-- The committed top views (views/tic_top*) are run F17's, on the former RTL
-  and partition. The top's sign-off holds them equal to the views that
-  `make signoff` rebuilds (`rebuilt`), so that check fails until a finished
-  top on the present RTL replaces them.
-- Run F17 (commit 077ff2e), on the former RTL, is the last top laid out:
-  SIGNOFF OPEN with 30 checks passed and only the gate-level `tool:` row
-  open (runs/signoff_tic_top_f17.txt). The project's flat timing failed it
-  at slow in `func` setup (-0.316 ns, clock-gate enables behind the core
-  reset) and in `scan` recovery (-3.680 ns, `fall_toggle`).
+- `tic_quad` gives SIGNOFF PASS with 29 checks (runs/signoff_tic_quad_f18.txt).
+- `tic_top` gives SIGNOFF OPEN with 30 checks passed, the only open check
+  being gate-level simulation, a `tool:` row of signoff/pending for which
+  the project's own gate-level run stands in (runs/signoff_tic_top_f18.txt).
+  Setup +0.059 ns and hold +0.052 ns over both modes and three corners.
+- The project's flat timing across the hierarchy passes in `func` and
+  `scan` at slow and fast (runs/design_fixes.rst, run F18, top). The two
+  kinds of path that failed on the former RTL (run F17) now pass: the
+  enables of the partitions' register clock gates at +2.087 ns in `func` at
+  slow, and `fall_toggle`'s reset, which has no timed path in `scan` and
+  +1.643 ns of recovery in `func` at slow.
+- The model check, the scan shift simulation and the four-state check
+  pass. The gate-level stand-in on the routed netlist passes 35 of 36
+  runs, all but the listed miss `registers` at seed 3.
+- The committed views under views/ are run F18's, of both levels.
 
 In the present RTL each partition registers `core_rst_n` on entry and
 takes it from a top register of its own, and takes `eb_release` from a
@@ -51,13 +42,13 @@ input's `max_transition` holds the top to (runs/design_fixes.rst, run F18).
 run R1, one `make signoff` from a clean checkout of that commit with an
 empty build folder (runs/release.rst), whose databases came out byte for
 byte equal to run F15's. Its RTL and partition views have the two faults
-behind run F17's flat-timing misses.
+behind run F17's flat-timing misses. The present RTL and run F18 are not
+released.
 
 The items that are not met stand in signoff/pending with their figures:
 the gate-level `tool:` row, the top's starting utilization, the stricter
 antenna check, the gate-level run with the kit's cell models, and the
-testbench run `registers` at seed 3. The top's layout on the present RTL is
-listed with them (Open, below).
+testbench run `registers` at seed 3 (Open, below).
 
 ## Targets and results
 
@@ -66,23 +57,23 @@ listed with them (Open, below).
 | samples per core cycle | 16 | 16 | testbench, `test=workload` |
 | latency, each quad's own pin edge to output word | 24 cycles, all lanes of a slot in one word | 15.95 to 21.16 cycles, the most after a realignment, with all sixteen sub-ADCs of a slot in one word | testbench, every quad in all twelve runs at seeds 1 to 6 (runs/design_fixes.rst) |
 | every lane aligned, four forwarded clocks at different phases and duty cycles | required | passes | testbench, `test=phases` |
-| line and branch coverage, all runs | 90% | 100% and 100% at both levels | sign-off coverage, run F18 (partition) and the top's function check on the same RTL |
-| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at both levels | sign-off mutants, run F18 (partition) and the top's function check on the same RTL |
-| partition utilization at the start of placement | 58% | 58.1% | floorplan check, run F17 |
-| top utilization at the start of placement | 52% | 55.9%, **missed** (listed in signoff/pending; the outline is the one frozen at the RTL freeze) | floorplan check, run F17 |
-| channels between partitions | at most 25 um | 20.16 um, no cells | floorplan check, run F17 |
+| line and branch coverage, all runs | 90% | 100% and 100% at both levels | sign-off coverage, run F18, both levels |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 at both levels | sign-off mutants, run F18, both levels |
+| partition utilization at the start of placement | 58% | 58.2% | floorplan check, run F18 |
+| top utilization at the start of placement | 52% | 56.0%, **missed** (listed in signoff/pending; the outline is the one frozen at the RTL freeze) | floorplan check, run F18 |
+| channels between partitions | at most 25 um | 20.16 um, no cells | floorplan check, run F18 |
 | partition setup and hold, routed, slow and fast corners, both modes | no violation | setup +0.096 ns, hold +0.088 ns | sign-off slack, run F18 |
 | partition, every sign-off check | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off, run F18 |
-| partition static IR drop | 1.5% | 0.117% (1.4 mV), worst rail | sign-off ir, run F17 |
-| top static IR drop | 1.5% | 0.195% (2.3 mV), worst rail | sign-off ir, run F17 |
-| power at the workload, typical corner | none | partition 49.8 mW (run F18), top with partitions 234.65 mW (run F17) | sign-off power |
-| top routed | no overflow, no violation | sign-off routing, antenna, drc and lvs pass; the router's own report after the fix stage still lists 5 shorts at places where the nets' wires no longer run | sign-off, run F17; runs/design_fixes.rst |
-| top setup and hold, both modes | no violation | setup +0.010 ns, hold +0.017 ns over both modes and three corners; recovery and removal pass | sign-off slack, run F17 |
-| top setup and hold across the hierarchy | no violation | **not measured** on the present RTL (the top of run F18 has no final database); run F17, on the former reset RTL, missed at slow: `func` setup -0.316 ns (12 clock-gate enables in two partitions), `scan` recovery -3.680 ns (`fall_toggle` in each partition) | flat timing, run F17 (Open, below) |
-| top, every sign-off check | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, gate-level simulation open as a `tool:` row | sign-off, run F17 |
-| per-lane arrival spread at the capture flops, both corners | 350 ps | all 16 lanes within, at most 0.295 ns at slow and 0.116 ns at fast | flat timing, run F17 |
-| `fwd_clk` insertion, `clk_core` insertion in a partition and from the pin | 2.7, 2.7, 4.6 ns | 1.015, 1.359, 4.101 ns at slow | flat timing, run F17 |
-| `clk_core` skew in a partition and across the block | 0.5, 0.8 ns | 0.233 ns; 0.684 ns at slow and 0.393 ns at fast | flat timing, run F17 |
+| partition static IR drop | 1.5% | 0.090% (1.08 mV), worst rail | sign-off ir, run F18 |
+| top static IR drop | 1.5% | 0.195% (2.34 mV), worst rail | sign-off ir, run F18 |
+| power at the workload, typical corner | none | partition 49.8 mW, top with partitions 236.2 mW | sign-off power, run F18 |
+| top routed | no overflow, no violation | sign-off routing, antenna, drc and lvs pass; the router's own report after the fix stage lists no violation | sign-off, run F18; runs/design_fixes.rst |
+| top setup and hold, both modes | no violation | setup +0.059 ns, hold +0.052 ns over both modes and three corners; recovery and removal pass | sign-off slack, run F18 |
+| top setup and hold across the hierarchy | no violation | `func`: setup +0.059 ns and hold +0.188 ns at slow, +0.864 ns and +0.052 ns at fast; `scan`: +3.681 ns and +0.188 ns at slow, +4.034 ns and +0.052 ns at fast; the partitions' clock-gate enables +2.087 ns (`func`, slow), `fall_toggle`'s reset untimed in `scan` | flat timing, run F18 |
+| top, every sign-off check | SIGNOFF PASS | SIGNOFF OPEN, 30 checks pass, gate-level simulation open as a `tool:` row | sign-off, run F18 |
+| per-lane arrival spread at the capture flops, both corners | 350 ps | all 16 lanes within, at most 0.301 ns at slow and 0.114 ns at fast | flat timing, run F18 |
+| `fwd_clk` insertion, `clk_core` insertion in a partition and from the pin | 2.7, 2.7, 4.6 ns | 1.006, 1.324, 4.185 ns at slow | flat timing, run F18 |
+| `clk_core` skew in a partition and across the block | 0.5, 0.8 ns | 0.186 ns; 0.762 ns at slow and 0.396 ns at fast | flat timing, run F18 |
 | partition cells (36,000 in the locked limits) | at most the limit | 26,931 without buffers, 30,910 with | synthesis, run F18 |
 | top's own cells (26,000 in the locked limits) | at most the limit | 14,248 without buffers, 14,689 with | synthesis, run F18 |
 
@@ -92,57 +83,59 @@ Closed: the interface specification and plan, the design review table,
 the reference model and its vectors, the RTL of both levels, the testbench
 (12 runs, passing at both levels but for `registers` at seed 3, 100% line
 and branch coverage, every drawn mutant caught), constraints by level and
-mode, the partition's flow to GDS and its sign-off on the present RTL (run
-F18, SIGNOFF PASS) and its views.
+mode, both levels' flow to GDS on the present RTL (run F18), their
+sign-off (partition SIGNOFF PASS, top SIGNOFF OPEN on the `tool:` row
+only), flat timing, the model check, the own checks and the hand-off
+views. The run records are in runs/design_fixes.rst and the run table in
+runs/runs.rst.
 
-Not done: the top's layout, sign-off, flat timing, model check, gate-level
-run of its routed netlist, stricter antenna check and views on the present
-RTL, and the release of the present RTL. The top's fix stage stops with an
-error on the present RTL (Open, below), so no final stage runs. The run records are
-in runs/design_fixes.rst and the run table in runs/runs.rst.
+Not done: a release of the present RTL.
 
-`make signoff` from a clean checkout of the present RTL has not been run
-to its end here. Its steps, as far as they were run one by one from an
-empty build folder: both syntheses and the partition's flow end, the
-partition's sign-off gives SIGNOFF PASS with the figures of
-runs/signoff.csv, and the gate-level stand-in on the synthesized netlists
-is open only on `registers` at seed 3. The top's fix stage stops
-with an error, and every step that reads the top's final
-database (its sign-off, views, flat timing, model check, gate-level run of
-the routed netlist and stricter antenna check) fails while there is none.
+How run F18 was made: both levels were built by make from an empty build
+folder, the top's stages to the scan ECO and the partition's whole flow
+(runs/design_fixes.rst, run F18). The top's fix stage was then changed
+(new guides open to a net's own pins over a macro, a buffer beside a
+single-drive gate on a long wire) and run again by make from the scan
+ECO's database, followed by the final stage and every later step of `make
+signoff` one by one on that build: the top's sign-off with `--record`, the
+views (from sign-off's extraction and from the whole run), flat timing,
+the model check, the gate-level stand-in on the routed netlist, the
+stricter antenna check, the floorplan checks, the scan shift simulation
+and the four-state check. Each ended ok, or open only on a miss that
+signoff/pending lists, but for the model check, which failed at the
+converter pins in `func` at slow: the top's `func` models, then written
+with each partition as its Liberty view, read their setup 0.23 ns more
+pessimistic than flat timing. Those models are now written through the
+partitions' netlists, as the `scan` models were; built again, they pass
+the model check in all four sessions, and sign-off's `rebuilt` check, run
+again alone, holds the committed views equal to them. The whole sign-off
+run had judged the former `func` models. `make signoff` in one go from a
+clean checkout has not been run since the fix stage changed; it takes
+over seven hours here, most of it the top's detailed routing and
+functional ECO.
 
-Open, not a sign-off row:
-- The top of run F18, built by make from an empty build folder on the
-  partition's views, ends global routing with no overflow (setup
-  -0.048 ns, hold -0.245 ns) and detailed routing with 31 router
-  violations, all Metal5 shorts in one patch, and one net over the
-  antenna ratio (10,858 s). Its functional ECO (8,700 s, two
-  rounds) takes setup from -1.141 ns (the estimator's `slot` and
-  `memory_address` registers) to -0.659 ns and hold from -0.075 to
-  +0.052 ns, with 35 router violations; its scan ECO (1,068 s) ends with 5.
-  The fix stage's first round ends at -0.651 ns
-  (`u_estimator.u_dft.real_product[23]`), and its second round stops with
-  the error above, so no final database exists. Flat timing has not been run on a
-  top with the present RTL, so its `func` setup and `scan` recovery across
-  the hierarchy, which run F17 missed at slow (-0.316 ns at the clock-gate
-  enables behind `core_rst_n`, -3.680 ns at `fall_toggle`), are not
-  measured. The rows of the table above that name run F17 for the top are
-  that run's, on the former RTL.
+The fix stage of the top also holds two routines written for run F17, the
+bypass of detoured clock delay cells and the move of slow clock leaves to
+their registers. They run in every build and changed nothing in run F18.
+The optional antenna diodes at the partitions' and memories' edges
+(flow/edge_diodes.tcl, from commit bf84c2d) run only with `make
+EDGE_DIODES=1` and are outside the default build and CI.
 
 Open, each standing in signoff/pending:
 - The top's gate-level simulation is an open `tool:` row: the sign-off
   command's gate-level build never opens the estimator's two clock gates,
   so four calibration tests hang (signoff 1.6d, every run from F4 to R1,
-  run F17, and twice on run F18's synthesized top netlist).
+  run F17, and run F18, whose whole sign-off run shows it on both top
+  netlists).
   The command's own gate-level build passes the other eight tests. The
   project's own gate-level run stands in for it: scripts/gate_sim.sh, with
   cell models written from the kit's Liberty and the clock gates kept as
   instances, runs all twelve tests on both netlists from three random
   starts each. On run R1's netlists 70 of 72 runs pass, among them the four
   calibration tests and `resets` at every seed (runs/own_checks.rst,
-  Liberty models on run R1's netlists); on run F17's final netlist 35 of 36
+  Liberty models on run R1's netlists); on run F18's final netlist 35 of 36
   pass, all but `registers` at seed 3.
-- The top's starting utilization is 55.9% against 52% (run F17; the
+- The top's starting utilization is 56.0% against 52% (run F18; the
   floorplan check's band is 2 points either side of the target). The
   outline is the one frozen at the RTL freeze, whose area the locked limits
   cap, and the estimator's read pipeline added cells inside it after the
@@ -167,10 +160,10 @@ Open, each standing in signoff/pending:
   diode counts only from the layer on which it joins the gate, tolerating
   cumulative metal ratios up to 220 as the sign-off command's closing notes
   for this kit allow), which the sign-off command does not run, fails on
-  run F17's top on 7 gate inputs at 226.7 to 313.6 (17 over 200), inside
-  two partitions near their north-edge pins (runs/antenna_strict_f17.txt),
-  as it failed run R1's top on 8 gate inputs at 220.7 to 268.5 behind
-  partition pins, top gates driven from a partition and memory pins.
+  run F18's top on 10 gate inputs at 220.3 to 272.5 (19 over 200), seven
+  inside the partitions near their north-edge pins and three inside
+  memories (runs/antenna_strict_f18.txt), as it failed run F17's top on 7
+  gate inputs at 226.7 to 313.6 and run R1's on 8 at 220.7 to 268.5.
   Sign-off's antenna check passes. The cause is the partition's abstract,
   which gives an output pin its driver's diffusion on the pin's layer
   although the driver may join it only above, and leaves out the metal
@@ -180,8 +173,8 @@ Open, each standing in signoff/pending:
   are off by default (runs/own_checks.rst).
 
 Not a pending row but close to its limit: `clk_core` skew across the block
-passes at 0.684 ns at slow against 0.8 ns in run F17 (0.789 ns in run F15
-on the former RTL).
+passes at 0.762 ns at slow against 0.8 ns in run F18 (0.684 ns in run F17
+and 0.789 ns in run F15, on the former RTL).
 
 ## Tools
 
@@ -203,7 +196,7 @@ The test command is `make ci`. `.ci/run` installs what it can and calls it.
 | `make quad`, `make top` | the flow to GDS (build/LEVEL/9_final.gds, .odb, .def, .v, .spef and the picture); for the partition also its LEF and one Liberty view per corner. The top is placed and routed against the partition's views under views/, which the partition's sign-off holds equal to the rebuilt ones |
 | `make top-place` | both levels through placement, with the partition's views from its placement |
 | `make scan-shift`, `make flat-timing`, `make gate-sim` | the own checks on the built levels: a pattern through every scan chain, flat timing across the hierarchy with lane spread, clock insertion and skew, and the testbench's twelve runs on the top's synthesized and routed netlists from three random starts (the stand-in for sign-off's gate-level simulation; `MODELS=kit` takes the kit's Verilog models, and `PROBE=1` then adds the diagnostics of their reset path, which judge nothing). A run that signoff/pending lists as `bench.TEST.seedN` is OPEN where the testbench fails it, and fails the check where it passes; a crash or timeout always fails |
-| `make antenna-strict` | the kit's antenna deck made stricter at partition and memory edges, on the top's merged layout, tolerating cumulative metal ratios up to 220 (an own check; runs R1 and F17 fail it, see Open). With the row `antenna_strict.tic_top` in signoff/pending its failure is printed as OPEN with its figures, and a pass fails the check until the row goes |
+| `make antenna-strict` | the kit's antenna deck made stricter at partition and memory edges, on the top's merged layout, tolerating cumulative metal ratios up to 220 (an own check; runs R1, F17 and F18 fail it, see Open). With the row `antenna_strict.tic_top` in signoff/pending its failure is printed as OPEN with its figures, and a pass fails the check until the row goes |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make xcheck` | four-state Icarus simulation of the synthesized levels: every control output known after reset |
 | `make pictures` | scales the routed pictures into runs/ |
@@ -227,8 +220,8 @@ each level's sign-off holds them equal to the built ones (`rebuilt`).
 | GDS | build/views/tic_top.gds (partitions and memories merged) |
 | netlist | build/views/tic_top.v, build/views/tic_quad.v |
 | parasitics | build/views/tic_top_CORNER.spef, build/views/tic_quad_CORNER.spef |
-| top abstract | build/views/tic_top.lef (committed as views/tic_top.lef, run F17, on the former RTL) |
-| top timing | build/views/tic_top_CORNER.lib (`func`), build/views/tic_top_scan_CORNER.lib (`scan`), committed under views/ (run F17, on the former RTL and partition) |
+| top abstract | build/views/tic_top.lef (committed as views/tic_top.lef, run F18) |
+| top timing | build/views/tic_top_CORNER.lib (`func`), build/views/tic_top_scan_CORNER.lib (`scan`), committed under views/ (run F18) |
 | partition abstract and timing | views/tic_quad.lef, views/tic_quad_CORNER.lib (committed, run F18; each timing view serves both modes, at the worse value of each check) |
 | constraints | constraints/LEVEL.MODE.sdc for `func` and `scan` |
 
